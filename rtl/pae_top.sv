@@ -460,6 +460,7 @@ module pae_top
     .cfg_scale   (cfg_scale),
     .core_ready  (core_ready),
     .flush_block (flush_block),
+    .part_idle   (idle_q),
     .dump_open   (dump_open),
     .win_held    (held_q),
     .win_en      (win_en),

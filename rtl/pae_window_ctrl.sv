@@ -8,6 +8,7 @@ module pae_window_ctrl (
   input  logic [3:0] cfg_scale,
   input  logic       core_ready,
   input  logic       flush_block,
+  input  logic [3:0] part_idle,
   input  logic       dump_open,
   input  logic [3:0] win_held,
   output logic       win_en,
@@ -21,6 +22,8 @@ module pae_window_ctrl (
   localparam int EARLY_CYCLES = 64;
 
   logic       enable_next;
+  logic [1:0] low_count_q;
+  logic       start_ok;
   logic       armed_q;
   logic       timing_q;
   logic       skipped_q;
@@ -34,6 +37,21 @@ module pae_window_ctrl (
   logic [3:0] skip;
 
   assign enable_next = cfg_enable && core_ready && !flush_block;
+
+  // Raise win_en only with all four partitions idle, so that they leave
+  // Idle in the same cycle. The idle flags lag win_en by a few cycles, so
+  // win_en must also have been low for three cycles first.
+  assign start_ok = &part_idle && low_count_q == 2'd3;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_count_q <= '0;
+    end else if (win_en) begin
+      low_count_q <= '0;
+    end else if (low_count_q != 2'd3) begin
+      low_count_q <= low_count_q + 2'd1;
+    end
+  end
 
   // mark partitions held within the first 64 cycles
   assign early_open = count_q < 7'(EARLY_CYCLES);
@@ -56,7 +74,7 @@ module pae_window_ctrl (
       win_skip <= '0;
       armed_q <= 1'b0;
     end else begin
-      win_en <= enable_next;
+      win_en <= enable_next && (win_en || start_ok);
       win_arm <= arm;
       win_skip <= skip;
       if (!win_en) begin

@@ -54,7 +54,7 @@ module pae_tb;
     .ahb_hreadyout (bus.hreadyout),
     .ahb_hresp     (bus.hresp),
     .scan_en       (1'b0),
-    .test_mode     (1'b0),
+    .test_mode     (bus.test_mode),
     .scan_in       (20'd0),
     .scan_out      ()
   );

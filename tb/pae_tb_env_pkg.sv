@@ -35,6 +35,11 @@ package pae_tb_env_pkg;
   localparam int POWER_PING_SAMPLES = 12288;
   // Range step of 3/64 cell, so that the fraction takes every value
   localparam logic [31:0] FINE_STEP = 32'h0000_0C00;
+  // Cycles by which a last sample is offered ahead of the measured disable latency, which puts
+  // the disable in the partition's Drain
+  localparam int DRAIN_LEAD = 9;
+  // Samples of each ping in the disable cases, long enough for the alignment skip
+  localparam int HOLD_PING_SAMPLES = 160;
 
   function automatic logic [11:0] pair_reg(int p, int offset);
     return 12'(12'h100 + 12'h20 * p + offset);
@@ -292,6 +297,7 @@ package pae_tb_env_pkg;
         gate_ping[p] = 1 << 30;
         gate_release[p] = 0;
         follow[p] = -1;
+        hold_last[p] = -1;
         skew_cycles[p] = 0;
         gap_pct[p] = 0;
         withdraw_pct[p] = 0;
@@ -324,6 +330,7 @@ package pae_tb_env_pkg;
     int        gate_ping [PAIRS];
     longint    gate_release [PAIRS];
     int        follow [PAIRS];
+    int        hold_last [PAIRS];
     int        skew_cycles [PAIRS];
     int        gap_pct [PAIRS];
     int        withdraw_pct [PAIRS];
@@ -348,6 +355,13 @@ package pae_tb_env_pkg;
     bit           checks_on = 0;
     longint       core_release_cyc = -1000000;
     bit           core_reset_pending = 0;
+    bit           joint_watch = 0;
+    logic [3:0]   joint_first = 0;
+    logic [3:0]   joint_seen = 0;
+    longint       joint_cyc = 0;
+    bit           beats_barred = 0;
+    realtime      ctrl_end = -1.0;
+    realtime      ready_fall = -1.0;
 
     // Scoreboard state
     stream_state_t stream_state [PAIRS];
@@ -745,8 +759,10 @@ package pae_tb_env_pkg;
       block_stream(p, cyc);
       start_window(p, -1);
       if (closed_windows[0].size() > 0 && closed_windows[1].size() > 0 && closed_windows[2].size() > 0 &&
-          closed_windows[3].size() > 0 && !dump_on)
-        dump_rr_high = 1;
+          closed_windows[3].size() > 0) begin
+        beats_barred = 0;
+        if (!dump_on) dump_rr_high = 1;
+      end
     endfunction
 
     // Count the pings of a window that ended a ping before it opened; tell whether it closed
@@ -948,6 +964,10 @@ package pae_tb_env_pkg;
     endfunction
 
     function void check_beat(logic [127:0] data, bit last);
+      if (beats_barred) begin
+        bench_fail("a result beat came from partitions emptied after a disable that found only some pairs at their window end");
+        return;
+      end
       if (!dump_on) start_dump();
       if (!dump_on) return;
       beat_log.push_back(data);
@@ -1039,6 +1059,9 @@ package pae_tb_env_pkg;
     function void model_core_release();
       core_release_cyc = cyc;
       sync_phase = fabric_ctrl[0];
+      joint_watch = fabric_ctrl[0];
+      joint_first = 0;
+      joint_seen = 0;
       if (fabric_ctrl[0])
         for (int p = 0; p < PAIRS; p++) stream_state[p] = S_SYNC;
     endfunction
@@ -1046,6 +1069,9 @@ package pae_tb_env_pkg;
     function void model_enable();
       skip_sent = 0;
       sync_phase = 1;
+      joint_watch = 1;
+      joint_first = 0;
+      joint_seen = 0;
       for (int p = 0; p < PAIRS; p++) begin
         if (stream_state[p] != S_OFF)
           bench_fail($sformatf("bench: enable while pair %0d is not stopped", p));
@@ -1060,10 +1086,22 @@ package pae_tb_env_pkg;
       int closed = 0;
       for (int p = 0; p < PAIRS; p++) if (closed_windows[p].size() > 0) closed++;
       sync_phase = 0;
-      if (closed != 0 && closed != PAIRS)
-        bench_fail("bench timing: disable lands while only some pairs have ended their window");
+
+      // Pairs past their window end are emptied without results when the others have not ended it
+      if (closed != 0 && closed != PAIRS) begin
+        string text = "";
+        for (int p = 0; p < PAIRS; p++) if (closed_windows[p].size() > 0) begin
+          text = {text, $sformatf(" %0d", p)};
+          closed_windows[p].delete();
+        end
+        $display("[%0.1f ns] disable with pairs%s at their window end: no results until the next window", $realtime, text);
+        beats_barred = 1;
+        dump_rr_high = 0;
+      end
       for (int p = 0; p < PAIRS; p++) begin
         if (open_take[p] != null) begin
+          // A ping start waiting in the input buffer is dropped with the window or discarded
+          dropped[p] += open_take[p].data.size();
           foreach (untaken[p][i]) if (untaken[p][i] == open_take[p]) untaken[p].delete(i);
           flags_unknown[p] = 1;
           open_take[p] = null;
@@ -1142,6 +1180,26 @@ package pae_tb_env_pkg;
         for (int p = 0; p < PAIRS; p++)
           if (smp_ready_q[p] != (v.smp_ready[p] === 1'b1))
             $display("[%0.1f ns] smp%0d_ready %0d, cycle %0d", $realtime, p, v.smp_ready[p], cyc);
+
+      // All four partitions leave Clear or Idle in the same cycle
+      if (joint_watch && checks_on && v.rst_n === 1'b1) begin
+        logic [3:0] up;
+        for (int p = 0; p < PAIRS; p++) up[p] = (v.smp_ready[p] === 1'b1);
+        if (up != 0 && joint_first == 0) begin
+          joint_first = up;
+          joint_seen = up;
+          joint_cyc = cyc;
+        end
+        if (joint_first != 0) joint_seen |= up;
+        if (joint_seen == 4'hF || (joint_first != 0 && cyc - joint_cyc > 20000)) begin
+          if (joint_first != 4'hF)
+            bench_fail($sformatf("smp_ready rose for pairs %04b %0d cycles before the others (%04b by then) after an enable or reset: all four partitions must leave Clear or Idle in the same cycle",
+                                 joint_first, cyc - joint_cyc, joint_seen));
+          joint_watch = 0;
+          joint_first = 0;
+        end
+      end
+
       for (int p = 0; p < PAIRS; p++) smp_ready_q[p] = (v.smp_ready[p] === 1'b1);
       res_valid_q = (v.res_valid === 1'b1) && v.rst_n === 1'b1;
       res_last_q = (v.res_last === 1'b1);
@@ -1166,6 +1224,12 @@ package pae_tb_env_pkg;
     function void set_core_reset(logic level);
       v.rst_n_next = level;
       -> v.reset_apply;
+    endfunction
+
+    // Stage a test mode level for the interface
+    function void set_test_mode(logic level);
+      v.test_mode_next = level;
+      -> v.test_mode_apply;
     endfunction
 
     task tick_loop();
@@ -1216,6 +1280,7 @@ package pae_tb_env_pkg;
         return;
       end
       if (item.first && !may_start(p, item.ping)) return;
+      if (item.last && item.ping == hold_last[p]) return;
       if (!item.first && gap_pct[p] > 0 && $urandom_range(0, 99) < gap_pct[p]) return;
       smp_valid[p] = 1'b1;
       smp_first[p] = item.first;
@@ -1309,7 +1374,10 @@ package pae_tb_env_pkg;
       s.write(a, d);
       ahb.run(s);
       if (s.x[0].error) bench_fail($sformatf("write of %08h to 0x%03h got ERROR", d, a));
-      if (a == A_CTRL) fabric_ctrl = store_ctrl(d);
+      if (a == A_CTRL) begin
+        fabric_ctrl = store_ctrl(d);
+        ctrl_end = s.x[0].t_end;
+      end
     endtask
 
     function logic [31:0] store_ctrl(logic [31:0] d);
@@ -1740,7 +1808,17 @@ package pae_tb_env_pkg;
     // MBIST on all macros, three runs at different clock alignments
     task test_mbist();
       int bench_cycles, reg_cycles, first_cycles;
+
+      // Bring the core up in test mode, where every reset synchronizer passes its input through
+      @(negedge v.clk);
+      set_test_mode(1'b1);
       bench_start();
+      $display("[%0.1f ns] core ready in test mode %0d cycles after the core reset was released", $realtime,
+               cyc - core_release_cyc);
+      check_reg(A_STATUS, 32'h1, '1, "STATUS in test mode");
+      check_reg(A_CTRL, CTRL_RESET, '1, "CTRL in test mode");
+      @(negedge v.clk);
+      set_test_mode(1'b0);
       check_reg(A_STATUS, 32'h1, '1, "STATUS before MBIST");
       check_reg(A_FAILS, 32'h0, '1, "MBIST_FAILS at reset");
       check_reg(A_CYCLES, 32'h0, '1, "MBIST_CYCLES at reset");
@@ -2799,7 +2877,8 @@ package pae_tb_env_pkg;
 
     // Disable during accumulation and during a dump
     task test_disable();
-      int dumps_before, top;
+      int dumps_before, top, first, last;
+      realtime latency;
       bench_start();
       commit_random(4'hF, 32'h1_0000, 0, 900);
       ctrl_write(1, 2, 2);
@@ -2826,9 +2905,149 @@ package pae_tb_env_pkg;
       wait_dumps(dumps_done + 1, 40000, "disable window after the second re-enable");
       pause_streams(top);
       #(SETTLE_NS);
+      check_flags("disable after the dump");
+      check_discards("disable after the dump");
+
+      // Disable with all four running between pings and measure its latency
+      measured_disable(latency);
+      drop_stimulus();
+      resume_streams();
+
+      // Disable with all four in Sync and no sample on offer
+      ctrl_write(1, 2, 2);
+      wait_ready(4'hF, 2000, "all four in Sync");
+      wait_cycles(100);
+      check_ready(4'hF, "all four in Sync");
+      ctrl_write(0, 2, 2);
+      check_ready(4'b0000, "after the disable in Sync");
+      first = queue_pings(16, HOLD_PING_SAMPLES, 1000);
+
+      // Disable with pairs 0 to 2 held at a ping end and pair 3 in Sync just before it
+      hold_last[3] = first;
+      ctrl_write(1, 2, 2);
+      wait_synced(4'b0111);
+      wait_cycles(100);
+      check_ready(4'b1000, "pairs 0 to 2 held and pair 3 in Sync");
+      dumps_before = dumps_done;
+      ctrl_write(0, 2, 2);
+      check_ready(4'b0000, "after the disable in Sync and Held");
+      hold_last[3] = -1;
+      ctrl_write(1, 2, 2);
+      wait_dumps(dumps_before + 1, 60000, "disable window after Sync and Held");
+      check_first_ping(first + 2, "the disable in Sync and Held");
+
+      // Disable with pair 1 done, pair 0 draining and pairs 2 and 3 short of the window's last sample
+      last = dump_win[0].counted[1] + 2;
+      for (int p = 0; p < PAIRS; p++) if (p != 1) hold_last[p] = last;
+      wait_held_back(4'b1101, last);
+      while (!failed && closed_windows[1].size() == 0) @(negedge v.clk);
+      wait_cycles(100);
+      check_ready(4'b1101, "pair 1 done and the others running");
+      dumps_before = dumps_done;
+      ctrl_end = -1.0;
+      fork
+        release_last(0, latency - real'(DRAIN_LEAD) * period_ns);
+      join_none
+      ctrl_write(0, 2, 2);
+      check_ready(4'b0000, "after the disable in Done, Drain and Run");
+      for (int p = 0; p < PAIRS; p++) hold_last[p] = -1;
+      ctrl_write(1, 2, 2);
+      wait_dumps(dumps_before + 1, 60000, "disable window after Done, Drain and Run");
+      check_first_ping(last + 2, "the disable in Done, Drain and Run");
+      pause_streams(top);
+      #(SETTLE_NS);
       check_flags("disable end");
       check_discards("disable end");
     endtask
+
+    // Disable the running engine and measure the time from the CTRL write to smp0_ready falling
+    task measured_disable(output realtime latency);
+      int waited = 0;
+      while (!failed && !(smp_ready_q[0] && smp_ready_q[1] && smp_ready_q[2] && smp_ready_q[3])) begin
+        @(negedge v.clk);
+        if (++waited > 60000) bench_fail("bench: the streams are not ready for the measured disable");
+      end
+      ready_fall = -1.0;
+      fork
+        begin
+          while (!failed && v.smp_ready[0] === 1'b1) @(negedge v.clk);
+          ready_fall = $realtime;
+        end
+      join_none
+      ctrl_write(0, 2, 2);
+      if (ready_fall < ctrl_end)
+        bench_fail("disable: smp0_ready did not fall after the CTRL write that cleared ENABLE");
+      latency = ready_fall - ctrl_end;
+      $display("[%0.1f ns] disable reached smp0_ready %0d cycles after its CTRL write", $realtime,
+               int'(latency / period_ns));
+    endtask
+
+    // Withdraw every queued sample while the engine is disabled
+    function void drop_stimulus();
+      for (int p = 0; p < PAIRS; p++) begin
+        if (smp_ready_q[p]) bench_fail($sformatf("bench: stimulus dropped while smp%0d_ready is high", p));
+        smp_valid[p] = 1'b0;
+        drive_queue[p].delete();
+        idle_left[p] = 0;
+      end
+    endfunction
+
+    // Offer the held last sample of pair p at the given time after the next CTRL write
+    task release_last(int p, realtime after);
+      while (!failed && ctrl_end < 0) @(negedge v.clk);
+      while (!failed && $realtime < ctrl_end + after) @(negedge v.clk);
+      hold_last[p] = -1;
+      $display("[%0.1f ns] pair %0d offers its last sample %0.1f ns after the CTRL write", $realtime, p,
+               $realtime - ctrl_end);
+    endtask
+
+    task wait_synced(logic [3:0] pairs);
+      int waited = 0;
+      while (!failed && ({synced[3], synced[2], synced[1], synced[0]} & pairs) != pairs) begin
+        @(negedge v.clk);
+        if (++waited > 60000) bench_fail($sformatf("bench: pairs %04b never synced", pairs));
+      end
+    endtask
+
+    // Wait until the given pairs hold back the last sample of a ping with nothing on offer
+    task wait_held_back(logic [3:0] pairs, int ping);
+      int waited = 0;
+      forever begin
+        bit all = 1;
+        for (int p = 0; p < PAIRS; p++)
+          if (pairs[p] && !(drive_queue[p].size() > 0 && drive_queue[p][0].last &&
+                            drive_queue[p][0].ping == ping && !smp_valid[p]))
+            all = 0;
+        if (all || failed) break;
+        @(negedge v.clk);
+        if (++waited > 200000) bench_fail($sformatf("bench: pairs %04b never reached the end of ping %0d", pairs, ping));
+      end
+      wait_cycles(40);
+    endtask
+
+    task wait_ready(logic [3:0] expected, int timeout_cycles, string when);
+      int waited = 0;
+      while (!failed && {smp_ready_q[3], smp_ready_q[2], smp_ready_q[1], smp_ready_q[0]} != expected) begin
+        @(negedge v.clk);
+        if (++waited > timeout_cycles)
+          bench_fail($sformatf("%s: smp_ready is not %04b after %0d cycles", when, expected, timeout_cycles));
+      end
+    endtask
+
+    function void check_ready(logic [3:0] expected, string when);
+      for (int p = 0; p < PAIRS; p++)
+        if (smp_ready_q[p] != expected[p])
+          bench_fail($sformatf("%s: smp%0d_ready is %0d, expected %0d", when, p, smp_ready_q[p], expected[p]));
+    endfunction
+
+    function void check_first_ping(int ping, string what);
+      if (failed) return;
+      if (dump_win[0].counted[0] != ping)
+        bench_fail($sformatf("the first window after %s holds pings %s, not from ping %0d", what,
+                             ping_list(dump_win[0].counted), ping));
+      else
+        $display("[%0.1f ns] the first window after %s starts on ping %0d", $realtime, what, ping);
+    endfunction
 
     task finish_run();
       if (failed) return;

@@ -28,6 +28,7 @@ interface pae_tb_if;
   logic [31:0]      hrdata;
   logic             hreadyout;
   logic             hresp;
+  logic             test_mode = 1'b0;
 
   // Values staged by the bench classes. Engine logic that depends only on signals written
   // through a virtual interface is not re-evaluated in Verilator 5.046 (the register decode
@@ -35,9 +36,11 @@ interface pae_tb_if;
   ahb_drive_t       ahb_next;
   stream_drive_t    stream_next;
   logic             rst_n_next;
+  logic             test_mode_next;
   event             ahb_apply;
   event             stream_apply;
   event             reset_apply;
+  event             test_mode_apply;
 
   // Assert both resets with a falling edge, so that flops on gated clocks see them too
   initial begin
@@ -71,4 +74,7 @@ interface pae_tb_if;
 
   // Apply the staged core reset
   always @(reset_apply) rst_n <= rst_n_next;
+
+  // Apply the staged test mode
+  always @(test_mode_apply) test_mode <= test_mode_next;
 endinterface

@@ -35,8 +35,8 @@ cases_equal() {
 step cases cases_equal
 
 # specification checks of both levels
-step signoff_top signoff run signoff/pae_top.toml -j 8 --only lock,design,bench,mutants --out build/ci/signoff_top
-step signoff_part signoff run signoff/pae_part.toml -j 8 --only lock,design,bench,mutants --out build/ci/signoff_part
+step signoff_top signoff run signoff/pae_top.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
+step signoff_part signoff run signoff/pae_part.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_part
 
 # four-state reset check
 step xstate make check-xstate
