@@ -4,7 +4,7 @@ SHELL := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 
 FLOW_HOME ?= /opt/orfs/flow
-THREADS ?= 8
+THREADS ?= 7
 STAGE := flow/scripts/stage.sh
 OPENROAD := openroad -no_init -threads $(THREADS) -exit
 
@@ -17,8 +17,8 @@ QT_QPA_PLATFORM ?= offscreen
 export THREADS PART_BUILD TOP_BUILD QT_QPA_PLATFORM
 
 .PHONY: synth-part floorplan-part pdn-part place-part repair-part abstract-part
-.PHONY: cts-part
-.PHONY: synth-top floorplan-top pdn-top place-top repair-top
+.PHONY: cts-part groute-part droute-part final-part
+.PHONY: synth-top floorplan-top pdn-top place-top repair-top trunk-top groute-top droute-top final-top
 .PHONY: modes-part modes-top ci-place clean-part clean-top
 
 # Synthesis
@@ -41,10 +41,10 @@ synth-part:
 	    cp $(PART_ORFS)/1_synth.odb $(PART_ORFS)/1_2_yosys.v $(PART_BUILD)/ && \
 	    mv $(PART_BUILD)/1_2_yosys.v $(PART_BUILD)/1_synth.v'
 
-synth-top: abstract-part
+synth-top: abstract-lef-part
 	$(STAGE) $(TOP_BUILD)/1_synth.stamp $(PART_FILES) $(TOP_FILES) $(PART_RTL) $(TOP_RTL) \
 	  flow/pae_top/config.mk constraints/pae_top/flow.sdc constraints/pae_top/ports.sdc \
-	  $(PART_BUILD)/pae_part.lef $(PART_BUILD)/pae_part_slow.lib $(PART_BUILD)/pae_part_fast.lib -- \
+	  $(PART_BUILD)/pae_part.lef -- \
 	  bash -c '$(ORFS_TOP) clean_synth synth && \
 	    cp $(TOP_ORFS)/1_synth.odb $(TOP_ORFS)/1_2_yosys.v $(TOP_BUILD)/ && \
 	    mv $(TOP_BUILD)/1_2_yosys.v $(TOP_BUILD)/1_synth.v'
@@ -53,8 +53,8 @@ synth-top: abstract-part
 # Each stage reads the database of the one before and writes its own.
 define stage_rules
 $(1)-$(2): $(3)
-	$$(STAGE) $$($(4))/$(5).stamp $$($(4))/$(6).odb flow/scripts/load.tcl flow/scripts/outline.tcl flow/scripts/$(1).tcl \
-	  $(wildcard flow/$(7)/*.tcl) constraints/$(7)/flow.sdc constraints/$(7)/ports.sdc -- \
+	$$(STAGE) $$($(4))/$(5).stamp $$($(4))/$(6).odb flow/scripts/load.tcl flow/scripts/outline.tcl flow/scripts/repair_setup.tcl flow/scripts/$(1).tcl \
+	  $(wildcard flow/$(7)/*.tcl) constraints/$(7)/flow.sdc constraints/$(7)/ports.sdc $(8) -- \
 	  bash -o pipefail -c 'DESIGN=$(7) BUILD=$$($(4)) $$(OPENROAD) flow/scripts/$(1).tcl \
 	    |& tee $$($(4))/$(5).log'
 endef
@@ -64,30 +64,88 @@ $(eval $(call stage_rules,pdn,part,floorplan-part,PART_BUILD,3_pdn,2_floorplan,p
 $(eval $(call stage_rules,place,part,pdn-part,PART_BUILD,4_place,3_pdn,pae_part))
 $(eval $(call stage_rules,repair,part,place-part,PART_BUILD,5_repair,4_place,pae_part))
 $(eval $(call stage_rules,cts,part,repair-part,PART_BUILD,6_cts,5_repair,pae_part))
-$(eval $(call stage_rules,floorplan,top,synth-top,TOP_BUILD,2_floorplan,1_synth,pae_top))
-$(eval $(call stage_rules,pdn,top,floorplan-top,TOP_BUILD,3_pdn,2_floorplan,pae_top))
-$(eval $(call stage_rules,place,top,pdn-top,TOP_BUILD,4_place,3_pdn,pae_top))
-$(eval $(call stage_rules,repair,top,place-top,TOP_BUILD,5_repair,4_place,pae_top))
+$(eval $(call stage_rules,groute,part,cts-part,PART_BUILD,7_groute,6_cts,pae_part))
+$(eval $(call stage_rules,droute,part,groute-part,PART_BUILD,8_route,7_groute,pae_part))
+$(eval $(call stage_rules,final,part,droute-part,PART_BUILD,final,8_route,pae_part,flow/scripts/gds.py))
+# The top's stages also read the partition's views.
+PART_VIEWS = $(PART_BUILD)/pae_part.lef $(PART_BUILD)/pae_part_slow.lib $(PART_BUILD)/pae_part_fast.lib
+$(eval $(call stage_rules,floorplan,top,synth-top abstract-lib-part,TOP_BUILD,2_floorplan,1_synth,pae_top,$(PART_VIEWS)))
+$(eval $(call stage_rules,pdn,top,floorplan-top,TOP_BUILD,3_pdn,2_floorplan,pae_top,$(PART_VIEWS)))
+$(eval $(call stage_rules,place,top,pdn-top,TOP_BUILD,4_place,3_pdn,pae_top,$(PART_VIEWS)))
+$(eval $(call stage_rules,repair,top,place-top,TOP_BUILD,5_repair,4_place,pae_top,$(PART_VIEWS)))
+$(eval $(call stage_rules,trunk,top,repair-top,TOP_BUILD,6_cts,5_repair,pae_top,$(PART_VIEWS)))
+$(eval $(call stage_rules,groute,top,trunk-top,TOP_BUILD,7_groute,6_cts,pae_top,$(PART_VIEWS)))
+$(eval $(call stage_rules,droute,top,groute-top,TOP_BUILD,8_route,7_groute,pae_top,$(PART_VIEWS)))
+$(eval $(call stage_rules,final,top,droute-top,TOP_BUILD,final,8_route,pae_top,$(PART_VIEWS) \
+  $(PART_BUILD)/final.gds flow/scripts/gds.py))
 
 # Partition views
 # Each corner's Liberty is written in a session of its own, because with
 # several corners loaded every view gets the slow corner's clock-to-output.
 # The top's flow reads the slow and fast views, sign-off the typical one too.
-ABSTRACT_INPUTS = $(PART_BUILD)/5_repair.odb flow/scripts/load.tcl flow/scripts/abstract.tcl \
+# The abstract is written from the final database; ABSTRACT_STAGE=5_repair
+# writes it from the placed one, which is enough to synthesize the top.
+ABSTRACT_STAGE ?= final
+ABSTRACT_SOURCE = $(if $(filter final,$(ABSTRACT_STAGE)),final-part,repair-part)
+ABSTRACT_RUN = bash -o pipefail -c 'DESIGN=$(1) BUILD=$(2) STAGE=$(3) $(4) \
+  $(OPENROAD) flow/scripts/abstract.tcl |& tee $(2)/abstract_$(5).log'
+ABSTRACT_SCRIPTS = flow/scripts/load.tcl flow/scripts/abstract.tcl
+PART_ABSTRACT_INPUTS = $(PART_BUILD)/$(ABSTRACT_STAGE).odb $(ABSTRACT_SCRIPTS) \
   constraints/pae_part/flow.sdc constraints/pae_part/ports.sdc
-abstract-part: repair-part
-	$(STAGE) $(PART_BUILD)/abstract_lef.stamp $(ABSTRACT_INPUTS) -- \
-	  bash -o pipefail -c 'DESIGN=pae_part BUILD=$(PART_BUILD) VIEW=lef $(OPENROAD) flow/scripts/abstract.tcl \
-	    |& tee $(PART_BUILD)/abstract_lef.log'
-	$(STAGE) $(PART_BUILD)/abstract_slow.stamp $(ABSTRACT_INPUTS) -- \
-	  bash -o pipefail -c 'DESIGN=pae_part BUILD=$(PART_BUILD) VIEW=liberty CORNER=slow $(OPENROAD) flow/scripts/abstract.tcl \
-	    |& tee $(PART_BUILD)/abstract_slow.log'
-	$(STAGE) $(PART_BUILD)/abstract_fast.stamp $(ABSTRACT_INPUTS) -- \
-	  bash -o pipefail -c 'DESIGN=pae_part BUILD=$(PART_BUILD) VIEW=liberty CORNER=fast $(OPENROAD) flow/scripts/abstract.tcl \
-	    |& tee $(PART_BUILD)/abstract_fast.log'
-	$(STAGE) $(PART_BUILD)/abstract_typ.stamp $(ABSTRACT_INPUTS) -- \
-	  bash -o pipefail -c 'DESIGN=pae_part BUILD=$(PART_BUILD) VIEW=liberty CORNER=typ $(OPENROAD) flow/scripts/abstract.tcl \
-	    |& tee $(PART_BUILD)/abstract_typ.log'
+.PHONY: abstract-lef-part abstract-lib-part
+abstract-lef-part: $(ABSTRACT_SOURCE)
+	$(STAGE) $(PART_BUILD)/abstract_lef.stamp $(PART_ABSTRACT_INPUTS) -- \
+	  $(call ABSTRACT_RUN,pae_part,$(PART_BUILD),$(ABSTRACT_STAGE),VIEW=lef,lef)
+
+abstract-lib-part: final-part
+	for corner in slow fast typ; do \
+	  CORNER=$$corner $(STAGE) $(PART_BUILD)/abstract_$$corner.stamp $(PART_ABSTRACT_INPUTS) -- \
+	    $(call ABSTRACT_RUN,pae_part,$(PART_BUILD),$(ABSTRACT_STAGE),VIEW=liberty,$$CORNER) || exit 1; \
+	done
+
+abstract-part: abstract-lef-part abstract-lib-part
+
+# Hand-off views
+# The top's LEF and Liberty are written as the partition's are. SPEF comes
+# from the flow's extraction, and each mode's SDC from a session that reads
+# it, with every value resolved.
+MODES = func shift mbist
+TOP_ABSTRACT_INPUTS = $(TOP_BUILD)/final.odb $(ABSTRACT_SCRIPTS) constraints/pae_top/flow.sdc \
+  constraints/pae_top/ports.sdc $(PART_VIEWS) $(PART_BUILD)/pae_part_typ.lib
+.PHONY: abstract-top extra-views-part views
+abstract-top: final-top
+	$(STAGE) $(TOP_BUILD)/abstract_lef.stamp $(TOP_ABSTRACT_INPUTS) -- \
+	  $(call ABSTRACT_RUN,pae_top,$(TOP_BUILD),final,VIEW=lef,lef)
+	for corner in slow fast typ; do \
+	  CORNER=$$corner $(STAGE) $(TOP_BUILD)/abstract_$$corner.stamp $(TOP_ABSTRACT_INPUTS) -- \
+	    $(call ABSTRACT_RUN,pae_top,$(TOP_BUILD),final,VIEW=liberty,$$CORNER) || exit 1; \
+	done
+	$(STAGE) $(TOP_BUILD)/abstract_spef.stamp $(TOP_ABSTRACT_INPUTS) -- \
+	  $(call ABSTRACT_RUN,pae_top,$(TOP_BUILD),final,VIEW=spef,spef)
+	for mode in $(MODES); do \
+	  MODE=$$mode $(STAGE) $(TOP_BUILD)/abstract_$$mode.stamp $(TOP_ABSTRACT_INPUTS) constraints/pae_top/$$mode.sdc -- \
+	    $(call ABSTRACT_RUN,pae_top,$(TOP_BUILD),final,VIEW=sdc,$$MODE) || exit 1; \
+	done
+
+extra-views-part: final-part
+	$(STAGE) $(PART_BUILD)/abstract_spef.stamp $(PART_ABSTRACT_INPUTS) -- \
+	  $(call ABSTRACT_RUN,pae_part,$(PART_BUILD),final,VIEW=spef,spef)
+	for mode in $(MODES); do \
+	  MODE=$$mode $(STAGE) $(PART_BUILD)/abstract_$$mode.stamp $(PART_ABSTRACT_INPUTS) constraints/pae_part/$$mode.sdc -- \
+	    $(call ABSTRACT_RUN,pae_part,$(PART_BUILD),final,VIEW=sdc,$$MODE) || exit 1; \
+	done
+
+VIEWS ?= build/views
+views: abstract-part extra-views-part abstract-top
+	rm -rf $(VIEWS)
+	for level in pae_part pae_top; do \
+	  build=$$([ $$level = pae_part ] && echo $(PART_BUILD) || echo $(TOP_BUILD)); \
+	  mkdir -p $(VIEWS)/$$level; \
+	  cp $$build/final.gds $(VIEWS)/$$level/$$level.gds; \
+	  cp $$build/final.v $(VIEWS)/$$level/$$level.v; \
+	  cp $$build/$$level.lef $$build/$$level.spef $$build/$${level}_*.lib $$build/$${level}_*.sdc $(VIEWS)/$$level/; \
+	done
+	ls -l $(VIEWS)/*
 
 # Timing in every sign-off mode
 # Each mode is read in a session of its own, as at sign-off. MODE_STAGE=4_place
@@ -144,4 +202,73 @@ check-xstate:
 	  echo "check-xstate: the damaged RTL failed, as it must"; \
 	fi
 
+# Flat timing across the hierarchy
+# The partition's SPEF is damaged first, and that run must stop on the nets
+# left without parasitics. The real run then reads the sign-off netlists and
+# SPEF, or the files named in FLAT_ARGS.
+FLAT_ARGS ?=
+
+check-flat:
+	status=0; FLOW_HOME=$(FLOW_HOME) python3 tests/flat/run_flat.py $(FLAT_ARGS) --bad-input || status=$$?; \
+	if [ $$status -ne 2 ] || ! grep -q "loaded nets without parasitics" build/flat/bad_input/flat_timing.txt; then \
+	  echo "check-flat: the damaged SPEF did not fail on missing parasitics (status $$status)"; exit 1; \
+	fi; \
+	echo "check-flat: the damaged SPEF failed, as it must"
+	FLOW_HOME=$(FLOW_HOME) python3 tests/flat/run_flat.py $(FLAT_ARGS)
+
+# Clock trunk width
+# A copy of the routed top with the trunk rule at default width must fail on
+# width, with status 1, before the real database is judged.
+TRUNK_ODB ?= $(TOP_BUILD)/final.odb
+
+check-trunk:
+	ODB=$(TRUNK_ODB) BAD_ODB=build/trunk/narrowed.odb $(OPENROAD_CHECK) tests/trunk/narrow_trunk.tcl
+	status=0; LEVEL=top ODB=build/trunk/narrowed.odb RESULT=build/trunk/trunk_narrowed.txt \
+	  $(OPENROAD_CHECK) tests/trunk/check_trunk.tcl || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^failure .* under 2x" build/trunk/trunk_narrowed.txt; then \
+	  echo "check-trunk: the narrowed trunk did not fail on width (status $$status)"; exit 1; \
+	fi; \
+	echo "check-trunk: the narrowed trunk failed, as it must"
+	LEVEL=top ODB=$(TRUNK_ODB) RESULT=build/trunk/trunk_top.txt $(OPENROAD_CHECK) tests/trunk/check_trunk.tcl
+
+.PHONY: check-flat check-trunk
+
+# Scan shift simulation of the final netlists
+# The damaged case must fail on a chain, with status 1. A run that cannot
+# complete, with status 2, does not count as that failure.
+SCAN_PART ?= $(PART_BUILD)/final.odb
+SCAN_TOP ?= $(TOP_BUILD)/final.odb
+SCAN_ARGS = --part $(SCAN_PART) --top $(SCAN_TOP)
+
+check-scan:
+	python3 tests/scan/run_scan.py $(SCAN_ARGS)
+	status=0; python3 tests/scan/run_scan.py $(SCAN_ARGS) --bad-input || status=$$?; \
+	if [ $$status -eq 0 ]; then \
+	  echo "check-scan: the damaged netlist passed"; exit 1; \
+	elif [ $$status -ne 1 ]; then \
+	  echo "check-scan: the damaged netlist could not be checked"; exit 1; \
+	else \
+	  echo "check-scan: the damaged netlist failed, as it must"; \
+	fi
+
+.PHONY: check-scan
+
 .PHONY: check-floorplan check-floorplan-top check-xstate
+
+# Full sign-off
+# Both levels are built to GDS with their views, then judged by the sign-off
+# command and by the project's own checks. A sign-off verdict of FAIL stops
+# nothing, so that every check still runs, but make signoff fails at the end.
+.PHONY: signoff
+signoff: views
+	status=0; \
+	signoff run signoff/pae_part.toml --out build/signoff/pae_part || status=1; \
+	signoff run signoff/pae_top.toml --out build/signoff/pae_top || status=1; \
+	tests/own_checks.sh || status=1; \
+	exit $$status
+
+# Supply sources of the partition's IR analysis
+# The committed signoff/pae_part.sources.toml is written from the power grid.
+.PHONY: sources-part
+sources-part: pdn-part
+	ODB=$(PART_BUILD)/3_pdn.odb SOURCES=signoff/pae_part.sources.toml $(OPENROAD_CHECK) flow/scripts/sources.tcl

@@ -1,4 +1,4 @@
-include = "signoff/pae_part.limits.toml"
+include = ["signoff/pae_part.limits.toml", "signoff/pae_part.sources.toml"]
 design = "designs/pae_part.json"
 
 [files]

@@ -47,7 +47,7 @@ step floorplan_part make check-floorplan
 step early_part signoff run signoff/pae_part.toml -j 8 --early build/pae_part/5_repair.odb --out build/ci/early_part
 
 # top from its synthesized netlist
-step synth_top make synth-top
+step synth_top make synth-top ABSTRACT_STAGE=5_repair
 step early_top signoff run signoff/pae_top.toml -j 8 --early build/pae_top/1_synth.v --out build/ci/early_top
 
 echo "failed steps:${failures:- none}"

@@ -14,7 +14,7 @@ proc step {text} {
 # Read the corners
 # A session for one corner's timing view names it in CORNER. The SRAM's fast
 # view is characterised at -55 C, the cells' at -40 C. The typical corner
-# serves only the partition's view for power at sign-off.
+# serves the timing views for power at sign-off.
 set corners {slow fast}
 if {[info exists ::env(CORNER)]} {
   set corners [list $::env(CORNER)]
@@ -30,6 +30,7 @@ if {$design eq "pae_part"} {
 } else {
   dict lappend liberty slow $::env(PART_BUILD)/pae_part_slow.lib
   dict lappend liberty fast $::env(PART_BUILD)/pae_part_fast.lib
+  dict lappend liberty typ $::env(PART_BUILD)/pae_part_typ.lib
 }
 step "reading corners $corners"
 define_corners {*}$corners
@@ -289,4 +290,82 @@ proc stitch_chains {chains} {
       puts "chain $in -> $out: [llength $order] flops on $clock"
     }
   }
+}
+
+# Save a picture of the routing demand
+# The global router's guides longer than a gcell are counted in each gcell
+# that they cross, per direction, as a share of the tracks of the signal
+# layers that run that way.
+proc save_congestion_image {name bottom_layer top_layer} {
+  step "writing $name.png"
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set grid [$block getGCellGrid]
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set size [expr {[lindex $xs 1] - [lindex $xs 0]}]
+  set columns [llength $xs]
+  set rows [llength $ys]
+
+  set capacity(HORIZONTAL) 0.0
+  set capacity(VERTICAL) 0.0
+  set inside 0
+  foreach layer [$tech getLayers] {
+    if {[$layer getType] ne "ROUTING"} continue
+    if {[$layer getName] eq $bottom_layer} {
+      set inside 1
+    }
+    if {$inside} {
+      set direction [$layer getDirection]
+      set capacity($direction) [expr {$capacity($direction) + double($size) / [$layer getPitch]}]
+    }
+    if {[$layer getName] eq $top_layer} {
+      set inside 0
+    }
+  }
+
+  array set demand {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    foreach guide [$net getGuides] {
+      set direction [[$guide getLayer] getDirection]
+      set box [$guide getBox]
+      set length [expr {$direction eq "HORIZONTAL" ? [$box dx] : [$box dy]}]
+      if {$length <= $size} continue
+      for {set column [expr {[$box xMin] / $size}]} {$column * $size < [$box xMax]} {incr column} {
+        for {set row [expr {[$box yMin] / $size}]} {$row * $size < [$box yMax]} {incr row} {
+          set key $column,$row,$direction
+          if {[info exists demand($key)]} {
+            incr demand($key)
+          } else {
+            set demand($key) 1
+          }
+        }
+      }
+    }
+  }
+
+  array set macro {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    for {set column [expr {[$box xMin] / $size}]} {$column * $size < [$box xMax]} {incr column} {
+      for {set row [expr {[$box yMin] / $size}]} {$row * $size < [$box yMax]} {incr row} {
+        set macro($column,$row) 1
+      }
+    }
+  }
+
+  set table $::build/reports/$name.txt
+  set out [open $table w]
+  puts $out "bins $columns $rows $capacity(HORIZONTAL) $capacity(VERTICAL)"
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set horizontal [expr {[info exists demand($column,$row,HORIZONTAL)] ? $demand($column,$row,HORIZONTAL) : 0}]
+      set vertical [expr {[info exists demand($column,$row,VERTICAL)] ? $demand($column,$row,VERTICAL) : 0}]
+      puts $out "$column $row $horizontal $vertical [info exists macro($column,$row)]"
+    }
+  }
+  close $out
+  exec python3 flow/scripts/congestion.py $table $::build/$name.png >@ stdout
 }

@@ -6,8 +6,10 @@ set_kit_rules
 read_constraints
 
 # Place the cells
+# Routability mode spreads the cells at the mouths of the macro channels,
+# where the port wiring meets the datapath.
 step "global placement"
-global_placement -density 0.60 -timing_driven -pad_left 1 -pad_right 1
+global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
 # Stitch the chains while the flops are where they will stay
 source flow/$design/scan.tcl

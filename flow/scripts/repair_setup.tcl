@@ -5,7 +5,7 @@
 # then fail on it. The chains are removed, never with an empty list, since
 # remove_buffers then strips every buffer, the clock tree too, and the paths
 # are repaired again by sizing alone.
-proc repair_setup_paths {} {
+proc repair_setup_paths {{parasitics -placement}} {
   step "repairing setup"
   repair_timing -setup -repair_tns 100
 
@@ -24,7 +24,7 @@ proc repair_setup_paths {} {
   puts "[llength $chained] rebuffer cells in chains"
   if {[llength $chained]} {
     remove_buffers {*}$chained
-    estimate_parasitics -placement
+    estimate_parasitics $parasitics
     repair_timing -setup -skip_buffering -repair_tns 100
   }
 }

@@ -1,0 +1,42 @@
+# Detailed routing stage
+
+source flow/scripts/load.tcl
+read_stage 7_groute
+set_kit_rules
+set ::clock_tree_built 1
+set top_layer [expr {$design eq "pae_part" ? "Metal5" : "TopMetal1"}]
+
+# Route in four passes
+# The partition's router passes took 5 to 10 minutes each and removed
+# about a fifth of the violations each, so the stage stops after four and
+# leaves the rest listed in its report.
+step "detailed routing"
+set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+detailed_route -output_drc $build/reports/8_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 4 -verbose 1
+
+# Repair antennas left after routing
+# The fill makes way for the diodes, and one round reroutes the nets with
+# new diodes in three passes.
+for {set round 1} {$round <= 1} {incr round} {
+  step "checking antennas, round $round"
+  if {![check_antennas -report_file $build/reports/8_route_antennas.txt]} {
+    break
+  }
+  remove_fillers
+  set repaired [repair_antennas -ratio_margin 10]
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  if {!$repaired} {
+    break
+  }
+  detailed_route -output_drc $build/reports/8_route_drc.rpt -droute_end_iter 3 -verbose 1
+}
+
+global_connect
+check_cells
+read_constraints func
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_timing 8_route
+write_stage 8_route
+save_layout_image 8_route

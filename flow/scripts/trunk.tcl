@@ -1,0 +1,334 @@
+# Top clock trunk and tree stage
+
+source flow/scripts/load.tcl
+read_stage 5_repair
+set_kit_rules
+read_constraints
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# Find the clock entry and the partitions' clock pins
+proc pin_center {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set clk_net [[$block findBTerm clk] getNet]
+lassign [pin_center [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]] entry_x entry_y
+set part_pins {}
+foreach name {u_part0 u_part1 u_part2 u_part3} {
+  lappend part_pins [[$block findInst $name] findITerm clk]
+}
+set pin_xs [lmap iterm $part_pins {lindex [pin_center [$iterm getBBox]] 0}]
+set pin_y [lindex [pin_center [[lindex $part_pins 0] getBBox]] 1]
+
+# Lay out the trunk
+# The root sits midway between the two branch points, each branch point
+# midway between its two partitions' pins, and a repeater halves each half
+# of the trunk, so every partition pin sees the same four segments of about
+# 830 um. The trunk runs along the middle of the strip, and each leaf buffer
+# sits below its partition's pin.
+set core [$block getCoreArea]
+set trunk_y [expr {([$core yMin] + $pin_y) / 2}]
+set leaf_y [expr {$pin_y - int(20 * $dbu)}]
+set west_x [expr {([lindex $pin_xs 0] + [lindex $pin_xs 1]) / 2}]
+set east_x [expr {([lindex $pin_xs 2] + [lindex $pin_xs 3]) / 2}]
+set root_x [expr {($west_x + $east_x) / 2}]
+set buffer [[ord::get_db] findMaster sg13g2_buf_16]
+set trunk_cells {}
+proc trunk_buffer {name x y} {
+  set inst [odb::dbInst_create $::block $::buffer $name]
+  $inst setLocation [expr {$x - [$::buffer getWidth] / 2}] $y
+  $inst setPlacementStatus PLACED
+  lappend ::trunk_cells $inst
+  return $inst
+}
+proc trunk_net {name driver loads} {
+  set net [odb::dbNet_create $::block $name]
+  $net setSigType CLOCK
+  [$driver findITerm X] connect $net
+  foreach load $loads {
+    $load connect $net
+  }
+  return $net
+}
+step "building the clock trunk"
+set root [trunk_buffer clk_trunk_root $root_x $trunk_y]
+set west_mid [trunk_buffer clk_trunk_west [expr {($root_x + $west_x) / 2}] $trunk_y]
+set east_mid [trunk_buffer clk_trunk_east [expr {($root_x + $east_x) / 2}] $trunk_y]
+set west_branch [trunk_buffer clk_branch_west $west_x $trunk_y]
+set east_branch [trunk_buffer clk_branch_east $east_x $trunk_y]
+set leaves {}
+foreach iterm $part_pins x $pin_xs index {0 1 2 3} {
+  $iterm disconnect
+  lappend leaves [trunk_buffer clk_leaf_part$index $x $leaf_y]
+}
+
+# Move the top's own sinks off the entry net
+# The registers hang on clk_top and the clock gates on clk_gates, each
+# behind a buffer of its own on the trunk, so that every gated group and the
+# ungated registers can later be delayed apart from the rest.
+set top_net [odb::dbNet_create $block clk_top]
+$top_net setSigType CLOCK
+set gate_net [odb::dbNet_create $block clk_gates]
+$gate_net setSigType CLOCK
+foreach iterm [$clk_net getITerms] {
+  set target [expr {[string match sg13g2_slgcp* [[[$iterm getInst] getMaster] getName]] ? $gate_net : $top_net}]
+  $iterm disconnect
+  $iterm connect $target
+}
+[$root findITerm A] connect $clk_net
+set delay_head [trunk_buffer clk_delay_0 [expr {$root_x - int(20 * $dbu)}] $trunk_y]
+[$delay_head findITerm X] connect $top_net
+set gate_head [trunk_buffer clk_gate_feed [expr {$root_x + int(20 * $dbu)}] $trunk_y]
+[$gate_head findITerm X] connect $gate_net
+
+set trunk_nets [list $clk_net]
+lappend trunk_nets [trunk_net clk_trunk $root [lmap inst [list $west_mid $east_mid $delay_head $gate_head] {$inst findITerm A}]]
+lappend trunk_nets [trunk_net clk_trunk_west $west_mid [list [$west_branch findITerm A]]]
+lappend trunk_nets [trunk_net clk_trunk_east $east_mid [list [$east_branch findITerm A]]]
+lappend trunk_nets [trunk_net clk_branch_west $west_branch [lmap inst [lrange $leaves 0 1] {$inst findITerm A}]]
+lappend trunk_nets [trunk_net clk_branch_east $east_branch [lmap inst [lrange $leaves 2 3] {$inst findITerm A}]]
+foreach leaf $leaves iterm $part_pins index {0 1 2 3} {
+  lappend trunk_nets [trunk_net clk_part$index $leaf [list $iterm]]
+}
+foreach inst $trunk_cells {
+  puts [format "%-18s at %8.2f %7.2f um" [$inst getName] \
+    [expr {double([lindex [$inst getLocation] 0]) / $dbu}] [expr {double([lindex [$inst getLocation] 1]) / $dbu}]]
+}
+
+# Widen the trunk
+# Every trunk net takes twice the minimum width and spacing on every layer.
+create_ndr -name clock_trunk -spacing {*2} -width {*2}
+foreach net $trunk_nets {
+  assign_ndr -ndr clock_trunk -net [$net getName]
+}
+
+# Legalize the trunk buffers and fix them
+detailed_placement
+foreach inst $trunk_cells {
+  $inst setPlacementStatus FIRM
+}
+global_connect
+
+# Build the trees of the top's own registers
+# Only the nets named here get a tree, so the trunk stays as built. Every
+# clock gate's output net is named too, since a net behind a gate gets a
+# tree only if it is listed. The names go over as one string, because the
+# builder looks up the database names, escapes included.
+set gates {}
+set tree_nets [list clk_top clk_gates hclk]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set gated [[$inst findITerm GCLK] getNet]
+  if {$gated ne "NULL"} {
+    lappend tree_nets [$gated getName]
+  }
+  if {[[$inst findITerm CLK] getNet] eq $gate_net} {
+    lappend gates $inst
+  }
+}
+puts "tree nets: [llength $tree_nets], gates on clk: [llength $gates]"
+
+# Move each clock gate to the middle of its registers
+# The placer leaves a gate by its enable logic, up to 700 um from the
+# registers that it clocks, and the gated tree then starts with a string of
+# repeaters.
+foreach gate $gates {
+  set xs {}
+  set ys {}
+  foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} continue
+  $gate setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+detailed_placement
+
+# Buffer the trees every 250 um
+# The strip is 6.6 mm long, and a repeater every 100 um added about 0.1 ns
+# each. sg13g2_buf_16 drives 250 um of Metal3 well within the slew limit.
+step "building the register trees"
+clock_tree_synthesis -clk_nets [join $tree_nets] -sink_clustering_enable -sink_clustering_size 8 \
+  -sink_clustering_max_diameter 60 -distance_between_buffers 250 -apply_ndr none
+detailed_placement
+global_connect
+
+# Read the partition's internal insertion
+# The partition's timing view gives the spread of its internal insertion at
+# the clock pin, at the slow corner.
+set view [open $::env(PART_BUILD)/pae_part_slow.lib]
+set text [read $view]
+close $view
+if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> inner_min] ||
+    ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> inner_max]} {
+  error "trunk: the partition's slow view has no clock tree path"
+}
+set inner [expr {($inner_min + $inner_max) / 2}]
+
+# Group the top's registers by their clock gate
+# A register is traced up its clock tree to the first clock gate, or to
+# clk_top for the ungated ones.
+proc clock_group {iterm} {
+  set net [$iterm getNet]
+  while {[$net getName] ne "clk_top"} {
+    set driver NULL
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq "NULL"} {
+      error "trunk: clock net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {[string match sg13g2_slgcp* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return clk_top
+}
+
+set ::clock_tree_built 1
+read_constraints func
+estimate_parasitics -placement
+set groups [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "pae_part" ||
+      "clk" ni [get_property [get_property $pin clocks] full_name]} continue
+  dict lappend groups [clock_group [sta::sta_to_db_pin $pin]] $pin
+}
+
+# Measure the mean clock arrival of a set of pins
+# Arrivals are read from the timing graph, which netlist edits leave stale.
+proc mean_arrival {pins} {
+  sta::find_timing_cmd 1
+  set times {}
+  foreach pin $pins {
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp {^\S+ slow \S+ clk \^ \(clock prop\)} [$path tag]]} {
+        lappend times [sta::time_sta_ui [$path arrival]]
+      }
+    }
+    $paths finish
+  }
+  if {![llength $times]} {
+    error "trunk: no clock arrival found at [llength $pins] pins"
+  }
+  expr {[tcl::mathop::+ {*}$times] / [llength $times]}
+}
+
+# Find a pin of a cell by its library name
+proc cell_pin {cell name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $name} {
+      return $pin
+    }
+  }
+  error "trunk: [get_full_name $cell] has no pin $name"
+}
+
+# Grow a delay chain in front of a pin
+# Each sg13g2_buf_4 with its short wire adds about 0.12 ns at the slow
+# corner. The chain's nets take the trunk rule where the chain lies on the
+# trunk. insert_buffer makes each name unique with a number of its own.
+set chain_count 0
+proc grow_chain {load_pin delay x y rule} {
+  set count [expr {int(round($delay / 0.12))}]
+  for {set index 0} {$index < $count} {incr index} {
+    set name clk_delay_[incr ::chain_count]
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load_pin \
+      -location [list [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}]] \
+      -buffer_name $name -net_name ${name}_net]
+    if {$rule} {
+      assign_ndr -ndr clock_trunk -net [[[[sta::sta_to_db_inst $buffer] findITerm X] getNet] getName]
+    }
+    set load_pin [cell_pin $buffer A]
+    set x [expr {$x - int(4 * $::dbu)}]
+  }
+  return $count
+}
+
+# Index the clock gates by their database names
+set gate_cells [dict create]
+foreach cell [get_cells -hier -filter "ref_name == sg13g2_slgcp_1"] {
+  dict set gate_cells [[sta::sta_to_db_inst $cell] getName] $cell
+}
+
+# Match every group to the latest one
+# The partitions' registers see their pin arrival plus the middle of their
+# internal insertion. Each top group is delayed at its gate, the ungated
+# registers at clk_delay_0, and the partitions on both trunk halves. Two
+# passes are made, because the first chain lengths are estimates.
+set part_pins [get_pins u_part*/clk]
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set means [dict create partitions [expr {[mean_arrival $part_pins] + $inner}]]
+  dict for {group pins} $groups {
+    dict set means $group [mean_arrival $pins]
+  }
+  set target [tcl::mathfunc::max {*}[dict values $means]]
+  puts [format "pass %d: target %.3f ns (partition pins plus %.3f ns inside)" $pass $target $inner]
+  dict for {group mean} $means {
+    set delay [expr {$target - $mean}]
+    if {$group eq "partitions"} {
+      set added 0
+      foreach mid [list $west_mid $east_mid] {
+        lassign [$mid getLocation] x y
+        set added [grow_chain [get_pins [$mid getName]/A] $delay [expr {$x - int(8 * $dbu)}] $y 1]
+      }
+    } elseif {$group eq "clk_top"} {
+      lassign [$delay_head getLocation] x y
+      set added [grow_chain [get_pins clk_delay_0/A] $delay [expr {$x - int(8 * $dbu)}] $y 0]
+    } else {
+      set gate [$block findInst $group]
+      lassign [$gate getLocation] x y
+      set added [grow_chain [cell_pin [dict get $gate_cells $group] CLK] $delay $x $y 0]
+    }
+    puts [format "  %-40s %.3f ns, %d buffers added" $group $mean $added]
+  }
+  read_constraints func
+  estimate_parasitics -placement
+}
+detailed_placement
+global_connect
+estimate_parasitics -placement
+dict for {group pins} $groups {
+  puts [format "  %-40s %.3f ns" $group [mean_arrival $pins]]
+}
+puts [format "  %-40s %.3f ns" partitions [expr {[mean_arrival $part_pins] + $inner}]]
+report_clock_skew -setup -scenes slow -digits 3
+report_timing 6_cts_before_repair
+
+# Repair setup in the functional mode and hold with the free constraints
+source flow/scripts/repair_setup.tcl
+repair_setup_paths
+step "repairing hold"
+read_constraints
+estimate_parasitics -placement
+repair_timing -hold -hold_margin 0.05 -repair_tns 100
+
+step "legalizing"
+detailed_placement
+read_constraints func
+estimate_parasitics -placement
+repair_timing -setup -skip_buffering -repair_tns 100
+detailed_placement
+global_connect
+check_cells
+check_macros
+check_supplies
+read_constraints
+check_constraints
+
+read_constraints func
+estimate_parasitics -placement
+report_timing 6_cts
+report_clock_skew -setup -scenes slow -digits 3
+write_stage 6_cts
+save_layout_image 6_cts

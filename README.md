@@ -93,13 +93,27 @@ floorplan and scan chains to their targets, synthesizes the top, and runs
 | `make synth-part`, `make synth-top` | Synthesized netlists |
 | `make place-part`, `make repair-part` | Partition placed and repaired |
 | `make cts-part` | Partition clock tree with setup and hold repair |
-| `make abstract-part` | Partition LEF and Liberty for the top |
+| `make groute-part`, `make droute-part` | Partition globally and then fully routed |
+| `make final-part` | Partition database, DEF, netlist and GDS |
+| `make abstract-part` | Partition LEF and Liberty (slow, typical, fast) for the top |
 | `make place-top`, `make repair-top` | Top placed and repaired |
+| `make trunk-top` | Clock trunk to the partitions and the top's own trees |
+| `make groute-top`, `make droute-top`, `make final-top` | Top routed, database, netlist and GDS |
+| `make views` | Hand-off views of both levels in `build/views` |
+| `make signoff` | Both levels to GDS, `signoff run` on each, then the project's checks |
 | `make ci-place` | Partition through global placement, with its hard checks |
-| `make check-floorplan` | Floorplan and scan target check |
+| `make check-floorplan` | Floorplan, utilization and scan target check |
 | `make check-floorplan-top` | The same check at the top |
 | `make check-xstate` | Four-state reset check in Icarus |
+| `make check-scan` | Scan shift simulation through every chain of both final netlists |
+| `make check-flat` | Flat timing across the hierarchy with clock insertion and skew |
+| `make check-em`, `make check-ir` | Supply electromigration and the IR drop of both levels added |
+| `make check-trunk` | Clock trunk width and spacing |
 | `make modes-part`, `make modes-top` | Placed timing in each mode |
+
+Every record in `runs/` was made at the default `THREADS=7`. The global
+router's repair rounds came out differently at 8 threads, so keep the
+default when you compare with a record.
 
 ## Known weaknesses
 
