@@ -99,6 +99,35 @@ shift budgets changed):
 Outline
 -------
 
+The outline is frozen with the RTL (tag ``rtl-freeze``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Width (um)
+     - Height (um)
+     - Area (mm2)
+     - Set by
+   * - ``pae_top``
+     - 6,611.52
+     - 1,322.31
+     - 8.743
+     - four partitions, three 30 um spacings and the margins across, the
+       5:1 aspect up
+   * - ``pae_part``
+     - 1,625.28
+     - 967.68
+     - 1.573
+     - the two SRAMs and the channel that gives the top 5:1 across, 52%
+       standard-cell utilization of the free core up
+
+Inside the top's height, the strip of 147.42 um gives the top's cells 50%
+of its free area, and the supply bands take 102.06 um in the south and
+105.15 um in the north. Each rail is fed at the six taps listed under
+Power grid. A later change of the outline needs a reason from a report, a
+review or a failing test.
+
 Both levels size their outlines from the figures in
 ``flow/scripts/outline.tcl``: the top's 5:1 aspect, its 50% utilization,
 four partitions 30 um apart, supply bands of at least 100 um and a strap
