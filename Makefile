@@ -267,6 +267,26 @@ signoff: views
 	tests/own_checks.sh || status=1; \
 	exit $$status
 
+# Supply electromigration and the IR drop of both levels
+# Each reads sign-off's current and voltage files of both levels. A damaged
+# copy must fail with status 1 before the real files are judged.
+define supply_check
+check-$(1):
+	status=0; python3 tests/supply/check_$(1).py --bad-input || status=$$$$?; \
+	if [ $$$$status -eq 0 ]; then \
+	  echo "check-$(1): the damaged input passed"; exit 1; \
+	elif [ $$$$status -ne 1 ]; then \
+	  echo "check-$(1): the damaged input could not be checked"; exit 1; \
+	else \
+	  echo "check-$(1): the damaged input failed, as it must"; \
+	fi
+	python3 tests/supply/check_$(1).py
+endef
+$(eval $(call supply_check,em))
+$(eval $(call supply_check,ir))
+
+.PHONY: check-em check-ir
+
 # Supply sources of the partition's IR analysis
 # The committed signoff/pae_part.sources.toml is written from the power grid.
 .PHONY: sources-part

@@ -1,16 +1,26 @@
 Top clock trunk and first routing of the top
 ============================================
 
-The top was taken from its repaired placement through ``trunk.tcl``,
-``groute.tcl`` and ``droute.tcl`` at 7 threads. Its partition views came
-from the partition's globally routed database (record r07) with placement
-parasitics, because the partition's detailed routing was still running; so
-the trunk was matched to an internal insertion of 1.94 to 2.44 ns. The
-top's stage stamps were therefore not written, and ``make final-top``
-builds the top again on the final views. The GDS of this record was
-streamed with the final partition views and GDS.
+The top was built from the partition's final views (record r07) through
+``trunk.tcl``, ``groute.tcl``, ``droute.tcl`` and ``final.tcl`` at 7
+threads. The partition's slow view gives an internal insertion of 1.503 to
+1.905 ns at its clock pin.
+
+Two earlier top runs were discarded. The first used views written from the
+partition's globally routed database with placement parasitics, which put
+the internal insertion at 1.94 to 2.44 ns, 0.43 ns above the routed one,
+so its trunk was matched to the wrong target. The second, on the final
+views, named four trunk buffers like the nets that they drive
+(``clk_trunk_west`` and others), and Yosys and Icarus rejected its netlist.
+``trunk.tcl`` now names the buffers ``clk_repeat_*`` and ``clk_split_*``.
+The kept run was made from the second run's placed database with the
+renamed buffers, so its stages 6 to 8 have no stamps, and ``make
+final-top`` builds them again.
 
 .. image:: img/r08_pae_top_congestion.png
+   :width: 90%
+
+.. image:: img/r08_pae_top_routed.png
    :width: 90%
 
 Clock
@@ -32,11 +42,11 @@ group's arrival, in two passes of ``sg13g2_buf_4`` chains.
 
 .. code-block:: text
 
-   pass 1: target 3.342 ns (partition pins plus 2.188 ns inside)
-   pass 2: target 3.457 ns (partition pins plus 2.188 ns inside)
-   after the chains, mean arrival of the 16 top groups: 3.404 to 3.525 ns
-   partitions' registers (pin arrival plus the middle of the view): 3.482 ns
-   6_cts: setup WNS +0.019 ns, TNS 0.0 ns (slow); hold WNS +0.047 ns (fast)
+   pass 1: target 3.311 ns (partition pins plus 1.704 ns inside)
+   pass 2: target 3.463 ns (partition pins plus 1.704 ns inside)
+   after the chains, mean arrival of the 16 top groups: 3.418 to 3.542 ns
+   partitions' registers (pin arrival plus the middle of the view): 3.488 ns
+   6_cts: setup WNS +0.037 ns, TNS 0.0 ns (slow); hold WNS +0.048 ns (fast)
 
 Routing
 -------
@@ -47,15 +57,15 @@ Routing
    * - Stage
      - Figure
    * - Global route
-     - no overflow, 24.6% of the resources
+     - no overflow, 25.3% of the resources
    * - Setup at global route, slow (ns)
-     - -1.488 (global-route estimate, no repair at this stage)
+     - -1.002 (global-route estimate, no repair at this stage)
    * - Detailed route, passes 0 to 4
-     - 22,730, 6,767, 6,157, 181, 42 violations
-   * - Antenna round (after diodes), passes 0 to 3
-     - 31,286, 2,147, 1,562, 247 violations
-   * - Setup and hold after extraction (func)
-     - +2.386 ns slow, -0.215 ns fast
+     - 22,021, 6,794, 6,278, 249, 35 violations
+   * - Antenna round (431 nets), passes 0 to 3
+     - 25,764, 2,495, 1,993, 267 violations
+   * - Setup and hold after the flow's extraction (func)
+     - +2.287 ns slow, -0.107 ns fast
 
 The antenna round made the routing worse at both levels: its diodes went
 into the crowded rows and the router's passes started again from a

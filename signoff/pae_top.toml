@@ -42,3 +42,8 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the flow after synthesis"
+
+# The kit's extra DRC rules run on one core and take over an hour at this
+# size, so the top leaves them out, as a release does above 10,000 cells.
+[decks]
+extra_rules = false

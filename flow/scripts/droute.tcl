@@ -34,9 +34,12 @@ for {set round 1} {$round <= 1} {incr round} {
 
 global_connect
 check_cells
+
+# Write the database before extracting
+# extract_parasitics drops the router's min-area patches from the database.
+write_stage 8_route
+save_layout_image 8_route
 read_constraints func
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 report_timing 8_route
-write_stage 8_route
-save_layout_image 8_route

@@ -52,11 +52,13 @@ proc trunk_net {name driver loads} {
   return $net
 }
 step "building the clock trunk"
+# Name the buffers apart from the nets that they drive, because a Verilog
+# netlist cannot hold an instance and a wire of one name
 set root [trunk_buffer clk_trunk_root $root_x $trunk_y]
-set west_mid [trunk_buffer clk_trunk_west [expr {($root_x + $west_x) / 2}] $trunk_y]
-set east_mid [trunk_buffer clk_trunk_east [expr {($root_x + $east_x) / 2}] $trunk_y]
-set west_branch [trunk_buffer clk_branch_west $west_x $trunk_y]
-set east_branch [trunk_buffer clk_branch_east $east_x $trunk_y]
+set west_mid [trunk_buffer clk_repeat_west [expr {($root_x + $west_x) / 2}] $trunk_y]
+set east_mid [trunk_buffer clk_repeat_east [expr {($root_x + $east_x) / 2}] $trunk_y]
+set west_branch [trunk_buffer clk_split_west $west_x $trunk_y]
+set east_branch [trunk_buffer clk_split_east $east_x $trunk_y]
 set leaves {}
 foreach iterm $part_pins x $pin_xs index {0 1 2 3} {
   $iterm disconnect

@@ -26,6 +26,9 @@ DEFAULTS = {
 MODES = ["func", "shift", "mbist"]
 CORNERS = ["slow", "fast"]
 
+# Sign-off names its SPEF files after the kit's corners
+SPEF_CORNER = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+
 # Kit views by corner
 # The SRAM's fast view is characterised at -55 C and the cells' at -40 C.
 SRAM = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -92,8 +95,8 @@ def session_inputs(arguments, corners):
     need_file("partition netlist", arguments.part_netlist)
     need_file("top netlist", arguments.top_netlist)
     for corner in corners:
-        part_spef = arguments.part_spef.format(corner=corner)
-        top_spef = arguments.top_spef.format(corner=corner)
+        part_spef = arguments.part_spef.format(corner=SPEF_CORNER[corner])
+        top_spef = arguments.top_spef.format(corner=SPEF_CORNER[corner])
         need_file(f"partition {corner} SPEF", part_spef)
         need_file(f"top {corner} SPEF", top_spef)
         inputs[corner] = {

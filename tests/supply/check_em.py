@@ -1,0 +1,313 @@
+#!/usr/bin/env python3
+# Supply electromigration check
+
+import argparse
+import os
+import shutil
+import sys
+from collections import defaultdict
+
+import signoff_files as files
+from signoff_files import CannotRun, say
+
+CURRENT_SCALE = 1.25
+LIMIT_SHARE = 0.35
+WIDTH_CAP_UM = 200.0
+BAD_RATIO = 1.5
+
+
+class Item:
+    def __init__(self, layer, amperes, allowed_ma, size, where, line):
+        self.layer = layer
+        self.amperes = amperes
+        self.allowed_ma = allowed_ma
+        self.size = size
+        self.where = where
+        self.line = line
+        self.link = False
+        self.ratio = CURRENT_SCALE * amperes * 1e3 / allowed_ma
+
+
+def merge_reach(technology, layer, units):
+    # The analysis merges the nodes of one shape that lie within half the
+    # lesser of 10 um and ten track pitches, so a via row's end can sit that
+    # far (in database units) from the cut it stands for.
+    if layer not in technology.pitch:
+        raise CannotRun(f"{technology.path.name} gives {layer} no PITCH")
+    return min(10 * units, 10 * round(technology.pitch[layer] * units)) // 2 + 1
+
+
+def wire_width(supply, layer, start, end, caches):
+    """Width of a resistor in um, and whether it runs onto a cell's pin."""
+    units = supply.units
+    metal = supply.metal[layer]
+    wiring = supply.wiring.get(layer)
+    cells = supply.cell_pins.get(layer)
+    cap = WIDTH_CAP_UM * units
+    if start == end:
+        raise CannotRun(f"a resistor of zero length at {start}")
+
+    def extent(index, point, axis):
+        key = (id(index), round(point[0], 1), round(point[1], 1), axis)
+        if key not in caches:
+            caches[key] = index.extent(point[0], point[1], axis, cap)
+        return caches[key]
+
+    for point in (start, end):
+        if not metal.holds(*point):
+            raise CannotRun(f"the node at ({point[0] / units:.4f}, {point[1] / units:.4f}) lies on no {layer} of the net")
+    axis = 0 if abs(end[0] - start[0]) > abs(end[1] - start[1]) else 1
+    across = 1 - axis
+    low, high = sorted((start[axis], end[axis]))
+    box = (min(start[0], end[0]), min(start[1], end[1]), max(start[0], end[0]), max(start[1], end[1]))
+    stops = sorted({low, high} | {edge for edge in metal.edges(*box, axis) if low < edge < high})
+    samples = [start[axis], end[axis]] + [(first + second) / 2 for first, second in zip(stops, stops[1:])]
+    points = []
+    for sample in samples:
+        share = (sample - start[axis]) / (end[axis] - start[axis])
+        point = [0.0, 0.0]
+        point[axis] = sample
+        point[across] = start[across] + share * (end[across] - start[across])
+        points.append((point, wiring is not None and wiring.holds(*point)))
+
+    # Links onto cell pins
+    # The analysis chains the nodes of a rail through the pin centres of the
+    # cells on it, so rail current appears in resistors that end inside pin
+    # fingers. Such a resistor is judged against the narrowest side of the
+    # wiring that it crosses, since the current stays in the rail.
+    ends_on_cells = [not on and cells is not None and cells.holds(*point) for point, on in points[:2]]
+    crossed = [point for point, on in points if on]
+    if any(ends_on_cells) and crossed:
+        return min(min(extent(wiring, point, 0), extent(wiring, point, 1)) for point in crossed) / units, True
+
+    # Narrowest cross-section along the resistor
+    widths = []
+    for point, on in points:
+        width = extent(wiring if on else metal, point, across)
+        if width is not None:
+            widths.append(width)
+    return min(widths) / units, False
+
+
+def judge_net(supply, rows, technology, where):
+    units = supply.units
+    order = {layer: index for index, layer in enumerate(technology.routing)}
+    items = defaultdict(list)
+    caches = defaultdict(dict)
+    via_rows = []
+    # Judge the wires
+    for line, layer0, x0, y0, layer1, x1, y1, amperes in rows:
+        for layer in (layer0, layer1):
+            if layer not in order:
+                raise CannotRun(f"{where}:{line}: {layer} is no routing layer of {technology.path.name}")
+        start = (round(x0 * units, 1), round(y0 * units, 1))
+        end = (round(x1 * units, 1), round(y1 * units, 1))
+        if layer0 == layer1:
+            if layer0 not in supply.metal:
+                raise CannotRun(f"{where}:{line}: the layout has no {layer0} on {supply.net}")
+            try:
+                width, link = wire_width(supply, layer0, start, end, caches[layer0])
+            except CannotRun as error:
+                raise CannotRun(f"{where}:{line}: {error}") from None
+            allowed = LIMIT_SHARE * technology.limit(layer0) * width
+            item = Item(layer0, amperes, allowed, width, f"{x0:.3f},{y0:.3f}-{x1:.3f},{y1:.3f}", line)
+            item.link = link
+            items[layer0].append(item)
+        else:
+            via_rows.append((line, layer0, start, layer1, end, amperes))
+
+    # Vias, summed over each array
+    # The analysis splits a via array into a few resistors and moves their
+    # ends onto merged nodes, so a row cannot be given a cut count of its
+    # own. Rows are traced back to the arrays whose cuts lie within the merge
+    # reach of both ends, and each array (or cluster of arrays that share
+    # rows) is judged with its summed current over all its cuts.
+    parent = {}
+
+    def root(identity):
+        while parent.setdefault(identity, identity) != identity:
+            parent[identity] = parent[parent[identity]]
+            identity = parent[identity]
+        return identity
+
+    # Trace each row to its arrays
+    traced = []
+    for line, layer0, start, layer1, end, amperes in via_rows:
+        (lower, bottom), (upper, top) = sorted(((layer0, start), (layer1, end)), key=lambda pair: order[pair[0]])
+        cut = technology.between.get((lower, upper))
+        if cut is None:
+            raise CannotRun(f"{where}:{line}: a resistor from {layer0} to {layer1} joins no adjacent layers")
+        reach_top = merge_reach(technology, upper, units)
+        found = [centre for centre in supply.cuts_near(cut, *bottom, merge_reach(technology, lower, units))
+                 if abs(centre[0] - top[0]) <= reach_top and abs(centre[1] - top[1]) <= reach_top]
+        if not found:
+            raise CannotRun(f"{where}:{line}: the {cut} resistor at ({bottom[0] / units:.3f}, {bottom[1] / units:.3f}) "
+                            f"lies near no {cut} cut of the layout, so its cut count is unknown")
+        identities = {centre[2] for centre in found}
+        first = root(next(iter(identities)))
+        for identity in identities:
+            parent[root(identity)] = first
+        traced.append((line, cut, amperes, first))
+
+    # Sum each cluster
+    groups = defaultdict(lambda: {"amperes": 0.0, "lines": [], "cut": None})
+    for line, cut, amperes, identity in traced:
+        group = groups[root(identity)]
+        group["amperes"] += amperes
+        group["lines"].append(line)
+        group["cut"] = cut
+    members = defaultdict(set)
+    for identity in parent:
+        members[root(identity)].add(identity)
+    for key, group in groups.items():
+        placements = [supply.placements[identity] for identity in members[key]]
+        cuts = sum(placement.cuts for placement in placements)
+        x = sum(placement.x for placement in placements) / len(placements) / units
+        y = sum(placement.y for placement in placements) / len(placements) / units
+        allowed = LIMIT_SHARE * technology.limit(group["cut"]) * cuts
+        items[group["cut"]].append(Item(group["cut"], group["amperes"], allowed, cuts,
+                                        f"{x:.3f},{y:.3f}", group["lines"][0]))
+    return items
+
+
+def judge_level(output, technology, only_net=None):
+    report = output.report()
+    layout = output.file("layout/final.def")
+    say(f"{output.design}: reading {files.relative(layout)}")
+    supplies = files.read_layout(layout, technology, output.input_lefs())
+    power = report.get("figures", {}).get("power_mw")
+    if power is not None:
+        say(f"{output.design}: the analysis ran at {power:.4g} mW")
+    judged = {}
+    for net in files.NETS if only_net is None else (only_net,):
+        supply = supplies[net]
+        counts = ", ".join(f"{count} {kind}" for kind, count in sorted(supply.counts.items()))
+        say(f"{output.design} {net}: layout holds {counts}")
+        rows = output.currents(net)
+        where = files.relative(output.folder / f"ir/{net}.current.csv")
+        say(f"{output.design} {net}: judging {len(rows)} resistors of {where}")
+        judged[net] = judge_net(supply, rows, technology, where)
+    return judged
+
+
+def record(design, judged, technology, results):
+    order = {layer: index for index, layer in enumerate(technology.order)}
+    worst = 0.0
+    for net, layers in judged.items():
+        say(f"\n{design} {net}")
+        say(f"  {'layer':10} {'items':>7} {'worst':>7} {'I mA':>9} {'limit mA':>9} {'size':>9}  at")
+        if not layers:
+            raise CannotRun(f"{design} {net}: no resistor was judged")
+        for layer in sorted(layers, key=order.get):
+            items = layers[layer]
+            top = max(items, key=lambda item: item.ratio)
+            size = f"{top.size} cuts" if technology.kind[layer] == "CUT" else f"{top.size:.3f} um"
+            say(f"  {layer:10} {len(items):7d} {top.ratio:7.3f} {top.amperes * 1e3:9.4f} {top.allowed_ma:9.4f} "
+                f"{size:>9}  {top.where} (line {top.line})")
+            key = f"{design}.{net}.{layer}"
+            results.add(f"{key}.items", len(items))
+            results.add(f"{key}.worst_ratio", top.ratio)
+            results.add(f"{key}.worst_current_ma", top.amperes * 1e3)
+            results.add(f"{key}.worst_allowed_ma", top.allowed_ma)
+            if technology.kind[layer] == "CUT":
+                results.add(f"{key}.worst_cuts", top.size)
+            else:
+                results.add(f"{key}.worst_width_um", top.size)
+            results.add(f"{key}.worst_at", top.where)
+            links = sum(item.link for item in items)
+            if links:
+                results.add(f"{key}.cell_pin_links", links)
+                say(f"  {'':10} {links:7d} of them run onto cell pins and are judged against their rail")
+            worst = max(worst, top.ratio)
+    results.add(f"{design}.worst_ratio", worst)
+    return worst
+
+
+def damage(level, technology, target):
+    design, folder = level
+    judged = judge_level(files.SignoffOutput(folder, design), technology, only_net="VDD")["VDD"]
+
+    # Pick the strap nearest its limit on the top layer
+    wires = [layer for layer in judged if technology.kind[layer] == "ROUTING"]
+    if not wires:
+        raise CannotRun(f"{design} VDD has no wire to damage")
+    strap_layer = max(wires, key=technology.routing.index)
+    carrying = [item for item in judged[strap_layer] if item.amperes > 0]
+    if not carrying:
+        raise CannotRun(f"no {strap_layer} strap of {design} VDD carries current")
+    strap = max(carrying, key=lambda item: item.ratio)
+    factor = BAD_RATIO / strap.ratio
+
+    # Write the damaged table in place of its link
+    path = target / "ir" / "VDD.current.csv"
+    source = os.path.realpath(path)
+    path.unlink()
+    with open(source) as reader, open(path, "w") as writer:
+        for line, text in enumerate(reader, 1):
+            if line == strap.line:
+                fields = text.rstrip("\n").split(",")
+                fields[-1] = f"{strap.amperes * factor:.3e}"
+                text = ",".join(fields) + "\n"
+            writer.write(text)
+    say(f"bad input: {design} VDD {strap_layer} strap at {strap.where} (line {strap.line}) carries "
+        f"{strap.amperes * 1e3:.4f} mA, raised {factor:.4g} times")
+
+
+def bad_copies(levels, technology):
+    base = files.fresh_folder(files.OUTPUT / "bad_input" / "em")
+    copies = []
+    for design, folder in levels:
+        source = files.SignoffOutput(folder, design)
+        target = base / design
+        (target / "ir").mkdir(parents=True)
+        (target / "layout").mkdir()
+        shutil.copy(source.file("report.json"), target / "report.json")
+        # The layout and the untouched tables are linked, never copied or written.
+        os.symlink(source.file("layout/final.def").resolve(), target / "layout" / "final.def")
+        for net in files.NETS:
+            os.symlink(source.file(f"ir/{net}.current.csv").resolve(), target / "ir" / f"{net}.current.csv")
+        copies.append((design, target))
+    damage(levels[0], technology, copies[0][1])
+    return copies
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Supply electromigration of both levels against the technology LEF.")
+    parser.add_argument("--part", default=str(files.ROOT / "build/signoff/pae_part"), help="sign-off output of pae_part")
+    parser.add_argument("--top", default=str(files.ROOT / "build/signoff/pae_top"), help="sign-off output of pae_top")
+    parser.add_argument("--level", choices=("both", "part", "top"), default="both")
+    parser.add_argument("--bad-input", action="store_true", help="judge a copy with one strap over its limit")
+    parser.add_argument("--lef", default=str(files.TECH_LEF), help="technology LEF")
+    options = parser.parse_args()
+
+    levels = [(design, folder) for name, design, folder in
+              (("part", "pae_part", options.part), ("top", "pae_top", options.top))
+              if options.level in ("both", name)]
+    base = files.OUTPUT / "bad_input" if options.bad_input else files.OUTPUT
+    results = files.Results(base / "em.txt")
+
+    def judge(results):
+        # Read the limits
+        technology = files.Technology(options.lef)
+        say(f"limits from {technology.path}:")
+        for layer in technology.order:
+            if layer in technology.density:
+                unit = "mA/cut" if technology.kind[layer] == "CUT" else "mA/um"
+                say(f"  {layer:10} {technology.density[layer]} {unit}")
+        say(f"a resistor passes at {CURRENT_SCALE} times its current within {LIMIT_SHARE} times the LEF limit")
+
+        # Judge each level
+        judged_levels = bad_copies(levels, technology) if options.bad_input else levels
+        worst = 0.0
+        for design, folder in judged_levels:
+            output = files.SignoffOutput(folder, design)
+            worst = max(worst, record(design, judge_level(output, technology), technology, results))
+        results.add("worst_ratio", worst)
+        say(f"\nworst ratio {worst:.3f} (at most 1)")
+        return worst <= 1.0
+
+    sys.exit(files.finish(judge, results))
+
+
+if __name__ == "__main__":
+    main()
