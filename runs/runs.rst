@@ -90,3 +90,21 @@ column.
      - not routed
      - not run
      - 
+   * - ``r07_partition_routing``
+     - ``pae_part``
+     - detailed route, 4 passes and an antenna round
+     - -6.937 (sign-off)
+     - -347.5
+     - -0.073
+     - 435 at global route
+     - 23,084 router markers
+     - 528,020
+   * - ``r08_top_trunk_and_routing``
+     - ``pae_top``
+     - detailed route, 5 passes and an antenna round
+     - -1.547 (sign-off)
+     - -175.8
+     - -0.021
+     - 0
+     - 267 router violations
+     - 469,403 after synthesis

@@ -14,38 +14,54 @@ placed four times, with four two-port 512x32 SRAM macros each, and the top
 crossing, the dump gather, the arctangent and coherence lane, range
 unwrapping, the result stream and the memory BIST controller.
 
-![Placed partition, even bank north and odd bank south](runs/img/r05_pae_part_placed.png)
+![Routed partition, even bank north and odd bank south](runs/img/r07_pae_part_routed.png)
 
 ## Status
 
-The RTL, the reference model and the testbench are complete, and both
-levels are placed at 115 MHz with timing met at the slow corner. The
-partition has a first clock tree, which meets hold but misses setup by
-1.026 ns (record r06). The engine is not signed off: the top's clock trunk,
-routing, GDS and the full sign-off run are the next stage, and every open
-item is listed in `signoff/pending`.
+The RTL is frozen (tag `rtl-freeze`): the bench passes every run at both
+levels, coverage is 100% of lines and branches at both, and the mutants
+are caught at 96.7% (partition) and 90% (top). Both levels have been
+taken to GDS and through a full `signoff run` (record r09). Neither is
+signed off. The partition's detailed routing ends with about 23,000
+router markers at the mouths of its macro channels (record r07), and the
+shorts there carry into DRC, LVS and slack at both levels. Every open
+item, with its figure, is listed in `signoff/pending`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.695 ns (115 MHz) | placed setup WNS +0.372 ns (`pae_part`), +0.197 ns (`pae_top`) in func and mbist, slow corner, 5% OCV | r05, commit 6b4218d |
-| Hold, fast corner | 0 ns | -0.216 ns (`pae_part`, before the clock tree), +0.098 ns (`pae_top`) | r05 |
-| Throughput | one sample pair per cycle per partition | 0 input stall cycles in the workload run | testbench `workload`, commit 6b4218d |
+| Core clock, partition | 8.695 ns (115 MHz) | routed setup WNS -6.937 ns at slow on a shorted net, -0.180 ns at typical; 202 endpoints miss | r09 |
+| Core clock, top | 8.695 ns | routed setup WNS -1.547 ns at slow from `smp1_data[15]` into `u_part1`, 278 endpoints | r09 |
+| Hold, fast corner | 0 ns | -0.073 ns (`pae_part`), -0.021 ns at slow, -0.012 ns at fast (`pae_top`) | r09 |
+| Routing and DRC | no marker | 23,084 router markers and 8,047 shorts (`pae_part`), 217 router markers and 89 shorts (`pae_top`) | r07, r08, r09 |
+| Throughput | one sample pair per cycle per partition | 0 input stall cycles in the workload run | testbench `workload` |
 | Dump time | 4,096 / `ATAN_UNITS` cycles | 4,096 cycles with one lane | testbench `workload` |
 | MBIST | under 30,000 cycles, all 16 macros | 22,059 cycles | testbench `mbist` |
-| Outline | 5:1 | 6,611.52 x 1,322.31 um | r03 |
-| Starting utilization | 52% partition, 50% top strip | 52.4%, 50.6% | r03, floorplan check |
-| Channels between partitions | 30 um at most | 30 um | r03 |
-| Cells | about 16,000 per partition, 10,000 at the top | 33,653 and 25,542 after synthesis | r05 |
-| Static IR drop, both levels | 2% at 1.25 x peak | 1.40% (floorplan estimate, not a grid run) | r03 |
-| Clock insertion and skew | 5.1 ns, 0.8 ns across the hierarchy | partition alone 2.23 to 2.74 ns at the flops, no top trunk yet | r06 |
-| Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | within limits by the floorplan estimate, not checked | r03 |
-| Clock trunk width | twice minimum | not built yet | |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | r09 |
+| Outline | 5:1 | 6,611.52 x 1,322.31 um (8.743 mm2), frozen | `floorplan-top` |
+| Starting utilization | 52% partition, 50% top strip | 52.4%, 50.7% | `check-floorplan`, `check-floorplan-top` |
+| Channels between partitions | 30 um at most | 30 um | `floorplan-top` |
+| Cells | about 16,000 per partition, 10,000 at the top | 35,266 and 27,072 after synthesis | r09 |
+| Static IR drop, both levels | 2% at 1.25 x peak | VDD 5.98 mV (0.498%), VSS 4.40 mV (0.367%): pae_part 1.18 and 1.40 mV plus pae_top 3.60 and 2.12 mV at 1x, times 1.25 | r09, `check-ir` |
+| Clock insertion and skew | 5.1 ns, 0.8 ns across the hierarchy | insertion 4.520 ns at slow; skew 1.265 ns at slow and 0.678 ns at fast, because the partition's view understates its internal insertion by 0.5 ns | r09, `check-flat` |
+| Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | worst 0.958 of the allowance (pae_top VDD Metal1 rail), 0.781 at pae_part (VSS Metal1); every strap and via within | r09, `check-em` |
+| Clock trunk width | twice minimum | 7,847.6 um at twice the minimum width and spacing, 54.9 um at minimum at the pins | r08, `check-trunk` |
+| Scan shift | every chain | every chain shifts: 4 of 714 in the partition, 20 at the top | `check-scan` |
+| Four-state reset | no unknown control output | pass | `check-xstate` |
 
 The cell counts are about twice the plan's at both levels, because the
 multipliers and the pipeline registers map to more IHP cells than planned.
 One arctangent lane is built (`ATAN_UNITS` = 1) as the nearest to the
 planned total, and the partition's channel is widened to keep the 5:1
 outline (see `doc/floorplan.rst`).
+
+## RTL freeze
+
+The RTL is frozen at the tag `rtl-freeze`. Its last change made the four
+partitions leave Idle in the same cycle after a disable, which the
+testbench run `disable` had found. The outline in the floorplan section of
+`doc/spec.rst` is frozen with it. A later change to the RTL or the outline
+needs a reason from a report, a review or a failing test, named in its
+commit.
 
 ## Layout of the repository
 
@@ -67,7 +83,11 @@ The flow needs the tools of the chip design machine: OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
 Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 PDK in
 `$PDK_ROOT`. Sign-off is the installed `signoff` command, which the project
-needs and does not ship: only its SIGNOFF PASS signs a level off.
+needs and does not ship: only its SIGNOFF PASS signs a level off. The
+partition's IR analysis is fed at both ends of each TopMetal1 strap, from
+`signoff/pae_part.sources.toml` (written by `make sources-part`). At the
+top the kit's extra DRC rules are left out, as a release does above
+10,000 cells, because they run on one core for over an hour.
 
 Make `build/` a link to a folder outside the checkout (for example under
 `/var/cache`) before a long run. Each flow stage is redone only when the
@@ -80,9 +100,10 @@ bash tests/ci.sh
 ```
 
 It runs the model tests, regenerates the directed cases and compares them,
-runs `signoff run --only lock,design,bench,mutants` on both levels, runs the
+runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, runs the
 four-state reset check, takes the partition through placement, holds its
-floorplan and scan chains to their targets, synthesizes the top, and runs
+floorplan and scan chains to their targets, synthesizes the top against
+the placed partition's LEF, and runs
 `signoff run --early` on both levels. It prints `N passed, N failed` last.
 `.ci/run` installs what it needs and calls it.
 
@@ -136,5 +157,17 @@ default when you compare with a record.
   clock enable survives.
 - The alignment of the four streams after a sync holds only for streams
   fewer than 64 samples apart that run at full rate while discarded.
-- The IR and electromigration figures are estimates on the floorplan, not
-  power-grid runs.
+- The partition's routing is not clean. The cells below the north channel,
+  where the sample inputs fan into `u_xprod`, and above the south channel
+  crowd Metal2 to Metal5, and the detailed router leaves shorts there
+  (record r07). The next floorplan needs a density limit in those two
+  regions.
+- The antenna round after detailed routing made both levels worse, and
+  the partition's `droute.tcl` run lost the router's minimum-area patches
+  because it extracted before writing (fixed, not yet rerun).
+- No timing ECO has been run on a routed database, and the partition has
+  no buffers at its ports.
+- The partition's abstract carries no antenna data, so nets that cross its
+  edge are not protected by diodes at either level.
+- The clock trunk is at twice the minimum width except for 54.9 um of
+  Metal2 at the buffers' and partitions' pins.
