@@ -41,7 +41,7 @@ synth-part:
 	    cp $(PART_ORFS)/1_synth.odb $(PART_ORFS)/1_2_yosys.v $(PART_BUILD)/ && \
 	    mv $(PART_BUILD)/1_2_yosys.v $(PART_BUILD)/1_synth.v'
 
-synth-top: abstract-lef-part
+synth-top: abstract-part
 	$(STAGE) $(TOP_BUILD)/1_synth.stamp $(PART_FILES) $(TOP_FILES) $(PART_RTL) $(TOP_RTL) \
 	  flow/pae_top/config.mk constraints/pae_top/flow.sdc constraints/pae_top/ports.sdc \
 	  $(PART_BUILD)/pae_part.lef -- \
@@ -97,7 +97,7 @@ abstract-lef-part: $(ABSTRACT_SOURCE)
 	$(STAGE) $(PART_BUILD)/abstract_lef.stamp $(PART_ABSTRACT_INPUTS) -- \
 	  $(call ABSTRACT_RUN,pae_part,$(PART_BUILD),$(ABSTRACT_STAGE),VIEW=lef,lef)
 
-abstract-lib-part: final-part
+abstract-lib-part: $(ABSTRACT_SOURCE)
 	for corner in slow fast typ; do \
 	  CORNER=$$corner $(STAGE) $(PART_BUILD)/abstract_$$corner.stamp $(PART_ABSTRACT_INPUTS) -- \
 	    $(call ABSTRACT_RUN,pae_part,$(PART_BUILD),$(ABSTRACT_STAGE),VIEW=liberty,$$CORNER) || exit 1; \

@@ -43,10 +43,16 @@ switch $::env(VIEW) {
     set ::timing_view 1
 
     # Extract the routed wires for the view's corner
+    # A view from a placed database, which only the top's synthesis reads,
+    # takes placement estimates.
     set ::clock_tree_built 1
     read_constraints
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    if {$::env(STAGE) eq "final"} {
+      define_process_corner -ext_model_index 0 X
+      extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    } else {
+      estimate_parasitics -placement
+    }
     set corner $::env(CORNER)
     step "writing ${design}_$corner.lib"
     write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design \

@@ -171,3 +171,8 @@ default when you compare with a record.
   edge are not protected by diodes at either level.
 - The clock trunk is at twice the minimum width except for 54.9 um of
   Metal2 at the buffers' and partitions' pins.
+- The electromigration check judges the rail resistors that end inside a
+  cell's pin finger at the rail's width (0.44 um), because the current
+  stays in the rail. Judged at the finger's width, the top's VDD Metal1
+  ratio would be about 1.6 and the check would fail. Via arrays are judged
+  by their total current, not per cut.
