@@ -85,27 +85,68 @@ foreach inst [[ord::get_db_block] getInsts] {
     [expr {[$box xMax] + $dbu_halo}] [expr {[$box yMax] + $dbu_halo}]
 }
 
-# Thin out the channels between the macros
-# The channels carry every port's wiring in Metal2 to Metal4, so cells may
-# take only half of their area.
-set channel_left [expr {$core_left + $macro_width + $halo}]
-set channel_right [expr {$east_x - $halo}]
-create_blockage -region [list $channel_left $core_bottom $channel_right [expr {$core_bottom + $macro_height}]] \
-  -max_density 50
-create_blockage -region [list $channel_left $north_y $channel_right $core_top] -max_density 50
-
 # Place the pins
 # The sample stream enters on the north edge through the channel between the
 # north macros, and every other port leaves on the south edge through the
-# south channel.
-set channel_west [expr {$core_left + $macro_width}]
-set north_ports [get_ports {smp_*}]
+# south channel. The pins spread evenly over the channel, in bit order,
+# on Metal2 and Metal4 by turns, so that the port wiring fans out over the
+# channel's full width. The channels hold the port cells, placed with the
+# cells.
+set channel_west [expr {$core_left + $macro_width + $halo}]
+set channel_east [expr {$east_x - $halo}]
+proc bit_order {ports} {
+  lsort -command {apply {{a b} {
+    regexp {^([^[]*)(?:\[([0-9]+)\])?$} $a -> a_name a_bit
+    regexp {^([^[]*)(?:\[([0-9]+)\])?$} $b -> b_name b_bit
+    if {$a_name ne $b_name} {
+      return [string compare $a_name $b_name]
+    }
+    expr {($a_bit eq "" ? -1 : $a_bit) - ($b_bit eq "" ? -1 : $b_bit)}
+  }}} $ports
+}
+set north_ports {}
+set south_groups {bist_ coef_ win_ part_ dmp_ scan_ test_ rst_}
 set south_ports {}
 foreach port [concat [all_inputs] [all_outputs]] {
-  if {![string match smp_* [get_full_name $port]]} {
-    lappend south_ports $port
+  set name [get_full_name $port]
+  if {$name eq "clk"} continue
+  if {[string match smp_* $name]} {
+    lappend north_ports $name
   }
 }
-set_io_pin_constraint -pin_names $north_ports -region top:${channel_west}-${east_x}
-set_io_pin_constraint -pin_names $south_ports -region bottom:${channel_west}-${east_x}
-place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
+foreach prefix $south_groups {
+  set group {}
+  foreach port [concat [all_inputs] [all_outputs]] {
+    set name [get_full_name $port]
+    if {[string match $prefix* $name]} {
+      lappend group $name
+    }
+  }
+  lappend south_ports {*}[bit_order $group]
+}
+
+# Put the clock pin amid the south pins
+# It is twice the minimum width on Metal4, so that the top's clock trunk
+# keeps its width into the pin.
+set middle [expr {[llength $south_ports] / 2}]
+set south_ports [linsert $south_ports $middle clk]
+set track 0.48
+foreach {side ports} [list north [bit_order $north_ports] south $south_ports] {
+  set count [llength $ports]
+  set step [expr {($channel_east - $channel_west - 10.0) / $count}]
+  set y [expr {$side eq "north" ? $die_height : 0.0}]
+  set index 0
+  foreach name $ports {
+    set x [expr {round(($channel_west + 5.0 + ($index + 0.5) * $step) / $track) * $track}]
+    set layer [expr {$index % 2 ? "Metal4" : "Metal2"}]
+    set size {0.2 0.72}
+    if {$name eq "clk"} {
+      set layer Metal4
+      set size {0.4 1.44}
+    }
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size \
+      -force_to_die_boundary
+    incr index
+  }
+  puts [format "%s edge: %d pins, %.2f um apart" $side $count $step]
+}

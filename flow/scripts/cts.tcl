@@ -6,6 +6,38 @@ set_kit_rules
 read_constraints
 estimate_parasitics -placement
 
+# Fix each clock gate amid its registers
+# The placer leaves a gate beside its enable logic, some 500 um from the
+# registers that it clocks, and the gated branch then starts with a long
+# wire that the builder cannot balance. Each gate moves to the centroid of
+# its sinks and stays fixed while the tree is built.
+step "moving the clock gates to their registers"
+set block [ord::get_db_block]
+set gates {}
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp* [[$inst getMaster] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  lassign [$inst getLocation] old_x old_y
+  set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+  set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $inst setLocation $x $y
+  lappend gates $inst
+  puts [format "%s: %d sinks, moved %.0f um" [$inst getName] [llength $xs] \
+    [expr {hypot($x - $old_x, $y - $old_y) / 1000.0}]]
+}
+detailed_placement
+foreach gate $gates {
+  $gate setPlacementStatus FIRM
+}
+
 # Build the tree
 # Liberty's fanout limit of 8 binds the tree too, so the leaf clusters hold
 # 8 sinks at most and the root is buffered every 100 um. The macros' clock
@@ -18,6 +50,23 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -apply_ndr none -obstruction_aware
 
 step "legalizing the tree"
+foreach gate $gates {
+  $gate setPlacementStatus PLACED
+}
+
+# Give the clock pin its diode
+# A hardened partition's clock input is joined by the top's wire, as the
+# other inputs, whose diodes the placement stage added.
+set clock_term [$block findBTerm clk]
+if {[$block findInst port_diode_clk] eq "NULL"} {
+  set pin_box [$clock_term getBBox]
+  set core [$block getCoreArea]
+  set diode [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_antennanp] port_diode_clk]
+  [$diode findITerm A] connect [$clock_term getNet]
+  set y [expr {[$pin_box yMin] < [$core yMin] ? [$core yMin] : [$core yMax] - [[$diode getMaster] getHeight]}]
+  $diode setLocation [$pin_box xMin] $y
+  $diode setPlacementStatus PLACED
+}
 detailed_placement
 global_connect
 

@@ -6,18 +6,18 @@ set_kit_rules
 set ::clock_tree_built 1
 set top_layer [expr {$design eq "pae_part" ? "Metal5" : "TopMetal1"}]
 
-# Route in four passes
-# The partition's router passes took 5 to 10 minutes each and removed
-# about a fifth of the violations each, so the stage stops after four and
-# leaves the rest listed in its report.
+# Route
+# The router stops by itself once no violation is left. A run that has not
+# converged after 30 passes is stopped, and its violations are left in the
+# report for the ECO stage to judge.
 step "detailed routing"
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
-detailed_route -output_drc $build/reports/8_route_drc.rpt -drc_report_iter_step 1 -droute_end_iter 4 -verbose 1
+detailed_route -output_drc $build/reports/8_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
 
 # Repair antennas left after routing
-# The fill makes way for the diodes, and one round reroutes the nets with
-# new diodes in three passes.
-for {set round 1} {$round <= 1} {incr round} {
+# The fill makes way for the diodes, and each round reroutes the nets with
+# new diodes.
+for {set round 1} {$round <= 2} {incr round} {
   step "checking antennas, round $round"
   if {![check_antennas -report_file $build/reports/8_route_antennas.txt]} {
     break
@@ -29,7 +29,7 @@ for {set round 1} {$round <= 1} {incr round} {
   if {!$repaired} {
     break
   }
-  detailed_route -output_drc $build/reports/8_route_drc.rpt -droute_end_iter 3 -verbose 1
+  detailed_route -output_drc $build/reports/8_route_drc.rpt -droute_end_iter 20 -verbose 1
 }
 
 global_connect

@@ -7,10 +7,8 @@ set ::clock_tree_built 1
 
 # Set the routing layers
 # The partition routes signals up to Metal5 and leaves TopMetal1 to its
-# supply straps. With only 15% of Metal2 held back and no overflow allowed,
-# the router cleared the channel mouths by detours of up to 2 mm, and the
-# detailed router then stalled at 60,000 violations. These adjustments
-# leave some overflow at the mouths for the detailed router.
+# supply straps. The adjustments hold back the share of each layer that
+# the detailed router needs for pin access and vias.
 set top_layer [expr {$design eq "pae_part" ? "Metal5" : "TopMetal1"}]
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 set_global_routing_layer_adjustment Metal2 0.3
@@ -28,14 +26,42 @@ global_route -congestion_iterations 10 -allow_congestion -verbose \
   -congestion_report_file $build/reports/7_groute_congestion.rpt
 
 # Time the global routes
-# Where congestion is left, the router reports no routes for parasitics
-# (EST-0005), so the estimate falls back to placement. Timing is repaired
-# after detailed routing.
-if {[catch {estimate_parasitics -global_routing} message]} {
-  puts "groute: $message"
-  estimate_parasitics -placement
+# With congestion left, the router reports no routes for parasitics
+# (EST-0005) and the estimate falls back to placement.
+proc estimate_global {} {
+  if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "groute: $message"
+    estimate_parasitics -placement
+    return 0
+  }
+  return 1
 }
+set routed [estimate_global]
 report_timing 7_groute_before_repair
+
+# Repair timing on the global routes
+# Only a route without overflow can be repaired incrementally. Setup is
+# repaired in the functional mode and hold against the free scan inputs,
+# as after the tree.
+if {$routed} {
+  step "repairing timing on the global routes"
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -repair_tns 100
+  read_constraints
+  estimate_parasitics -global_routing
+  repair_timing -hold -hold_margin 0.05 -repair_tns 100
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $build/reports/7_groute_incremental.rpt
+  read_constraints func
+  estimate_parasitics -global_routing
+  report_timing 7_groute_after_repair
+
+  # Repair antennas on the global routes
+  step "repairing antennas"
+  repair_antennas -ratio_margin 10
+  check_antennas -report_file $build/reports/7_groute_antennas.txt
+}
 
 # Fill the rows
 # Fill cells alone, since the kit's decap cells break rule M1.b.
@@ -48,10 +74,7 @@ read_constraints
 check_constraints
 
 read_constraints func
-if {[catch {estimate_parasitics -global_routing} message]} {
-  puts "groute: $message"
-  estimate_parasitics -placement
-}
+estimate_global
 report_timing 7_groute
 write_stage 7_groute
 save_layout_image 7_groute

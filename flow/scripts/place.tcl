@@ -5,11 +5,28 @@ read_stage 3_pdn
 set_kit_rules
 read_constraints
 
+# Fix the port cells behind their pins
+if {[file exists flow/$design/ports.tcl]} {
+  source flow/$design/ports.tcl
+}
+
 # Place the cells
 # Routability mode spreads the cells at the mouths of the macro channels,
 # where the port wiring meets the datapath.
 step "global placement"
 global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -pad_right 1
+
+# Free the port cells and the mouths for legalization
+if {[info exists ::port_cells]} {
+  foreach inst $::port_cells {
+    $inst setPlacementStatus PLACED
+  }
+}
+if {[info exists ::mouth_blockages]} {
+  foreach blockage $::mouth_blockages {
+    odb::dbBlockage_destroy $blockage
+  }
+}
 
 # Stitch the chains while the flops are where they will stay
 source flow/$design/scan.tcl
