@@ -17,8 +17,8 @@ QT_QPA_PLATFORM ?= offscreen
 export THREADS PART_BUILD TOP_BUILD QT_QPA_PLATFORM
 
 .PHONY: synth-part floorplan-part pdn-part place-part repair-part abstract-part
-.PHONY: cts-part groute-part droute-part final-part
-.PHONY: synth-top floorplan-top pdn-top place-top repair-top trunk-top groute-top droute-top final-top
+.PHONY: cts-part groute-part droute-part eco-part final-part
+.PHONY: synth-top floorplan-top pdn-top place-top repair-top trunk-top groute-top droute-top eco-top final-top
 .PHONY: modes-part modes-top ci-place clean-part clean-top
 
 # Synthesis
@@ -66,7 +66,8 @@ $(eval $(call stage_rules,repair,part,place-part,PART_BUILD,5_repair,4_place,pae
 $(eval $(call stage_rules,cts,part,repair-part,PART_BUILD,6_cts,5_repair,pae_part))
 $(eval $(call stage_rules,groute,part,cts-part,PART_BUILD,7_groute,6_cts,pae_part))
 $(eval $(call stage_rules,droute,part,groute-part,PART_BUILD,8_route,7_groute,pae_part))
-$(eval $(call stage_rules,final,part,droute-part,PART_BUILD,final,8_route,pae_part,flow/scripts/gds.py))
+$(eval $(call stage_rules,eco,part,droute-part,PART_BUILD,9_eco,8_route,pae_part))
+$(eval $(call stage_rules,final,part,eco-part,PART_BUILD,final,9_eco,pae_part,flow/scripts/gds.py))
 # The top's stages also read the partition's views.
 PART_VIEWS = $(PART_BUILD)/pae_part.lef $(PART_BUILD)/pae_part_slow.lib $(PART_BUILD)/pae_part_fast.lib
 $(eval $(call stage_rules,floorplan,top,synth-top abstract-lib-part,TOP_BUILD,2_floorplan,1_synth,pae_top,$(PART_VIEWS)))
@@ -76,7 +77,8 @@ $(eval $(call stage_rules,repair,top,place-top,TOP_BUILD,5_repair,4_place,pae_to
 $(eval $(call stage_rules,trunk,top,repair-top,TOP_BUILD,6_cts,5_repair,pae_top,$(PART_VIEWS)))
 $(eval $(call stage_rules,groute,top,trunk-top,TOP_BUILD,7_groute,6_cts,pae_top,$(PART_VIEWS)))
 $(eval $(call stage_rules,droute,top,groute-top,TOP_BUILD,8_route,7_groute,pae_top,$(PART_VIEWS)))
-$(eval $(call stage_rules,final,top,droute-top,TOP_BUILD,final,8_route,pae_top,$(PART_VIEWS) \
+$(eval $(call stage_rules,eco,top,droute-top,TOP_BUILD,9_eco,8_route,pae_top,$(PART_VIEWS)))
+$(eval $(call stage_rules,final,top,eco-top,TOP_BUILD,final,9_eco,pae_top,$(PART_VIEWS) \
   $(PART_BUILD)/final.gds flow/scripts/gds.py))
 
 # Partition views
@@ -106,10 +108,13 @@ abstract-lib-part: $(ABSTRACT_SOURCE)
 abstract-part: abstract-lef-part abstract-lib-part
 
 # Hand-off views
-# The top's LEF and Liberty are written as the partition's are. SPEF comes
-# from the flow's extraction, and each mode's SDC from a session that reads
-# it, with every value resolved.
+# The top's LEF and Liberty are written as the partition's are. Each corner's
+# SPEF comes from the flow's extraction, scaled to the corner as at sign-off.
+# Each mode's SDC is written with every value resolved, by a session that
+# reads the slow and fast SPEF first. The implementation set (flow), against
+# which the partition's views are written, is handed off as well.
 MODES = func shift mbist
+HANDOFF_MODES = flow $(MODES)
 TOP_ABSTRACT_INPUTS = $(TOP_BUILD)/final.odb $(ABSTRACT_SCRIPTS) constraints/pae_top/flow.sdc \
   constraints/pae_top/ports.sdc $(PART_VIEWS) $(PART_BUILD)/pae_part_typ.lib
 .PHONY: abstract-top extra-views-part views
@@ -120,18 +125,24 @@ abstract-top: final-top
 	  CORNER=$$corner $(STAGE) $(TOP_BUILD)/abstract_$$corner.stamp $(TOP_ABSTRACT_INPUTS) -- \
 	    $(call ABSTRACT_RUN,pae_top,$(TOP_BUILD),final,VIEW=liberty,$$CORNER) || exit 1; \
 	done
-	$(STAGE) $(TOP_BUILD)/abstract_spef.stamp $(TOP_ABSTRACT_INPUTS) -- \
-	  $(call ABSTRACT_RUN,pae_top,$(TOP_BUILD),final,VIEW=spef,spef)
-	for mode in $(MODES); do \
-	  MODE=$$mode $(STAGE) $(TOP_BUILD)/abstract_$$mode.stamp $(TOP_ABSTRACT_INPUTS) constraints/pae_top/$$mode.sdc -- \
+	for corner in slow fast typ; do \
+	  CORNER=$$corner $(STAGE) $(TOP_BUILD)/abstract_spef_$$corner.stamp $(TOP_ABSTRACT_INPUTS) -- \
+	    $(call ABSTRACT_RUN,pae_top,$(TOP_BUILD),final,VIEW=spef,spef_$$CORNER) || exit 1; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  MODE=$$mode $(STAGE) $(TOP_BUILD)/abstract_$$mode.stamp $(TOP_ABSTRACT_INPUTS) constraints/pae_top/$$mode.sdc \
+	    $(TOP_BUILD)/pae_top_slow.spef $(TOP_BUILD)/pae_top_fast.spef -- \
 	    $(call ABSTRACT_RUN,pae_top,$(TOP_BUILD),final,VIEW=sdc,$$MODE) || exit 1; \
 	done
 
 extra-views-part: final-part
-	$(STAGE) $(PART_BUILD)/abstract_spef.stamp $(PART_ABSTRACT_INPUTS) -- \
-	  $(call ABSTRACT_RUN,pae_part,$(PART_BUILD),final,VIEW=spef,spef)
-	for mode in $(MODES); do \
-	  MODE=$$mode $(STAGE) $(PART_BUILD)/abstract_$$mode.stamp $(PART_ABSTRACT_INPUTS) constraints/pae_part/$$mode.sdc -- \
+	for corner in slow fast typ; do \
+	  CORNER=$$corner $(STAGE) $(PART_BUILD)/abstract_spef_$$corner.stamp $(PART_ABSTRACT_INPUTS) -- \
+	    $(call ABSTRACT_RUN,pae_part,$(PART_BUILD),final,VIEW=spef,spef_$$CORNER) || exit 1; \
+	done
+	for mode in $(HANDOFF_MODES); do \
+	  MODE=$$mode $(STAGE) $(PART_BUILD)/abstract_$$mode.stamp $(PART_ABSTRACT_INPUTS) constraints/pae_part/$$mode.sdc \
+	    $(PART_BUILD)/pae_part_slow.spef $(PART_BUILD)/pae_part_fast.spef -- \
 	    $(call ABSTRACT_RUN,pae_part,$(PART_BUILD),final,VIEW=sdc,$$MODE) || exit 1; \
 	done
 
@@ -143,7 +154,7 @@ views: abstract-part extra-views-part abstract-top
 	  mkdir -p $(VIEWS)/$$level; \
 	  cp $$build/final.gds $(VIEWS)/$$level/$$level.gds; \
 	  cp $$build/final.v $(VIEWS)/$$level/$$level.v; \
-	  cp $$build/$$level.lef $$build/$$level.spef $$build/$${level}_*.lib $$build/$${level}_*.sdc $(VIEWS)/$$level/; \
+	  cp $$build/$$level.lef $$build/$${level}_*.spef $$build/$${level}_*.lib $$build/$${level}_*.sdc $(VIEWS)/$$level/; \
 	done
 	ls -l $(VIEWS)/*
 
@@ -203,18 +214,35 @@ check-xstate:
 	fi
 
 # Flat timing across the hierarchy
-# The partition's SPEF is damaged first, and that run must stop on the nets
-# left without parasitics. The real run then reads the sign-off netlists and
-# SPEF, or the files named in FLAT_ARGS.
+# Three damaged cases run first. A partition SPEF that lacks nets must stop
+# the run on the nets left without parasitics (status 2). A partition view
+# whose clock tree is 0.4 ns short must miss on its clock tree paths, and a
+# partition SDC that sources the helper and has one budget changed must miss
+# on both counts (status 1). The real run then reads the hand-off views in
+# build/views, or the files named in FLAT_ARGS.
 FLAT_ARGS ?=
+FLAT_OUT ?= build/flat
+FLAT_RUN = FLOW_HOME=$(FLOW_HOME) python3 tests/flat/run_flat.py $(FLAT_ARGS) --out $(FLAT_OUT)
 
 check-flat:
-	status=0; FLOW_HOME=$(FLOW_HOME) python3 tests/flat/run_flat.py $(FLAT_ARGS) --bad-input || status=$$?; \
-	if [ $$status -ne 2 ] || ! grep -q "loaded nets without parasitics" build/flat/bad_input/flat_timing.txt; then \
+	status=0; $(FLAT_RUN) --bad-input || status=$$?; \
+	if [ $$status -ne 2 ] || ! grep -q "loaded nets without parasitics" $(FLAT_OUT)/bad_input/flat_timing.txt; then \
 	  echo "check-flat: the damaged SPEF did not fail on missing parasitics (status $$status)"; exit 1; \
 	fi; \
 	echo "check-flat: the damaged SPEF failed, as it must"
-	FLOW_HOME=$(FLOW_HOME) python3 tests/flat/run_flat.py $(FLAT_ARGS)
+	status=0; $(FLAT_RUN) --stale-view || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^miss view slow min_clock_tree_path" $(FLAT_OUT)/stale_view/flat_timing.txt || \
+	  ! grep -q "^miss view slow max_clock_tree_path" $(FLAT_OUT)/stale_view/flat_timing.txt; then \
+	  echo "check-flat: the stale view did not miss on its clock tree paths (status $$status)"; exit 1; \
+	fi; \
+	echo "check-flat: the stale view failed, as it must"
+	status=0; $(FLAT_RUN) --bad-sdc || status=$$?; \
+	if [ $$status -ne 1 ] || ! grep -q "^miss sdc pae_part func: .* runs source" $(FLAT_OUT)/bad_sdc/flat_timing.txt || \
+	  ! grep -q "^miss sdc pae_part func: the hand-off SDC times" $(FLAT_OUT)/bad_sdc/flat_timing.txt; then \
+	  echo "check-flat: the damaged SDC did not miss on its source line and its budget (status $$status)"; exit 1; \
+	fi; \
+	echo "check-flat: the damaged SDC failed, as it must"
+	$(FLAT_RUN)
 
 # Clock trunk width
 # A copy of the routed top with the trunk rule at default width must fail on

@@ -295,8 +295,34 @@ the partition's core and the high word against the east edge
      - north
 
 Cells are kept off each SRAM and its 10 um halo by placement blockages,
-and the rows under them are cut. The two channels between the SRAMs carry
-the ports' wiring and take cells at half density.
+and the rows under them are cut. The two channels between the SRAMs hold
+the port cells and carry the ports' wiring. Every port has a
+``sg13g2_buf_4`` and every input an ``sg13g2_antennanp`` at its pin, and
+each port whose logic starts or ends in one flop has that flop fixed in
+the channel behind its pin before global placement
+(``flow/pae_part/ports.tcl``). Buffers and diodes take the rows nearest
+the pins, in pin order, and the flops the rows behind them, to 70% of the
+channel's width:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel
+     - Buffers and diodes
+     - Flops
+     - Rows
+   * - North
+     - 103
+     - 52
+     - 9
+   * - South
+     - 224
+     - 151
+     - 24
+
+An earlier floorplan held the channels at half density with a blockage,
+which the detailed placer takes as hard, so they stayed empty and the
+band between the SRAM rows could not be routed (records r07 and r10).
 
 The partitions stand in R0 in a row against the north edge of the top's
 core (``floorplan-top``). A blockage covers each partition and its halo of
@@ -325,7 +351,11 @@ Pins
 ----
 
 Signal pins sit on Metal2 and Metal4 (upright) and Metal3 (across) at
-both levels. TopMetal2 is left to the chip.
+both levels. TopMetal2 is left to the chip. The partition's pins spread
+evenly over the width of their channel, 5 um in from its sides, in order
+of port name and bit, on Metal2 and Metal4 by turns. The clock pin sits
+amid the south pins on Metal4 at twice the minimum width (0.40 x 1.44 um),
+so that the top's clock trunk keeps its width into it.
 
 .. list-table::
    :header-rows: 1
@@ -335,13 +365,16 @@ both levels. TopMetal2 is left to the chip.
      - Edge
      - Span (um)
    * - Partition
-     - ``smp_*``
+     - ``smp_*``, 52 pins 3.93 um apart
      - north
-     - 695.57 to 929.71, the north channel
+     - 710.57 to 914.71, the north channel
    * - Partition
-     - every other port, ``clk`` and ``rst_n`` included
+     - every other port, ``clk`` and ``rst_n`` included, 163 pins 1.25 um
+       apart in the order ``bist_*``, ``coef_*``, ``win_*``, ``part_*``,
+       ``dmp_*``, ``scan_*``, ``test_mode``, ``rst_n``, with ``clk`` in the
+       middle
      - south
-     - 695.57 to 929.71, the south channel
+     - 710.57 to 914.71, the south channel
    * - Top
      - ``smpN_*``
      - north

@@ -158,7 +158,6 @@ foreach inst [$block getInsts] {
   }
 }
 set fixed {}
-set mouths {}
 foreach side {north south} {
   if {![dict exists $groups $side]} continue
 
@@ -175,15 +174,6 @@ foreach side {north south} {
     }
   }
   set capacity [expr {0.7 * ($right - $left)}]
-  set mouth_y [expr {$side eq "north" ? [$core yMax] : [$core yMin]}]
-  foreach box $macros {
-    if {$side eq "north" && [$box yMax] >= [$core yMax]} {
-      set mouth_y [expr {min($mouth_y, [$box yMin] - int($halo * $dbu))}]
-    } elseif {$side eq "south" && [$box yMin] <= [$core yMin]} {
-      set mouth_y [expr {max($mouth_y, [$box yMax] + int($halo * $dbu))}]
-    }
-  }
-  dict set mouths $side [list $left $right $mouth_y]
 
   # Split the cells into buffers and diodes, then flops, by pin order
   set near {}
@@ -230,21 +220,3 @@ foreach side {north south} {
 }
 set ::port_cells $fixed
 
-# Thin the cells at the channel mouths
-# The port wiring leaves each channel into the core here, so global
-# placement keeps the density below the mouths low. The blockages are
-# removed before legalization.
-set mouth_density [expr {[info exists ::env(MOUTH_DENSITY)] ? $::env(MOUTH_DENSITY) : 0}]
-set ::mouth_blockages {}
-if {$mouth_density > 0} {
-  set depth [expr {int(100.0 * $dbu)}]
-  dict for {side mouth} $mouths {
-    lassign $mouth left right mouth_y
-    set bottom [expr {$side eq "north" ? $mouth_y - $depth : $mouth_y}]
-    set wide [expr {int(50.0 * $dbu)}]
-    set blockage [odb::dbBlockage_create $block [expr {$left - $wide}] $bottom [expr {$right + $wide}] \
-      [expr {$bottom + $depth}]]
-    $blockage setMaxDensity $mouth_density
-    lappend ::mouth_blockages $blockage
-  }
-}

@@ -1,7 +1,7 @@
 # Final stage
 
 source flow/scripts/load.tcl
-read_stage 8_route
+read_stage 9_eco
 set_kit_rules
 
 # Write the database, DEF and netlist

@@ -42,8 +42,10 @@ report_timing 7_groute_before_repair
 # Repair timing on the global routes
 # Only a route without overflow can be repaired incrementally. Setup is
 # repaired in the functional mode and hold against the free scan inputs,
-# as after the tree.
-if {$routed} {
+# as after the tree. At the top, the incremental route after hold repair
+# stops with GRT-0232 even where congestion is allowed, so the top is
+# repaired by its ECO stage.
+if {$routed && $design eq "pae_part"} {
   step "repairing timing on the global routes"
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10

@@ -16,15 +16,10 @@ if {[file exists flow/$design/ports.tcl]} {
 step "global placement"
 global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -pad_right 1
 
-# Free the port cells and the mouths for legalization
+# Free the port cells for legalization
 if {[info exists ::port_cells]} {
   foreach inst $::port_cells {
     $inst setPlacementStatus PLACED
-  }
-}
-if {[info exists ::mouth_blockages]} {
-  foreach blockage $::mouth_blockages {
-    odb::dbBlockage_destroy $blockage
   }
 }
 

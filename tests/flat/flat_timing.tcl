@@ -3,6 +3,8 @@
 set corner $::env(FLAT_CORNER)
 set mode $::env(FLAT_MODE)
 set result $::env(FLAT_RESULT)
+set view [expr {[info exists ::env(FLAT_VIEW)] ? $::env(FLAT_VIEW) : ""}]
+set arcs [expr {[info exists ::env(FLAT_ARCS)] && $::env(FLAT_ARCS)}]
 set parts {u_part0 u_part1 u_part2 u_part3}
 set sram RM_IHPSG13_2P_512x32_c2_bm_bist
 
@@ -48,11 +50,17 @@ foreach file [split $::env(FLAT_LIBERTY) ","] {
   quiet_or_fail "Liberty" [list read_liberty $file]
 }
 
-# Link the top with the partition's netlist
-# The partition's Liberty view is never read, so every u_partN must resolve
-# to the partition's own netlist.
-say "reading $::env(FLAT_PART_NETLIST)"
-quiet_or_fail "partition netlist" [list read_verilog $::env(FLAT_PART_NETLIST)]
+# Link the top with the partition's netlist or its view
+# Flat, the partition's Liberty view is never read, so every u_partN must
+# resolve to the partition's own netlist. With FLAT_VIEW the top is timed as
+# its own sign-off times it, with every u_partN a cell of that view.
+if {$view eq ""} {
+  say "reading $::env(FLAT_PART_NETLIST)"
+  quiet_or_fail "partition netlist" [list read_verilog $::env(FLAT_PART_NETLIST)]
+} else {
+  say "reading $view"
+  quiet_or_fail "partition view" [list read_liberty $view]
+}
 say "reading $::env(FLAT_TOP_NETLIST)"
 quiet_or_fail "top netlist" [list read_verilog $::env(FLAT_TOP_NETLIST)]
 quiet_or_fail "link" [list link_design pae_top]
@@ -61,27 +69,55 @@ foreach part $parts {
   if {$cell eq ""} {
     fail "the top has no instance $part"
   }
-  if {![get_property $cell is_hierarchical] || [get_property $cell ref_name] ne "pae_part"} {
+  if {[get_property $cell ref_name] ne "pae_part"} {
+    fail "$part is not a pae_part"
+  }
+  if {$view eq "" && ![get_property $cell is_hierarchical]} {
     fail "$part is not linked to the partition's netlist"
+  }
+  if {$view ne "" && [get_property $cell is_hierarchical]} {
+    fail "$part is not linked to the partition's view"
   }
 }
 say [format "linked pae_top, %d leaf instances, %d s" [llength [get_cells -hier -filter "is_hierarchical == 0"]] \
   [seconds $start]]
 
-# Read the parasitics
-# Every SPEF is read again after the constraints, because set_load on a port
-# is timed wrongly until its net is annotated again. Reading the top's SPEF
-# alone again would drop the partitions' share of the nets that cross into
-# them.
-proc read_parasitics {} {
-  say "reading $::env(FLAT_TOP_SPEF)"
-  quiet_or_fail "top SPEF" [list read_spef $::env(FLAT_TOP_SPEF)]
-  foreach part $::parts {
+# Read the top's constraints
+# The hand-off SDC holds every value resolved, with its clocks propagated.
+set sdc $::env(FLAT_SDC)
+if {![file exists $sdc]} {
+  fail "missing constraints $sdc"
+}
+say "reading $sdc"
+quiet_or_fail "SDC" [list read_sdc $sdc]
+say [format "constraints read, %d s" [seconds $start]]
+foreach name {clk hclk} {
+  set clock [get_clocks -quiet $name]
+  if {$clock eq ""} {
+    fail "clock $name is not defined"
+  }
+  if {![get_property $clock is_propagated]} {
+    fail "clock $name is not propagated"
+  }
+}
+if {[llength [all_clocks]] != 2} {
+  fail "expected the clocks clk and hclk, found [get_object_name [all_clocks]]"
+}
+
+# Read the parasitics once, after the constraints
+# set_load on a port is timed wrongly until its net is annotated again, so
+# the SDC comes first. Reading the SPEF files a second time is no cure. With
+# no timing update between the reads, the timer then counted the partitions'
+# wire capacitance twice, and the top's SPEF read alone drops the
+# partitions' share of the nets that cross into them.
+say "reading $::env(FLAT_TOP_SPEF)"
+quiet_or_fail "top SPEF" [list read_spef $::env(FLAT_TOP_SPEF)]
+if {$view eq ""} {
+  foreach part $parts {
     say "reading $::env(FLAT_PART_SPEF) for $part"
     quiet_or_fail "partition SPEF" [list read_spef -path $part $::env(FLAT_PART_SPEF)]
   }
 }
-read_parasitics
 
 # Count the loaded nets left without parasitics
 # A driver without a wire to any load (an unused input port, a tie or dummy
@@ -149,40 +185,192 @@ proc check_annotation {when} {
 }
 check_annotation "after reading"
 
-# Read the top's constraints
-# ports.sdc takes the port budgets from the mean clock arrival, which needs
-# the propagated clocks.
-set ::clock_tree_built 1
-set constraints $::env(FLAT_CONSTRAINTS)
-foreach file [list $constraints/$mode.sdc $constraints/ports.sdc] {
-  if {![file exists $file]} {
-    fail "missing constraints $file"
-  }
-  say "reading $file"
-  quiet_or_fail "SDC" [list read_sdc $file]
-}
-set_propagated_clock [all_clocks]
-say [format "constraints read, %d s" [seconds $start]]
-foreach name {clk hclk} {
-  set clock [get_clocks -quiet $name]
-  if {$clock eq ""} {
-    fail "clock $name is not defined"
-  }
-  if {![get_property $clock is_propagated]} {
-    fail "clock $name is not propagated"
-  }
-}
-if {[llength [all_clocks]] != 2} {
-  fail "expected the clocks clk and hclk, found [get_object_name [all_clocks]]"
-}
-
-read_parasitics
-check_annotation "after the constraints"
 
 # Check for registers without a clock
 quiet_or_fail "check_setup" {check_setup -verbose -no_clock}
 if {[string trim $::captured] ne ""} {
   fail "registers without a clock"
+}
+
+# Measure the partitions' port timing
+# The views carry no derate, because write_timing_model sets the SDC's
+# derates aside, so the partitions' ports are timed here without derates too.
+# Flat, a port has no timing point of its own: its setup and hold slacks are
+# read at the port net's loads inside the partition, and the arrivals that
+# leave it at the loads outside. With FLAT_VIEW the same figures are read at
+# the view's pins, so that the two sessions can be compared pin by pin.
+proc value {pin property} {
+  set time [get_property $pin $property]
+  if {![string is double -strict $time] || abs($time) > 1e6} {
+    return none
+  }
+  return $time
+}
+
+proc net_pins {pin} {
+  set found {}
+  set pins [$pin connected_pin_iterator]
+  while {[$pins has_next]} {
+    set other [$pins next]
+    if {![get_property $other is_hierarchical]} {
+      lappend found $other
+    }
+  }
+  $pins finish
+  return $found
+}
+
+proc worst {values side} {
+  set known [lsearch -all -inline -not -exact $values none]
+  if {![llength $known]} {
+    return none
+  }
+  return [tcl::mathfunc::$side {*}$known]
+}
+
+proc clock_arrival {pin edge side} {
+  set found ""
+  set mark [expr {$edge eq "rise" ? "\\^" : "v"}]
+  set paths [[lindex [$pin vertices] 0] path_iterator $edge $side]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp "^\\S+ \\S+ \\S+ clk $mark \\(clock prop\\)" [$path tag]]} {
+      set time [sta::time_sta_ui [$path arrival]]
+      if {$found eq "" || ($side eq "max" ? $time > $found : $time < $found)} {
+        set found $time
+      }
+    }
+  }
+  $paths finish
+  return $found
+}
+
+proc measure_ports {out} {
+  sta::worst_slack_cmd max
+  sta::worst_slack_cmd min
+  set clock_sinks {}
+  if {$::view eq ""} {
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+      lappend clock_sinks $pin
+    }
+    foreach pin [get_pins -quiet -hier "*/A_CLK */B_CLK */A_BIST_CLK */B_BIST_CLK"] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq $::sram} {
+        lappend clock_sinks $pin
+      }
+    }
+  }
+  foreach part $::parts {
+    set prefix $part/
+    set ports [get_pins $part/*]
+    set inputs 0
+    set outputs 0
+
+    # Clock arrival at the registers, or at the view's clock pin
+    if {$::view eq ""} {
+      set sinks {}
+      foreach pin $clock_sinks {
+        if {[string match $prefix* [get_full_name $pin]]} {
+          lappend sinks $pin
+        }
+      }
+      foreach edge {rise fall} {
+        set early {}
+        set late {}
+        foreach pin $sinks {
+          lappend early [clock_arrival $pin $edge min]
+          lappend late [clock_arrival $pin $edge max]
+        }
+        if {[llength [lsearch -all -exact $early ""]] == [llength $early]} {
+          fail "clk reaches no register of $part"
+        }
+        puts $out "clock $part $edge early [worst [lsearch -all -inline -not -exact $early {}] min]"
+        puts $out "clock $part $edge late [worst [lsearch -all -inline -not -exact $late {}] max]"
+      }
+      puts $out "sinks $part [llength $sinks]"
+    } else {
+      set pin [get_pins $part/clk]
+      foreach edge {rise fall} {
+        puts $out "clock $part $edge early [value $pin arrival_min_$edge]"
+        puts $out "clock $part $edge late [value $pin arrival_max_$edge]"
+        puts $out "slew $part $edge [value $pin slew_max_$edge]"
+      }
+    }
+
+    foreach port $ports {
+      set name [get_property $port name]
+      if {$name eq "clk"} continue
+      set direction [get_property $port direction]
+      if {$direction eq "input"} {
+        # Setup and hold slack of the paths that enter the partition
+        incr inputs
+        if {$::view eq ""} {
+          set loads {}
+          foreach pin [net_pins $port] {
+            if {[string match $prefix* [get_full_name $pin]] && [$pin is_load]} {
+              lappend loads $pin
+            }
+          }
+        } else {
+          set loads [list $port]
+        }
+        foreach {kind side} {setup max hold min} {
+          foreach edge {rise fall} {
+            set slacks [lmap pin $loads {value $pin slack_${side}_$edge}]
+            puts $out "$kind $part $name $edge [worst $slacks min]"
+          }
+        }
+        foreach edge {rise fall} {
+          puts $out "slew $part $name $edge [worst [lmap pin $loads {value $pin slew_max_$edge}] max]"
+        }
+      } elseif {$direction eq "output"} {
+        # Arrival at every load outside the partition
+        incr outputs
+        set count 0
+        foreach pin [net_pins $port] {
+          set pin_name [get_full_name $pin]
+          if {[string match $prefix* $pin_name] || ![$pin is_load]} continue
+          incr count
+          foreach {kind side} {late max early min} {
+            foreach edge {rise fall} {
+              puts $out "$kind $part $name $pin_name $edge [value $pin arrival_${side}_$edge]"
+            }
+          }
+        }
+        puts $out "loads $part $name $count"
+      } else {
+        fail "$part/$name is neither an input nor an output"
+      }
+    }
+
+    # Count the paths that cross the partition without a register
+    if {$::view eq ""} {
+      set ins {}
+      set outs {}
+      foreach port $ports {
+        set direction [get_property $port direction]
+        if {$direction eq "input" && [get_property $port name] ne "clk"} {
+          lappend ins $port
+        } elseif {$direction eq "output"} {
+          lappend outs $port
+        }
+      }
+      set through [find_timing_paths -through $ins -through $outs -unconstrained -group_path_count 100 \
+        -endpoint_path_count 1]
+      puts $out "through $part [llength $through]"
+    }
+    say [format "%s: %d inputs and %d outputs measured, %d s" $part $inputs $outputs [seconds $::start]]
+  }
+}
+
+if {$arcs} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  set out [open $result.tmp w]
+  measure_ports $out
+  close $out
+  file rename -force $result.tmp $result
+  say [format "done, %d s" [seconds $start]]
+  exit 0
 }
 
 # Find the worst setup and hold paths
