@@ -598,6 +598,161 @@ Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Setup
 and hold are met at the slow corner (1.08 V, 125 C) with 5% OCV, and hold
 also at the fast corner.
 
+Verification
+------------
+
+The self-checking testbench ``pae_tb`` drives the top through its four
+sample streams, its result stream and its AHB-Lite port. It computes every
+result beat from the arithmetic above and compares it with the engine's.
+You choose a run with ``+test=NAME``. The design descriptions list the runs
+that sign-off makes at both levels.
+
+Workload run
+~~~~~~~~~~~~
+
+The ``workload`` run is the sustained run that gives the activity for
+power. It sets windows of four pings at scale 3, syncs the four streams on
+one ping of 1,024 samples and then accumulates three windows. The first,
+the peak window, holds four pings of 1,280 samples. The other two hold four
+pings of 1,024 samples with range steps of 1/4 to 2 cells per sample, so
+that part of their updates fall outside the bank and are dropped. Every
+ping of every pair has its own random coefficient set, which is committed
+while the ping before it runs, and the run fails if a stream has to wait
+for a commit. The data is random-phase. I and Q of each lower sample are
+independent and uniform, and the upper sample is the lower one turned by a
+random phase that drifts slowly over the ping, with noise added.
+
+In the peak window the range steps of pairs 0 to 3 are 0.1875, 0.3125,
+0.4375 and 0.5625 cells per sample, and each range start is drawn so that
+cells ``k`` and ``k + 1`` of every sample lie in the bank. Every sample then
+makes one update in each bank, so each accumulator reads both its macros
+through port A and writes them through port B in every cycle. The
+testbench checks this for every planned set before the run starts.
+
+The peak span is the longest unbroken run of cycles in which all four
+streams accept a sample of the peak window (valid and ready high at the
+same clock edge), without its first 32 cycles, in which the first samples
+travel from the ports to the macros. The run fails when the span is
+shorter than 4,000 cycles (34,780 ns), or when all four streams accept peak
+samples together in more than one cycle outside it. That one cycle is the
+sample that each input buffer may take before the arm. The span opens 32
+cycles after the streams resume at the arm and closes with the last sample
+of the fourth peak ping, which gives about 5,086 cycles. Sign-off takes
+power in mode ``func`` over the span.
+
+The run prints these figures:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Meaning
+     - Required
+   * - ``input_stall_cycles``
+     - Cycles with a sample on offer and ``smpN_ready`` low inside a window
+     - 0
+   * - ``dump_cycles``
+     - Cycles of the first dump with ``res_ready`` high
+     - 4,096 / ``ATAN_UNITS``
+   * - ``accum_start_ns``, ``accum_end_ns``
+     - First and last accepted sample of the first window
+     -
+   * - ``peak_start_ns``, ``peak_end_ns``
+     - First and last clock edge of the peak span
+     - at least 34,780 ns apart
+
+The run also checks that every pair ends with only the taken flag set and
+that the discard counts match the samples the testbench offered before the
+arm.
+
+MBIST testing
+~~~~~~~~~~~~~
+
+The ``mbist`` run tests good macros. It brings the core up in test mode,
+then runs MBIST three times at different alignments of the two clocks and
+checks MBIST_FAILS, MBIST_CYCLES and STATUS after each. The first run must
+take under 30,000 core cycles from START to MBIST_DONE.
+
+The PDK's model of ``RM_IHPSG13_2P_512x32_c2_bm_bist`` cannot fail, so the
+testbench has its own model of the macro with the same pins, and both
+sign-off configurations name it as the macro's simulation model. Without
+faults it behaves as the PDK's model. The BIST pins take over while
+``A_BIST_EN`` or ``B_BIST_EN`` is high, a read returns the word as it was
+before a write on the same edge from the other port, and a port that reads
+and writes in one cycle returns the written word. Faults are given as
+plusargs ``+faultN=KIND,part=P,macro=M,addr=A,bit=B``, with N from 1 to 32.
+Each fault acts on bit B of word A.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Effect
+   * - ``stuck0``, ``stuck1``
+     - The bit reads as 0 or 1.
+   * - ``no_rise``, ``no_fall``
+     - A write cannot change the bit from 0 to 1, or from 1 to 0.
+   * - ``coupling``
+     - The bit is set when a write changes the same bit of word A ^ 1
+       from 0 to 1.
+   * - ``read_write``
+     - The bit reads inverted while the other port writes in the same
+       cycle. With ``port=a`` or ``port=b`` only reads on that port are
+       affected.
+
+P is a partition from 0 to 3, and M is ``even_lo``, ``even_hi``, ``odd_lo``
+or ``odd_hi``, the macro order of MBIST_FAILS. Several partitions or
+macros can be given, separated by ``/``, and the fault is then placed in
+each named macro of each named partition. With ``mbist=R`` the fault is
+present only from the R-th rise of the BIST enable to the next, so that one
+simulation can run MBIST on different faults in turn. Without it the fault
+is always present.
+
+Given faults, the ``registers`` run goes on after its register checks and
+runs MBIST once for each R that the faults name. While MBIST runs, STATUS
+must show MBIST_BUSY with MBIST_FAIL clear, also when the run before found
+a fault. After each MBIST run the testbench checks that MBIST_FAILS holds
+exactly the bits of the macros with a fault in that run, that STATUS shows
+MBIST_DONE and MBIST_FAIL with MBIST_BUSY clear, and that MBIST_CYCLES is
+in the range of a good run. A fault that cannot be read fails the run. The register checks share the simulation
+because sign-off allows twelve bench runs and all twelve are in use. They
+never access the macros. The sign-off list gives these faults:
+
+.. list-table::
+   :header-rows: 1
+
+   * - MBIST run
+     - Faults
+     - MBIST_FAILS
+   * - 1
+     - ``stuck0`` in partition 2, ``odd_hi``, word 17, bit 5
+     - 0x0800
+   * - 2
+     - ``no_rise`` in partition 0, ``even_lo``, word 300, bit 0
+     - 0x0001
+   * - 3
+     - ``coupling`` in partition 1, ``even_hi``, word 94, bit 31
+     - 0x0020
+   * - 4
+     - ``read_write`` on both ports in partition 3, ``odd_lo``, word 511,
+       bit 16
+     - 0x4000
+   * - 5
+     - ``read_write`` on port A, word 5, bit 3, in ``even_lo`` and
+       ``odd_lo`` of partitions 0 and 2 and in ``even_hi`` and ``odd_hi``
+       of partitions 1 and 3
+     - 0xA5A5
+   * - 6
+     - ``read_write`` on port B, word 258, bit 30, in the other eight
+       macros
+     - 0x5A5A
+
+A ``read_write`` fault is found only by the cross-port element, because no
+other MBIST operation reads on one port while the other writes. Runs 5 and
+6 give each macro position a fault that only one port sees, so every
+compare of the collar, on port A and on port B, must work for its flag to
+rise. Each MBIST run of the list fails on a model without its faults.
+
 Test
 ----
 

@@ -8,6 +8,7 @@ gds = "build/pae_part/final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+model = "tb/pae_tb_sram.sv"
 
 [[mode]]
 name = "func"

@@ -40,6 +40,12 @@ package pae_tb_env_pkg;
   localparam int DRAIN_LEAD = 9;
   // Samples of each ping in the disable cases, long enough for the alignment skip
   localparam int HOLD_PING_SAMPLES = 160;
+  // Samples of each ping of the peak window, whose four pings run back to back
+  localparam int PEAK_PING_SAMPLES = 1280;
+  // Cycles the peak span must last with every pair accepting a sample
+  localparam int PEAK_CYCLES = 4000;
+  // Cycles of full accepts before the span opens, so that the samples in flight reach the macros
+  localparam int PEAK_LEAD = 32;
 
   function automatic logic [11:0] pair_reg(int p, int offset);
     return 12'(12'h100 + 12'h20 * p + offset);
@@ -425,6 +431,19 @@ package pae_tb_env_pkg;
     int          input_stalls = 0;
     realtime     accum_start = -1.0;
     realtime     accum_end = -1.0;
+
+    // Peak span, the cycles in which all four pairs accept a sample of the peak pings
+    int          peak_first_ping = 0;
+    int          peak_last_ping = -1;
+    longint      peak_first_cyc = -1;
+    longint      peak_last_cyc = -2;
+    longint      peak_full_cycles = 0;
+    longint      peak_run_first = -1;
+    longint      peak_run_last = -1;
+    realtime     peak_run_time = -1.0;
+    realtime     peak_first_time = -1.0;
+    realtime     peak_last_time = -1.0;
+    int          peak_pairs = 0;
 
     // Register model
     int          atan_units = 0;
@@ -1121,6 +1140,25 @@ package pae_tb_env_pkg;
       for (int p = 0; p < PAIRS; p++) hold_valid[p] = 0;
     endfunction
 
+    // Keep the longest run of cycles in which all four pairs accept a peak sample
+    function void follow_peak(int pairs);
+      if (pairs != PAIRS) return;
+      if (peak_run_last != cyc - 1) begin
+        peak_run_first = cyc;
+        peak_run_time = now_edge();
+      end
+      peak_run_last = cyc;
+      peak_full_cycles++;
+      if (peak_run_last - peak_run_first > peak_last_cyc - peak_first_cyc) begin
+        peak_first_cyc = peak_run_first;
+        peak_first_time = peak_run_time;
+      end
+      if (peak_first_cyc == peak_run_first) begin
+        peak_last_cyc = cyc;
+        peak_last_time = now_edge();
+      end
+    endfunction
+
     // Per-cycle monitor and drivers
 
     function void tick();
@@ -1135,6 +1173,7 @@ package pae_tb_env_pkg;
       end
 
       // Take accepted samples and count stalls inside windows
+      peak_pairs = 0;
       for (int p = 0; p < PAIRS; p++) begin
         bit taken_now = smp_valid[p] && smp_ready_q[p];
         if (smp_valid[p] && !smp_ready_q[p] && current_window[p] != null && current_window[p].active &&
@@ -1142,6 +1181,10 @@ package pae_tb_env_pkg;
           current_window[p].stalls++;
           input_stalls++;
         end
+
+        // Count peak samples outside the block below, where Verilator 5.046 lost the count
+        if (taken_now && drive_queue[p][0].ping >= peak_first_ping && drive_queue[p][0].ping <= peak_last_ping)
+          peak_pairs++;
         if (taken_now) begin
           drive_item_t item = drive_queue[p][0];
           if (cyc - core_release_cyc < CLEAR_CYCLES)
@@ -1154,6 +1197,8 @@ package pae_tb_env_pkg;
           void'(drive_queue[p].pop_front());
         end
       end
+
+      follow_peak(peak_pairs);
 
       // Take result beats and check they hold while stalled
       if (res_valid_q && res_ready_q) begin
@@ -1686,25 +1731,81 @@ package pae_tb_env_pkg;
       $display("FIGURE %s %0d", name, value);
     endtask
 
+    // Find the first sample of a ping whose cell k or k + 1 lies outside the bank, or -1
+    function int first_dropped_update(coef_t set, int len);
+      logic [31:0] pos = set.r0;
+      for (int n = 0; n < len; n++) begin
+        int k = int'(sext(longint'(pos[31:16]), 16));
+        if (k < 0 || k + 1 >= CELLS) return n;
+        pos = pos + set.dr;
+      end
+      return -1;
+    endfunction
+
+    // Check that every cycle of the peak span had four accepts and print its edges
+    task check_peak_span();
+      longint span_cycles;
+      realtime span_start;
+      if (peak_first_cyc < 0) begin
+        bench_fail("workload: no cycle in which all four pairs accepted a sample of the peak pings");
+        return;
+      end
+
+      // Allow one full cycle apart from the span, when every input buffer takes a sample before the arm
+      if (peak_full_cycles - (peak_last_cyc - peak_first_cyc + 1) > 1) begin
+        bench_fail($sformatf("workload: the peak pings were accepted by all four pairs in %0d cycles, of which only %0d in one unbroken run",
+                             peak_full_cycles, peak_last_cyc - peak_first_cyc + 1));
+        return;
+      end
+      span_cycles = peak_last_cyc - peak_first_cyc - PEAK_LEAD;
+      if (span_cycles < PEAK_CYCLES) begin
+        bench_fail($sformatf("workload: the peak span lasts %0d cycles, not at least %0d", span_cycles,
+                             PEAK_CYCLES));
+        return;
+      end
+      span_start = peak_first_time + PEAK_LEAD * period_ns;
+      $display("[%0.1f ns] peak span: pings %0d to %0d, %0d cycles of four accepts, span of %0d cycles from %0.3f to %0.3f ns",
+               $realtime, peak_first_ping, peak_last_ping, peak_full_cycles, span_cycles, span_start,
+               peak_last_time);
+      $display("FIGURE peak_start_ns %0.3f", span_start);
+      $display("FIGURE peak_end_ns %0.3f", peak_last_time);
+    endtask
+
     // Peak workload
     task test_workload();
       int dr [PAIRS] = '{32'h4000, 32'h8000, 32'h1_0000, 32'h2_0000};
       int lo [PAIRS] = '{-64, -200, -300, -600};
       int hi [PAIRS] = '{900, 700, 300, 100};
+      int peak_dr [PAIRS] = '{32'h3000, 32'h5000, 32'h7000, 32'h9000};
       int windows = 3;
       int pings;
       void'($value$plusargs("windows=%d", windows));
       if (windows < 2) windows = 2;
       pings = 4 * windows;
+      peak_first_ping = 1;
+      peak_last_ping = 4;
       bench_start();
       ctrl_write(0, 4, 3);
 
-      // Plan a random set for every ping of every pair
+      // Plan a random set for every ping of every pair; the first window keeps every cell in range
       for (int m = 1; m <= pings; m++)
-        for (int p = 0; p < PAIRS; p++) plan[p][m] = random_set(dr[p], lo[p], hi[p]);
+        for (int p = 0; p < PAIRS; p++)
+          if (m <= peak_last_ping)
+            plan[p][m] = random_set(peak_dr[p], 0,
+                                    CELLS - 4 - (PEAK_PING_SAMPLES * (peak_dr[p] >>> 10)) / 64);
+          else
+            plan[p][m] = random_set(dr[p], lo[p], hi[p]);
+      for (int m = peak_first_ping; m <= peak_last_ping; m++)
+        for (int p = 0; p < PAIRS; p++) begin
+          int n = first_dropped_update(plan[p][m], PEAK_PING_SAMPLES);
+          if (n >= 0)
+            bench_fail($sformatf("workload: sample %0d of peak ping %0d of pair %0d drops an update (%s)",
+                                 n, m, p, set_text(plan[p][m])));
+        end
       void'(queue_pings(1, 1024, 1500));
       for (int m = 1; m <= pings; m++)
-        for (int p = 0; p < PAIRS; p++) queue_ping(p, m, 1024, $urandom_range(300, 1400));
+        for (int p = 0; p < PAIRS; p++)
+          queue_ping(p, m, m <= peak_last_ping ? PEAK_PING_SAMPLES : 1024, $urandom_range(300, 1400));
       next_ping = pings + 1;
       pace = 1;
       feeder(1, 1, 0);
@@ -1724,6 +1825,7 @@ package pae_tb_env_pkg;
       if (dump_cycles_first != CELLS * cadence)
         bench_fail($sformatf("workload: a dump took %0d cycles, not %0d", dump_cycles_first,
                              CELLS * cadence));
+      check_peak_span();
       #(1000.0);
       check_flags("workload end");
       begin
@@ -1742,7 +1844,8 @@ package pae_tb_env_pkg;
       $display("FIGURE accum_end_ns %0.3f", accum_end);
     endtask
 
-    // Poll STATUS with back-to-back reads and return the end of the first match
+    // Poll STATUS with back-to-back reads and return the end of the first match. MBIST_FAIL must
+    // stay clear with MBIST_BUSY set until then, also when the run before found a fault
     task poll_status_burst(input logic [31:0] mask, input logic [31:0] value,
                                      input realtime timeout_ns, output realtime t_hit,
                                      output logic [31:0] hit);
@@ -1752,16 +1855,21 @@ package pae_tb_env_pkg;
         ahb_seq s = new();
         for (int i = 0; i < 16; i++) s.read(A_STATUS);
         ahb.run(s);
-        foreach (s.x[i]) if (t_hit < 0 && (s.x[i].rdata & mask) == value) begin
-          t_hit = s.x[i].t_end;
-          hit = s.x[i].rdata;
+        foreach (s.x[i]) if (t_hit < 0) begin
+          if ((s.x[i].rdata & mask) == value) begin
+            t_hit = s.x[i].t_end;
+            hit = s.x[i].rdata;
+          end else if (s.x[i].rdata[8] || !s.x[i].rdata[6]) begin
+            bench_fail($sformatf("STATUS reads %08h during MBIST: MBIST_BUSY must stay set and MBIST_FAIL clear",
+                                 s.x[i].rdata));
+          end
         end
         if ($realtime - t0 > timeout_ns) bench_fail("MBIST does not finish");
       end
     endtask
 
-    // Run MBIST and return the bench's count of core cycles
-    task run_mbist(output int bench_cycles, output int reg_cycles);
+    // Run MBIST, check the macros it must find failing and return the bench's count of core cycles
+    task run_mbist(output int bench_cycles, output int reg_cycles, input logic [15:0] fails = '0);
       ahb_seq s = new();
       realtime t_start, t_done;
       logic [31:0] st, d;
@@ -1782,12 +1890,12 @@ package pae_tb_env_pkg;
       expect_error(A_MBIST, 1, 32'h1, 3'd2, "START during MBIST:");
 
       poll_status_burst(32'h80, 32'h80, 1000000.0, t_done, st);
-      if (st[6] || st[8])
-        bench_fail($sformatf("STATUS at MBIST end reads %08h: BUSY or FAIL set", st));
+      if (st[6] || st[8] != (fails != 0))
+        bench_fail($sformatf("STATUS at MBIST end reads %08h: BUSY must be clear and FAIL %0d", st, fails != 0));
       bench_cycles = int'((t_done - t_start) / period_ns);
       rd(A_CYCLES, d);
       reg_cycles = int'(d[15:0]);
-      check_reg(A_FAILS, 32'h0, '1, "MBIST_FAILS after MBIST");
+      check_reg(A_FAILS, 32'(fails), '1, "MBIST_FAILS after MBIST");
       $display("[%0.1f ns] MBIST done: %0d core cycles by the bench, %0d by MBIST_CYCLES",
                $realtime, bench_cycles, reg_cycles);
 
@@ -1802,7 +1910,8 @@ package pae_tb_env_pkg;
 
       // Check the results hold
       check_reg(A_CYCLES, 32'(reg_cycles), '1, "MBIST_CYCLES after CORE_READY");
-      check_reg(A_STATUS, 32'h81, 32'h1C1, "STATUS after CORE_READY");
+      check_reg(A_FAILS, 32'(fails), '1, "MBIST_FAILS after CORE_READY");
+      check_reg(A_STATUS, {23'h0, fails != 0, 8'h81}, 32'h1C1, "STATUS after CORE_READY");
     endtask
 
     // MBIST on all macros, three runs at different clock alignments
@@ -1833,6 +1942,107 @@ package pae_tb_env_pkg;
       end
       report_figure("mbist_cycles", first_cycles);
       $display("mbist_cycles register %0d", reg_cycles);
+    endtask
+
+    // Split a plusarg field at a separator
+    function void split_text(string text, byte separator, ref string parts [$]);
+      int start = 0;
+      parts.delete();
+      for (int i = 0; i <= text.len(); i++)
+        if (i == text.len() || text[i] == separator) begin
+          parts.push_back(text.substr(start, i - 1));
+          start = i + 1;
+        end
+    endfunction
+
+    // Read one fault of the SRAM model, KIND,part=P,macro=M,addr=A,bit=B[,mbist=N][,port=a|b], into
+    // the MBIST_FAILS bits it must set and the MBIST run it is limited to (0 for every run)
+    function bit parse_fault(string text, output logic [15:0] fail_bits, output int mbist);
+      string fields [$];
+      string values [$];
+      logic [3:0] parts = '0;
+      logic [3:0] macros = '0;
+      int addr = -1, bit_index = -1;
+      mbist = 0;
+      fail_bits = '0;
+      split_text(text, ",", fields);
+      if (!(fields[0] == "stuck0" || fields[0] == "stuck1" || fields[0] == "no_rise" || fields[0] == "no_fall" ||
+            fields[0] == "coupling" || fields[0] == "read_write"))
+        return 0;
+      for (int n = 1; n < fields.size(); n++) begin
+        string key, value;
+        int eq = -1;
+        for (int i = 0; i < fields[n].len(); i++) if (eq < 0 && fields[n][i] == "=") eq = i;
+        if (eq <= 0) return 0;
+        key = fields[n].substr(0, eq - 1);
+        value = fields[n].substr(eq + 1, fields[n].len() - 1);
+        split_text(value, "/", values);
+        case (key)
+          "part":
+            foreach (values[i]) begin
+              if (values[i].len() != 1 || values[i][0] < "0" || values[i][0] > "3") return 0;
+              parts[values[i].atoi()] = 1'b1;
+            end
+          "macro":
+            foreach (values[i])
+              case (values[i])
+                "even_lo": macros[0] = 1'b1;
+                "even_hi": macros[1] = 1'b1;
+                "odd_lo":  macros[2] = 1'b1;
+                "odd_hi":  macros[3] = 1'b1;
+                default:   return 0;
+              endcase
+          "addr":  addr = value.atoi();
+          "bit":   bit_index = value.atoi();
+          "mbist": mbist = value.atoi();
+          "port":  if (value != "a" && value != "b") return 0;
+          default: return 0;
+        endcase
+      end
+      if (parts == 0 || macros == 0 || addr < 0 || addr > 511 || bit_index < 0 || bit_index > 31 || mbist < 0)
+        return 0;
+      for (int p = 0; p < PAIRS; p++)
+        for (int m = 0; m < 4; m++)
+          if (parts[p] && macros[m]) fail_bits[4 * p + m] = 1'b1;
+      return 1;
+    endfunction
+
+    // MBIST with the faults of the SRAM model, one run for each MBIST number the faults name
+    task test_mbist_faults();
+      logic [15:0] expected [int];
+      int runs = 1;
+      int given = 0;
+      int bench_cycles, reg_cycles;
+
+      // Collect the faulty macros of every MBIST run
+      for (int n = 1; n <= 32; n++) begin
+        string text;
+        logic [15:0] fail_bits;
+        int mbist;
+        if (!$value$plusargs($sformatf("fault%0d=%%s", n), text)) continue;
+        if (!parse_fault(text, fail_bits, mbist)) begin
+          bench_fail($sformatf("MBIST faults: cannot read +fault%0d=%s", n, text));
+          return;
+        end
+        given++;
+        if (mbist > runs) runs = mbist;
+        expected[mbist] = expected.exists(mbist) ? expected[mbist] | fail_bits : fail_bits;
+        $display("[%0.1f ns] fault %0d: %s, MBIST_FAILS %04h in %s", $realtime, n, text, fail_bits,
+                 mbist == 0 ? "every MBIST run" : $sformatf("MBIST run %0d", mbist));
+      end
+      if (given == 0) begin
+        bench_fail("MBIST faults: no fault given as +fault1= to +fault32=");
+        return;
+      end
+
+      // Run MBIST and check that exactly the faulty macros fail
+      for (int r = 1; r <= runs && !failed; r++) begin
+        logic [15:0] fails = expected.exists(r) ? expected[r] : 16'h0;
+        if (expected.exists(0)) fails |= expected[0];
+        run_mbist(bench_cycles, reg_cycles, fails);
+        $display("[%0.1f ns] MBIST run %0d checked: MBIST_FAILS %04h", $realtime, r, fails);
+        wait_cycles($urandom_range(1, 7));
+      end
     endtask
 
     // Reset the core while a dump beat is on offer past the given cell. The dump is lost, so
@@ -3073,7 +3283,10 @@ package pae_tb_env_pkg;
         "commit_race":   test_commit_race();
         "mbist_entry":   test_mbist_entry();
         "backpressure":  test_backpressure();
-        "registers":     test_registers();
+        "registers":     begin
+          test_registers();
+          if ($test$plusargs("fault")) test_mbist_faults();
+        end
         "edges":         test_edges();
         "skew":          test_skew();
         "config_change": test_config_change();
