@@ -47,11 +47,47 @@ remove_fillers
 # Time the routed database
 # The placement estimate is set first, so that the nets that repair changes
 # are estimated. The SPEF then replaces it on every routed net.
+# Scale the capacitance to each corner as sign-off does
+# The kit's extraction rules are nominal, and sign-off takes 1.12 times
+# their capacitance at the slow corner and 0.88 times at the fast one.
+proc corner_spef {spef corner scale} {
+  set in [open $spef]
+  set text [read $in]
+  close $in
+  if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $scale PF" text]} {
+    error "eco: no *C_UNIT 1 PF line in $spef"
+  }
+  set file [file rootname $spef]_$corner.spef
+  set out [open $file w]
+  puts -nonewline $out $text
+  close $out
+  return $file
+}
+
 read_constraints func
 estimate_parasitics -placement
-read_spef $spef
+read_spef -corner slow [corner_spef $spef slow 1.12]
+read_spef -corner fast [corner_spef $spef fast 0.88]
 report_parasitic_annotation
 report_timing 9_eco_before
+
+# Leave a routed top with nothing to repair as it is
+# Each reroute of the top rips up some untouched nets as well, the clock
+# trunk among them, so the stage changes nothing there where setup, hold,
+# slew, capacitance and fanout are met at both corners.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
+read_constraints
+set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+tee -quiet -variable checks {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+set violators [regexp -all {\(VIOLATED\)} $checks]
+read_constraints func
+puts [format "before repair: setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violators" \
+  $setup_slack $hold_slack $violators]
+if {$design eq "pae_top" && $setup_slack >= 0.0 && $hold_slack >= 0.0 && $violators == 0} {
+  file copy -force $build/8_route.odb $build/9_eco.odb
+  puts "eco: nothing to repair, 9_eco is 8_route"
+  exit
+}
 
 # Record every cell and every net's pins
 proc net_pins {} {
@@ -89,6 +125,71 @@ global_route -start_incremental
 # Repair slew and capacitance, then setup, against the functional mode
 step "repairing slew and capacitance"
 repair_design -slew_margin 10 -cap_margin 10
+
+# Put a buffer between a net and the given loads
+# The loads move to a new net that the buffer drives, and the buffer stands
+# at the given point, for the placer to legalize.
+proc buffer_loads {net loads x y name} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set new_net [odb::dbNet_create $::block ${name}_net]
+  foreach load $loads {
+    $load disconnect
+    $load connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $new_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Buffer the macro outputs that still break their capacitance limit
+# repair_design leaves a net driven by a macro pin as it is, so a long read
+# data wire keeps the macro's pin over its limit. A buffer goes beside the
+# pin and takes every load.
+set macro_buffers 0
+tee -quiet -variable violators {report_check_types -max_capacitance -violators}
+puts -nonewline $violators
+foreach line [split $violators "\n"] {
+  if {![regexp {^(\S+)/([^/\s]+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} continue
+  set iterm [$inst findITerm $pin_name]
+  set net [$iterm getNet]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $iterm]
+  set box [$iterm getBBox]
+  buffer_loads $net $loads [$box xMin] [$box yMin] macro_out_buffer_[incr macro_buffers]
+  puts "buffered $inst_name/$pin_name"
+}
+puts "$macro_buffers macro outputs buffered"
+
+# Buffer the partition's ports that have none
+# Scan chains are stitched after the port buffers are placed, and ports
+# with no load then have none. The top's ports meet the chip's pads.
+set port_buffers 0
+foreach term [expr {$design eq "pae_part" ? [$block getBTerms] : {}}] {
+  if {[$term getSigType] ne "SIGNAL" || [$term getName] eq "clk"} continue
+  set net [$term getNet]
+  if {$net eq "NULL"} continue
+  set buffered 0
+  set loads {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[regexp {^sg13g2_(buf|dlygate|dlyb)} [$master getName]]} {
+      set buffered 1
+    }
+    if {[$iterm isInputSignal] && [$master getName] ne "sg13g2_antennanp"} {
+      lappend loads $iterm
+    }
+  }
+  if {$buffered} continue
+  set box [$term getBBox]
+  if {[$term getIoType] ne "INPUT"} {
+    set loads [list $term]
+  }
+  buffer_loads $net $loads [$box xMin] [$box yMin] port_buffer_[incr port_buffers]
+  puts "buffered port [$term getName]"
+}
+puts "$port_buffers ports buffered"
 
 step "repairing setup"
 repair_timing -setup -repair_tns 100
@@ -222,5 +323,22 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/9_eco.spef
 read_spef $build/9_eco.spef
-report_parasitic_annotation
 report_timing 9_eco
+
+# Check that every routed net is in one piece
+# The router's later passes also rip up nets that the ECO never touched.
+# On pae_top they left the clock trunk's nets in pieces, which extraction
+# shows as drivers whose loads are partly unannotated. The database is then
+# set aside, so that the final stage cannot read it.
+step "checking the extracted nets"
+tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
+if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  puts -nonewline $annotation
+  error "eco: report_parasitic_annotation gave no count of partially annotated nets"
+}
+if {$partial} {
+  puts -nonewline $annotation
+  file rename -force $build/9_eco.odb $build/9_eco_rejected.odb
+  error "eco: $partial nets are left in pieces after routing"
+}
+puts "every extracted net is in one piece"

@@ -216,6 +216,32 @@ proc save_layout_image {name} {
     $::build/$name.png
 }
 
+# Find the buffer on a port's net by the pin that meets the net
+proc port_buffer {net pin} {
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] eq $pin} {
+      return $inst
+    }
+  }
+  return ""
+}
+
+# Remove a tie cell that a reconnection left without loads
+proc remove_unloaded_tie {net} {
+  if {$net eq "NULL" || [$net getITermCount] != 1 || [llength [$net getBTerms]]} {
+    return
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match sg13g2_tie* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+  }
+}
+
 # Stitch the scan chains by location
 # Each chain holds the scan flops of one clock, in a snake through its strip
 # of the block, and ends on scan_out. chains is a list of {clock in out}
@@ -271,12 +297,18 @@ proc stitch_chains {chains} {
       }
 
       # Connect scan_in, the flops and scan_out
+      # Where a port has its own buffer, the chain starts at the input
+      # buffer's output and ends at the output buffer's input.
       set in_term [$block findBTerm $in]
       set out_term [$block findBTerm $out]
       if {$in_term eq "NULL" || $out_term eq "NULL"} {
         error "scan: port $in or $out is missing"
       }
       set net [$in_term getNet]
+      set in_buffer [port_buffer $net A]
+      if {$in_buffer ne ""} {
+        set net [[$in_buffer findITerm X] getNet]
+      }
       foreach inst $order {
         [$inst findITerm SCD] connect $net
         set net [[$inst findITerm Q] getNet]
@@ -285,8 +317,16 @@ proc stitch_chains {chains} {
           [$inst findITerm Q] connect $net
         }
       }
-      $out_term disconnect
-      $out_term connect $net
+      set out_buffer [port_buffer [$out_term getNet] X]
+      if {$out_buffer ne ""} {
+        set old_net [[$out_buffer findITerm A] getNet]
+        [$out_buffer findITerm A] disconnect
+        [$out_buffer findITerm A] connect $net
+        remove_unloaded_tie $old_net
+      } else {
+        $out_term disconnect
+        $out_term connect $net
+      }
       puts "chain $in -> $out: [llength $order] flops on $clock"
     }
   }
