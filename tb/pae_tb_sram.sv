@@ -54,6 +54,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   logic [31:0] b_dout_q;
   fault_t      faults [$];
   int          mbist_runs = 0;
+  bit          bist_seen = 1'b0;
 
   // BIST multiplexers, as in the PDK model
   wire        a_clk = A_BIST_EN ? A_BIST_CLK : A_CLK;
@@ -191,7 +192,13 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   end
 
   // Count MBIST runs, so that a fault can be limited to one of them
-  always @(posedge A_BIST_EN) mbist_runs++;
+  // A run is counted at the first clock edge that finds A_BIST_EN high, not on its rising edge.
+  // A gate netlist loads random values into its flops at power-on, before the bench asserts the
+  // reset, and A_BIST_EN can rise and fall there without any MBIST run.
+  function automatic void note_run();
+    if (A_BIST_EN && !bist_seen) mbist_runs++;
+    bist_seen = A_BIST_EN;
+  endfunction
 
   function automatic bit active(fault_t f);
     return f.mbist == 0 || f.mbist == mbist_runs;
@@ -234,6 +241,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   // Port A
   always @(posedge a_clk) begin
     logic [31:0] stored;
+    note_run();
     if (a_men && a_wen) begin
       stored = write_word(a_addr, a_din, a_bm);
       foreach (faults[i]) if (aggressor_rises(faults[i], a_addr, stored)) memory[faults[i].addr][faults[i].bit_index] <= 1'b1;
@@ -247,6 +255,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   // Port B
   always @(posedge b_clk) begin
     logic [31:0] stored;
+    note_run();
     if (b_men && b_wen) begin
       stored = write_word(b_addr, b_din, b_bm);
       foreach (faults[i]) if (aggressor_rises(faults[i], b_addr, stored)) memory[faults[i].addr][faults[i].bit_index] <= 1'b1;
