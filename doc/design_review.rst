@@ -161,3 +161,90 @@ held for the plan as it stood and are settled in the specification.
      - BIST enable has no case value in ``mbist``, so its transitions are
        timed at 8.695 ns.
      - Sign-off ``timing`` in mode ``mbist``
+
+Implementation review
+---------------------
+
+The records of the first full pass (record r09) were read against the
+requirements. Each case below was found there and worked through with a
+run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - IR-1
+     - Sign-off power was the average of the whole workload run, with its
+       resets, gaps and dumps. The partition's four macros drew 9.03 mW,
+       where a read and a write on every macro in every cycle draw about
+       36 mW at the typical corner, so IR drop and electromigration rested
+       on a quarter of the SRAM current.
+     - serious
+     - The workload run opens with four back-to-back pings on all four
+       pairs and prints ``peak_start_ns`` and ``peak_end_ns`` around 5,086
+       cycles in which every stream accepts every cycle. Power, IR drop and
+       electromigration are taken over that span.
+     - ``workload``, sign-off ``power`` and ``ir``, ``make check-em``,
+       ``make check-ir`` (record r11)
+   * - IR-2
+     - The partition could not be routed: the channels between the macros
+       held no cell, because the detailed placer takes a density blockage
+       as hard, and every port wire entered the core through clusters of
+       pins 40 um wide. The router stalled at 24,000 violations.
+     - serious
+     - The channels are open to the port cells, and the pins spread over
+       the channel's width in bit order.
+     - Record r10 (0 router markers, DRC and LVS clean)
+   * - IR-3
+     - 133 partition ports met logic without a buffer, the top missed
+       setup by 1.547 ns into a partition's sample input, and the top's
+       hold buffers on the dump outputs reached 4.69 ns of slew.
+     - serious
+     - Every port has a ``sg13g2_buf_4`` and every input a diode at its
+       pin, and each port's only flop is fixed behind its pin. The ECO
+       stage buffers the scan ports that the chain stitching leaves bare.
+     - Sign-off ``electrical`` (port buffers) and ``slack`` at both levels
+       (records r11 and r12)
+   * - IR-4
+     - The partition's timing views carried no wire parasitics, so they
+       gave 1.503 to 1.905 ns of clock latency at slow where flat timing
+       finds 2.03 to 2.74 ns, and the top's trunk was matched to them.
+     - serious
+     - Each corner's view reads its own extraction, scaled as sign-off
+       scales it. ``make check-flat`` compares every arc of each view with
+       flat timing within 50 ps.
+     - ``make check-flat`` with its stale-view case (record r12)
+   * - IR-5
+     - The partition's clock gates stood 126 to 564 um from their
+       registers, which left 0.66 ns of skew inside the partition.
+     - serious
+     - Each gate is moved to the centroid of its sinks and held there
+       while the tree is built.
+     - Sign-off ``clocks`` at ``pae_part`` (record r11)
+   * - IR-6
+     - 54.9 um of the clock trunk ran at minimum width at the pins of its
+       buffers and of the partitions.
+     - minor
+     - The partition's clock pin is twice the minimum width.
+     - ``make check-trunk`` (record r12)
+   * - IR-7
+     - No timing ECO stage existed, so the last hold misses at the macros'
+       BIST pins and a macro output over its capacitance limit could not
+       be repaired on the routed database.
+     - serious
+     - ``flow/scripts/eco.tcl`` repairs slew, capacitance, setup and hold
+       on the extracted routed database, buffers macro outputs and bare
+       ports, and reroutes the touched nets.
+     - Sign-off ``slack`` and ``electrical`` (records r11 and r12)
+   * - IR-8
+     - MBIST was shown only on memories that never fail, so the mutants of
+       the compare and fail capture survived.
+     - serious
+     - A testbench model of the macro holds faults set by plusargs, and
+       the ``registers`` run checks six MBIST runs with faults.
+     - ``registers``, sign-off ``mutants``

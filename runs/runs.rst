@@ -108,3 +108,21 @@ column.
      - 0
      - 267 router violations
      - 469,403 after synthesis
+   * - ``r10_partition_channels``
+     - ``pae_part``
+     - detailed route, converged, two antenna rounds
+     - +0.082 (sign-off)
+     - 0.0
+     - -0.092
+     - 0
+     - 0 router markers, 0 DRC
+     - 533,151
+   * - ``r11_partition_eco``
+     - ``pae_part``
+     - ECO and final, SIGNOFF PASS
+     - +0.082 (sign-off)
+     - 0.0
+     - +0.011
+     - 0
+     - 0 router markers, 0 DRC
+     - 534,412
