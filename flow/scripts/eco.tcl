@@ -291,10 +291,12 @@ puts "detailed route: [detailed_route_num_drvs] violations"
 # Repair antennas on the rerouted nets
 # Repair antennas in up to three rounds
 # Each round widens the margin, because a net that a round's diode did not
-# cure was rerouted as long as before.
+# cure was rerouted as long as before. At the top, the reroute after the
+# diodes spent over 15 minutes in one pass at 50%, so the top's antenna
+# nets are left to sign-off.
 step "checking antennas"
 set antennas [check_antennas -report_file $build/reports/9_eco_antennas.txt]
-foreach margin {10 20 30} {
+foreach margin [expr {$design eq "pae_top" ? {} : {10 20 30}}] {
   if {!$antennas} break
   remove_fillers
   set diodes [repair_antennas -ratio_margin $margin -allow_congestion]
