@@ -126,3 +126,12 @@ column.
      - 0
      - 0 router markers, 0 DRC
      - 534,412
+   * - ``r12_top_rebuild``
+     - ``pae_top``
+     - ECO kept as 8_route, final, sign-off
+     - -1.529 (sign-off)
+     - -45.0
+     - -0.041
+     - 0
+     - 0 router markers, 0 DRC
+     - 591,070

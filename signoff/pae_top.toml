@@ -1,4 +1,4 @@
-include = "signoff/pae_top.limits.toml"
+include = ["signoff/pae_top.limits.toml", "signoff/pae_top.crossings.toml"]
 design = "designs/pae_top.json"
 
 [files]

@@ -14,38 +14,43 @@ placed four times, with four two-port 512x32 SRAM macros each, and the top
 crossing, the dump gather, the arctangent and coherence lane, range
 unwrapping, the result stream and the memory BIST controller.
 
-![Routed partition, even bank north and odd bank south](runs/img/r07_pae_part_routed.png)
+![Routed top, four partitions in a row above the top's strip](runs/img/r12_pae_top_small.png)
 
 ## Status
 
-The RTL is frozen (tag `rtl-freeze`): the bench passes every run at both
-levels, coverage is 100% of lines and branches at both, and the mutants
-are caught at 96.7% (partition) and 90% (top). Both levels have been
-taken to GDS and through a full `signoff run` (record r09). Neither is
-signed off. The partition's detailed routing ends with about 23,000
-router markers at the mouths of its macro channels (record r07), and the
-shorts there carry into DRC, LVS and slack at both levels. Every open
-item, with its figure, is listed in `signoff/pending`.
+The partition `pae_part` is signed off: `signoff run signoff/pae_part.toml`
+gives SIGNOFF PASS on the database of record r11 (commit 6a7b443), and its
+figures are in `runs/signoff.csv`. The top `pae_top` is not signed off. Its
+sign-off (record r12, commit 7927628) fails on the gate-level MBIST fault
+run and leaves setup, hold, electrical, clock slew and antenna rows open,
+and three of the project's checks miss: supply electromigration at the peak
+span, flat timing and the trunk width. Every open item, with its figure and
+cause, is listed in `signoff/pending`, and the next steps are given in
+record r12.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8.695 ns (115 MHz) | routed setup WNS -6.937 ns at slow on a shorted net, -0.180 ns at typical; 202 endpoints miss | r09 |
-| Core clock, top | 8.695 ns | routed setup WNS -1.547 ns at slow from `smp1_data[15]` into `u_part1`, 278 endpoints | r09 |
-| Hold, fast corner | 0 ns | -0.073 ns (`pae_part`), -0.021 ns at slow, -0.012 ns at fast (`pae_top`) | r09 |
-| Routing and DRC | no marker | 23,084 router markers and 8,047 shorts (`pae_part`), 217 router markers and 89 shorts (`pae_top`) | r07, r08, r09 |
+| Core clock, partition | 8.695 ns (115 MHz) | setup +0.082 ns at slow, all modes | r11, SIGNOFF PASS |
+| Core clock, top | 8.695 ns | setup -1.529 ns at slow in `u_dump_gather`, 133 endpoints | r12 |
+| Hold, fast corner | 0 ns | +0.011 ns (`pae_part`); -0.041 ns at `smp0_data[4]` (`pae_top`) | r11, r12 |
+| Routing, DRC, LVS | no marker | 0 router markers, DRC 0, LVS clean at both levels (top DRC without the kit's extra rules) | r11, r12 |
+| Antennas | ratio 200 | 0 nets (`pae_part`); 3 nets, worst 912 (`pae_top`) | r11, r12 |
 | Throughput | one sample pair per cycle per partition | 0 input stall cycles in the workload run | testbench `workload` |
+| Peak span | 34,780 ns at least | 44,228 ns (5,086 cycles of four full streams) | testbench `workload`, r11 |
+| Power over the peak span | | 81.74 mW a partition (36.35 mW in its macros), 336.7 mW the top | r11, r12 |
 | Dump time | 4,096 / `ATAN_UNITS` cycles | 4,096 cycles with one lane | testbench `workload` |
-| MBIST | under 30,000 cycles, all 16 macros | 22,059 cycles | testbench `mbist` |
-| Coverage | 90% of lines and branches | 100% and 100% at both levels | r09 |
-| Outline | 5:1 | 6,611.52 x 1,322.31 um (8.743 mm2), frozen | `floorplan-top` |
+| MBIST | under 30,000 cycles, all 16 macros | 22,059 cycles; six MBIST runs with faults show the exact fail flags on the RTL and the partition's netlists, and fail at seed 1 on the top's netlists | testbench `mbist`, `registers`, r11, r12 |
+| Coverage | 90% of lines and branches | 100% and 100% at both levels | r11, r12 |
+| Mutants | 85% | 100% (`pae_part`), 93.3% (`pae_top`) | r11, r12 |
+| Outline | 5:1 | 6,611.52 x 1,322.31 um (8.742 mm2, aspect 5.000), frozen | r12 |
 | Starting utilization | 52% partition, 50% top strip | 52.4%, 50.7% | `check-floorplan`, `check-floorplan-top` |
 | Channels between partitions | 30 um at most | 30 um | `floorplan-top` |
-| Cells | about 16,000 per partition, 10,000 at the top | 35,266 and 27,072 after synthesis | r09 |
-| Static IR drop, both levels | 2% at 1.25 x peak | VDD 5.98 mV (0.498%), VSS 4.40 mV (0.367%): pae_part 1.18 and 1.40 mV plus pae_top 3.60 and 2.12 mV at 1x, times 1.25 | r09, `check-ir` |
-| Clock insertion and skew | 5.1 ns, 0.8 ns across the hierarchy | insertion 4.520 ns at slow; skew 1.265 ns at slow and 0.678 ns at fast, because the partition's view understates its internal insertion by 0.5 ns | r09, `check-flat` |
-| Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | worst 0.958 of the allowance (pae_top VDD Metal1 rail), 0.781 at pae_part (VSS Metal1); every strap and via within | r09, `check-em` |
-| Clock trunk width | twice minimum | 7,847.6 um at twice the minimum width and spacing, 54.9 um at minimum at the pins | r08, `check-trunk` |
-| Scan shift | every chain | every chain shifts: 4 of 714 in the partition, 20 at the top | `check-scan` |
+| Cells | about 16,000 per partition and 10,000 at the top as planned | 35,266 and 27,068 after synthesis, 38,924 and 32,986 placed | r11, r12 |
+| Static IR drop, both levels added | 2% at 1.25 x peak | VDD 9.24 mV (0.770%), VSS 6.93 mV (0.578%) | r12, `check-ir` |
+| Clock insertion and skew across the hierarchy | 5.1 ns, 0.8 ns | 3.822 ns; skew 0.569 ns at slow and 0.318 ns at fast | r12, `check-flat` |
+| Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | partition 0.586; top 1.308 (VDD Metal1 rail) and 1.146 (VSS TopMetal1 strap), missed | r12, `check-em` |
+| Clock trunk width | twice minimum | 7,462 um at twice the minimum width and spacing, 36.75 um at minimum in pin access | r12, `check-trunk` |
+| Scan shift | every chain | every chain shifts: 4 of 714 in the partition, 20 at the top | r12, `check-scan` |
 | Four-state reset | no unknown control output | pass | `check-xstate` |
 
 The cell counts are about twice the plan's at both levels, because the
@@ -67,13 +72,13 @@ commit.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | Specification (`spec.rst`), interface (`interface.rst`), floorplan, design review |
+| `doc/` | Specification (`spec.rst`), interface (`interface.rst`), floorplan, design review, integration notes (`integration.rst`) |
 | `rtl/` | SystemVerilog RTL, one module per file, file lists `pae_part.f` and `pae_top.f` |
 | `model/` | Bit-exact reference model and the generator of the directed cases |
 | `tb/` | Self-checking top-level testbench |
-| `tests/` | Model tests, directed cases, own checks, CI driver |
+| `tests/` | Model tests, directed cases, own checks (scan, four-state, flat timing, supply, trunk, formal proofs), CI driver |
 | `constraints/` | SDC by level and mode (`func`, `shift`, `mbist`) |
-| `flow/` | Synthesis settings and the Tcl stages from floorplan to placement |
+| `flow/` | Synthesis settings and the Tcl stages from floorplan to the final database, with the ECO and the views |
 | `designs/`, `signoff/` | Design descriptions and sign-off configurations |
 | `runs/` | Run table and run records |
 
@@ -81,7 +86,7 @@ commit.
 
 The flow needs the tools of the chip design machine: OpenROAD with
 OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, Verilator,
-Icarus Verilog, KLayout, Python 3 with pytest, and the IHP SG13G2 PDK in
+Icarus Verilog, KLayout, SymbiYosys, Python 3 with pytest, and the IHP SG13G2 PDK in
 `$PDK_ROOT`. Sign-off is the installed `signoff` command, which the project
 needs and does not ship: only its SIGNOFF PASS signs a level off. The
 partition's IR analysis is fed at both ends of each TopMetal1 strap, from
@@ -115,6 +120,7 @@ the placed partition's LEF, and runs
 | `make place-part`, `make repair-part` | Partition placed and repaired |
 | `make cts-part` | Partition clock tree with setup and hold repair |
 | `make groute-part`, `make droute-part` | Partition globally and then fully routed |
+| `make eco-part`, `make eco-top` | Timing and electrical ECO on the routed database, with incremental routing |
 | `make final-part` | Partition database, DEF, netlist and GDS |
 | `make abstract-part` | Partition LEF and Liberty (slow, typical, fast) for the top |
 | `make place-top`, `make repair-top` | Top placed and repaired |
@@ -130,6 +136,7 @@ the placed partition's LEF, and runs
 | `make check-flat` | Flat timing across the hierarchy with clock insertion and skew |
 | `make check-em`, `make check-ir` | Supply electromigration and the IR drop of both levels added |
 | `make check-trunk` | Clock trunk width and spacing |
+| `make check-cdc` | Formal proofs of the held words of the clock-domain crossing |
 | `make modes-part`, `make modes-top` | Placed timing in each mode |
 
 Every record in `runs/` was made at the default `THREADS=7`. The global
@@ -142,37 +149,42 @@ default when you compare with a record.
   assertion `no_overwrite` in `pae_smp_in` can fire on the first clock
   edge, because the partition's reset arrives through the top's pipelined
   reset tree. Gate-level netlists carry no assertions, and the testbench
-  starts the RTL from zeros.
-- The testbench cannot make a memory fail, so the MBIST compare and fail
-  paths are exercised only by the partition's own unit tests, and the
-  mutants that break them survive. Scan and `test_mode` are held at 0 in
-  every run.
-- Mutants that survive at the top: a lane register without a reset whose
-  value never reaches an output, the MBIST fail capture, one partition's
-  reset synchronizer releasing a cycle early, one collar's clock enable,
-  an unwrap start flag that is equivalent to the design, and a lost reset
-  of one partition's dump counter, which the controller clears in every
-  state but Done, so that no port shows it even after a core reset in the
-  middle of a dump. At the partition, a second mutant of the collar's
-  clock enable survives.
+  starts the RTL from zeros. Scan and `test_mode` are held at 0 in every
+  testbench run.
+- The top's gate-level run of the MBIST fault tests fails at seed 1: the
+  testbench memory model of one macro counts an MBIST run early when the
+  top's netlist starts from random states (`signoff/pending`).
+- Mutants that survive at the top on the sign-off draw: a lane register
+  without a reset whose value never reaches an output, one partition's
+  reset synchronizer releasing a cycle early, and an unwrap start flag
+  that is equivalent to the design. A second draw (`--seed 2`) reached
+  83.3% at the top, with survivors in `pae_cfg_cdc`, `pae_part_ctrl`,
+  `pae_dump_gather`, `pae_window_ctrl`, `pae_unwrap` and the ready
+  synchronizer that no test yet catches.
 - The alignment of the four streams after a sync holds only for streams
   fewer than 64 samples apart that run at full rate while discarded.
-- The partition's routing is not clean. The cells below the north channel,
-  where the sample inputs fan into `u_xprod`, and above the south channel
-  crowd Metal2 to Metal5, and the detailed router leaves shorts there
-  (record r07). The next floorplan needs a density limit in those two
-  regions.
-- The antenna round after detailed routing made both levels worse, and
-  the partition's `droute.tcl` run lost the router's minimum-area patches
-  because it extracted before writing (fixed, not yet rerun).
-- No timing ECO has been run on a routed database, and the partition has
-  no buffers at its ports.
-- The partition's abstract carries no antenna data, so nets that cross its
-  edge are not protected by diodes at either level.
-- The clock trunk is at twice the minimum width except for 54.9 um of
-  Metal2 at the buffers' and partitions' pins.
+- The top's ECO repairs its timing, but the reroute that follows breaks
+  parts of the clock trunk, so the top keeps its routed database and its
+  setup, hold and electrical misses (record r12). The trunk stage repairs
+  on placement estimates only.
+- The power grid was sized on the average power. At the peak span the
+  top's VDD Metal1 rails and a VSS TopMetal1 strap at the north supply bar
+  exceed the electromigration allowance (1.308 and 1.146). The straps must
+  be widened at the bars, and the rails relieved, at both levels.
+- The partition's timing views carry no derate, and their input arcs are
+  characterized for a sharp edge, while the top drives some partition
+  inputs with edges of up to 2.4 ns; `make check-flat` shows the views
+  differ from flat timing there by up to 658 ps at slow.
+- The partition's abstract carries no antenna data. Each partition input
+  has a diode at its pin inside the partition, which the top's antenna
+  check does not see.
+- The router reaches the trunk buffers' and the partitions' clock pins at
+  minimum width (36.75 um in all).
 - The electromigration check judges the rail resistors that end inside a
   cell's pin finger at the rail's width (0.44 um), because the current
   stays in the rail. Judged at the finger's width, the top's VDD Metal1
-  ratio would be about 1.6 and the check would fail. Via arrays are judged
-  by their total current, not per cut.
+  ratio would be higher still. Via arrays are judged by their total
+  current, not per cut. The six taps' currents are not reported.
+- `write_sdc` drops the comments that give each exception's reason, so
+  the hand-off SDCs in `build/views` carry none; the reasons stay in
+  `constraints/`.
