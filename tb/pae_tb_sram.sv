@@ -54,7 +54,7 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   logic [31:0] b_dout_q;
   fault_t      faults [$];
   int          mbist_runs = 0;
-  bit          bist_seen = 1'b0;
+  bit          bist_seen = 1'b1;
 
   // BIST multiplexers, as in the PDK model
   wire        a_clk = A_BIST_EN ? A_BIST_CLK : A_CLK;
@@ -192,9 +192,9 @@ module RM_IHPSG13_2P_512x32_c2_bm_bist (
   end
 
   // Count MBIST runs, so that a fault can be limited to one of them
-  // A run is counted at the first clock edge that finds A_BIST_EN high, not on its rising edge.
-  // A gate netlist loads random values into its flops at power-on, before the bench asserts the
-  // reset, and A_BIST_EN can rise and fall there without any MBIST run.
+  // A run is counted at a clock edge that finds A_BIST_EN high after an edge that found it low.
+  // Flops start from random values, and in the top a partition's reset reaches the collar only with
+  // the first clock edge, so that edge can find A_BIST_EN high without any MBIST run.
   function automatic void note_run();
     if (A_BIST_EN && !bist_seen) mbist_runs++;
     bist_seen = A_BIST_EN;
