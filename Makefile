@@ -283,6 +283,37 @@ check-scan:
 
 .PHONY: check-floorplan check-floorplan-top check-xstate
 
+# Held words of the clock-domain crossing
+# Two runs must fail with a counterexample (sby status 2) on their named
+# assertion: the property that leaves out the qualifier, and the claim that no
+# pair set and no MBIST result is ever taken, which shows that the proof is
+# not vacuous. The crossing proof and the MBIST controller's contract must
+# then be proved. An undecided proof or a time-out fails.
+CDC_BUILD ?= build/cdc
+CDC_DIR = $(abspath $(CDC_BUILD))
+
+define cdc_must_fail
+	status=0; cd tests/formal && sby -f -d $(CDC_DIR)/$(1) cfg_cdc.sby $(1) || status=$$?; \
+	if [ $$status -ne 2 ] || ! grep -q "failed assertion .*\.$(2) " $(CDC_DIR)/$(1)/logfile.txt; then \
+	  echo "check-cdc: task $(1) did not fail on $(2) (status $$status)"; exit 1; \
+	fi; \
+	echo "check-cdc: task $(1) failed on $(2), as it must"
+endef
+
+define cdc_must_pass
+	cd tests/formal && sby -f -d $(CDC_DIR)/$(1) cfg_cdc.sby $(1)
+	grep -q "^PASS" $(CDC_DIR)/$(1)/status
+	echo "check-cdc: task $(1) proved"
+endef
+
+check-cdc:
+	$(call cdc_must_fail,unqualified,header_stable)
+	$(call cdc_must_fail,reach,never_taken)
+	$(call cdc_must_pass,held)
+	$(call cdc_must_pass,mbist)
+
+.PHONY: check-cdc
+
 # Full sign-off
 # Both levels are built to GDS with their views, then judged by the sign-off
 # command and by the project's own checks. A sign-off verdict of FAIL stops

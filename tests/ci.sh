@@ -41,6 +41,9 @@ step signoff_part signoff run signoff/pae_part.toml -j 8 --only lock,design,benc
 # four-state reset check
 step xstate make check-xstate
 
+# held words of the clock-domain crossing
+step cdc make check-cdc
+
 # partition through global placement
 step place_part make ci-place
 step floorplan_part make check-floorplan

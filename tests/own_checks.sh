@@ -8,6 +8,7 @@ mkdir -p build/checks
 checks=(
   "scan_shift check-scan"
   "xstate check-xstate"
+  "cdc_held check-cdc"
   "flat_timing check-flat"
   "supply_em check-em"
   "ir_total check-ir"

@@ -21,9 +21,9 @@ unwrapping, the result stream and the memory BIST controller.
 The partition `pae_part` is signed off: `signoff run signoff/pae_part.toml`
 gives SIGNOFF PASS on the database of record r11 (commit 6a7b443), and its
 figures are in `runs/signoff.csv`. The top `pae_top` is not signed off. Its
-sign-off (record r12, commit 7927628) fails on the gate-level MBIST fault
-run and leaves setup, hold, electrical, clock slew and antenna rows open,
-and three of the project's checks miss: supply electromigration at the peak
+sign-off (record r12, commit a9164f1) gives SIGNOFF OPEN, with setup,
+hold, electrical, clock slew and antenna rows open, and three of the
+project's checks miss: supply electromigration at the peak
 span, flat timing and the trunk width. Every open item, with its figure and
 cause, is listed in `signoff/pending`, and the next steps are given in
 record r12.
@@ -39,7 +39,7 @@ record r12.
 | Peak span | 34,780 ns at least | 44,228 ns (5,086 cycles of four full streams) | testbench `workload`, r11 |
 | Power over the peak span | | 81.74 mW a partition (36.35 mW in its macros), 336.7 mW the top | r11, r12 |
 | Dump time | 4,096 / `ATAN_UNITS` cycles | 4,096 cycles with one lane | testbench `workload` |
-| MBIST | under 30,000 cycles, all 16 macros | 22,059 cycles; six MBIST runs with faults show the exact fail flags on the RTL and the partition's netlists, and fail at seed 1 on the top's netlists | testbench `mbist`, `registers`, r11, r12 |
+| MBIST | under 30,000 cycles, all 16 macros | 22,059 cycles; six MBIST runs with faults show the exact fail flags on the RTL and on both levels' synthesized and final netlists | testbench `mbist`, `registers`, r11, r12 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | r11, r12 |
 | Mutants | 85% | 100% (`pae_part`), 93.3% (`pae_top`) | r11, r12 |
 | Outline | 5:1 | 6,611.52 x 1,322.31 um (8.742 mm2, aspect 5.000), frozen | r12 |
@@ -151,9 +151,16 @@ default when you compare with a record.
   reset tree. Gate-level netlists carry no assertions, and the testbench
   starts the RTL from zeros. Scan and `test_mode` are held at 0 in every
   testbench run.
-- The top's gate-level run of the MBIST fault tests fails at seed 1: the
-  testbench memory model of one macro counts an MBIST run early when the
-  top's netlist starts from random states (`signoff/pending`).
+- The testbench memory model counts an MBIST run at a clock edge that
+  finds its enable high after an earlier edge found it low, so it assumes
+  that the reset reaches the BIST collar within one clock edge of a random
+  start.
+- The proof of the held words (`make check-cdc`) assumes two or three
+  `clk` edges per `hclk` period, a partition that stays busy for 16 cycles
+  after its reset (the RTL gives 512), and a path into each synchronizer
+  shorter than half a `clk` period, which is not checked. A core reset
+  between the end of an MBIST run and the capture of its results is left
+  out.
 - Mutants that survive at the top on the sign-off draw: a lane register
   without a reset whose value never reaches an output, one partition's
   reset synchronizer releasing a cycle early, and an unwrap start flag
