@@ -350,8 +350,8 @@ core (``floorplan-top``). A blockage covers each partition and its halo of
 Pins
 ----
 
-Signal pins sit on Metal2 and Metal4 (upright) and Metal3 (across) at
-both levels. TopMetal2 is left to the chip. The partition's pins spread
+The top's signal pins sit on Metal2, and the partition's on Metal2 and
+Metal4. TopMetal2 is left to the chip. The partition's pins spread
 evenly over the width of their channel, 5 um in from its sides, in order
 of port name and bit, on Metal2 and Metal4 by turns. The clock pin sits
 amid the south pins on Metal4 at twice the minimum width (0.40 x 1.44 um),
@@ -429,8 +429,8 @@ straps (``pdn-part``).
      - over each SRAM
    * - TopMetal1
      - 6.0
-     - 75.24, the first VDD strap 18.0 um into the core
-     - edge to edge, 22 VDD and 21 VSS straps
+     - 75.24, the first strap (VSS) 18.0 um into the core
+     - edge to edge, 21 VDD and 22 VSS straps
 
 The pitch divides the partitions' pitch in the top
 (1,625.28 + 30 = 1,655.28 = 22 x 75.24 um), so the top's straps continue
@@ -527,7 +527,7 @@ TopVia1. Current limits are 0.35 times the LEF's ``DCCURRENTDENSITY``:
 Partition
 ~~~~~~~~~
 
-A VDD strap carries 1/22 of its partition's current. The logic current
+A VDD strap carries 1/21 of its partition's current. The logic current
 spreads over the logic band, the SRAM current over the SRAM rows, and
 each strap is fed from both ends, where the top's straps meet it.
 
