@@ -53,10 +53,21 @@ Sign-off
    OPEN  clocks      slew 225.33 ps (at most 150) at typical, u_result_tx/write_ptr_q[0]/CLK; 4 pins
    FAIL  gatesim     registers run with faults, seed1: MBIST_FAILS reads 00000801 at both netlists
 
+The gate-level failure was the testbench memory model counting an MBIST
+run at the first clock edge of a random start, before the reset reached
+the BIST collar; with the model fixed (commit a9164f1) gatesim passes 24
+of 24. A run with ``--record`` then wrote the top's figures to
+``runs/signoff.csv``, and the run after it gave:
+
+.. code-block:: text
+
+   SIGNOFF OPEN pae_top (not signed off): 27 passed; open: antenna, slack, clocks, electrical
+
 Passing: lock, design, size, placement, grid, structure, crossings,
 bench, coverage, parasitics, equiv, corners, macros, constrained,
-exceptions, sdc, routing, power, ir, rtl, lvs, drc (the kit's extra rules
-left out), mutants, levels and goals. The rows that had been open for
+exceptions, sdc, routing, power (336.7 mW), ir (5.588 mV, 0.466%), rtl,
+lvs, drc (the kit's extra rules left out), mutants (93.3%), levels,
+gatesim and goals. The rows that had been open for
 structure, crossings, routing, DRC, LVS and levels are removed.
 
 The setup miss is a ``sg13g2_nand3_1`` in ``u_dump_gather`` that drives
