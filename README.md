@@ -53,6 +53,11 @@ record r12.
 | Scan shift | every chain | every chain shifts: 4 of 714 in the partition, 20 at the top | r12, `check-scan` |
 | Four-state reset | no unknown control output | pass | `check-xstate` |
 
+Figures of run r11 come from the database built and signed off at commit
+6a7b443, those of run r12 from the top built at commit 7927628 and signed
+off at commit a9164f1 (the testbench fix between them changes no
+database). The testbench figures hold from commit a9164f1 on.
+
 The cell counts are about twice the plan's at both levels, because the
 multipliers and the pipeline registers map to more IHP cells than planned.
 One arctangent lane is built (`ATAN_UNITS` = 1) as the nearest to the
