@@ -243,8 +243,11 @@ five sixths of the width. Each pad sits on its rail's 30 um bar in a supply
 band (Phase averaging engine floorplan, section Power grid). The positions
 below are pad centers from ``make pdn-top`` and match
 ``flow/pae_top/pdn.tcl``. You land each pad from TopMetal2 through a
-TopVia2 array. The current of each tap is measured by ``make check-em``
-and given in record r12.
+TopVia2 array. ``make check-em`` judges every strap and via of both
+levels at 1.25 times the peak power, but does not yet sum the current of
+each tap, so the current column is empty. The worst strap and via of each
+layer and rail are in ``build/supply/em.txt`` after the check and in
+record r12.
 
 .. list-table::
    :header-rows: 1
@@ -258,62 +261,62 @@ and given in record r12.
      - South, inner
      - 1,102.14
      - 69.06
-     - see record r12
+     - not reported
    * - VDD
      - South, inner
      - 3,305.76
      - 69.06
-     - see record r12
+     - not reported
    * - VDD
      - South, inner
      - 5,509.38
      - 69.06
-     - see record r12
+     - not reported
    * - VDD
      - North, outer
      - 1,102.14
      - 1,286.16
-     - see record r12
+     - not reported
    * - VDD
      - North, outer
      - 3,305.76
      - 1,286.16
-     - see record r12
+     - not reported
    * - VDD
      - North, outer
      - 5,509.38
      - 1,286.16
-     - see record r12
+     - not reported
    * - VSS
      - South, outer
      - 1,102.14
      - 33.06
-     - see record r12
+     - not reported
    * - VSS
      - South, outer
      - 3,305.76
      - 33.06
-     - see record r12
+     - not reported
    * - VSS
      - South, outer
      - 5,509.38
      - 33.06
-     - see record r12
+     - not reported
    * - VSS
      - North, inner
      - 1,102.14
      - 1,250.16
-     - see record r12
+     - not reported
    * - VSS
      - North, inner
      - 3,305.76
      - 1,250.16
-     - see record r12
+     - not reported
    * - VSS
      - North, inner
      - 5,509.38
      - 1,250.16
-     - see record r12
+     - not reported
 
 Layers
 ------
@@ -382,7 +385,8 @@ the top's fabric logic, through a tree that the same stage builds.
 
 The specification's limits are 5.1 ns of clock insertion and 0.8 ns of
 skew across the hierarchy, judged by ``make check-flat`` on flat timing of
-both levels. Record r12 gives the measured insertion delay and skew.
+both levels. In record r12 the insertion delay is 3.822 ns at slow and the
+skew across the hierarchy 0.569 ns at slow and 0.318 ns at fast.
 
 Port budgets
 ------------
