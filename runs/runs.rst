@@ -135,3 +135,12 @@ column.
      - 0
      - 0 router markers, 0 DRC
      - 591,070
+   * - ``r13_top_trunk_repair``
+     - ``pae_top``
+     - detailed route, stopped in the ECO
+     - -1.431 (extracted, before the ECO)
+     - 
+     - -0.004
+     - 0
+     - 3 router markers
+     - 
