@@ -217,7 +217,7 @@ check-xstate:
 # Three damaged cases run first. A partition SPEF that lacks nets must stop
 # the run on the nets left without parasitics (status 2). A partition view
 # whose clock tree is 0.4 ns short must miss on its clock tree paths, and a
-# partition SDC that sources the helper and has one budget changed must miss
+# partition SDC that sources the sign-off tool's script and has one budget changed must miss
 # on both counts (status 1). The real run then reads the hand-off views in
 # build/views, or the files named in FLAT_ARGS.
 FLAT_ARGS ?=

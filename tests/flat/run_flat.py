@@ -628,7 +628,7 @@ def make_stale_view(view, work):
     return str(copy.absolute())
 
 
-# A hand-off SDC that still sources the helper and has one budget changed
+# A hand-off SDC that still sources the sign-off tool's script and has one budget changed
 def make_bad_sdc(sdc, work):
     work.mkdir(parents=True, exist_ok=True)
     copy = work / "pae_part_func_damaged.sdc"
@@ -643,7 +643,7 @@ def make_bad_sdc(sdc, work):
         raise Broken(f"{shown(sdc)} has no 5.0 ns input budget to change")
     lines.insert(0, "source /opt/signoff/sdc.tcl")
     copy.write_text("\n".join(lines))
-    say(f"bad SDC: {shown(copy)} sources the helper and has one budget at 4.5 ns")
+    say(f"bad SDC: {shown(copy)} sources the sign-off tool's script and has one budget at 4.5 ns")
     return str(copy.absolute())
 
 
@@ -683,7 +683,7 @@ def main():
     damage.add_argument("--stale-view", action="store_true",
                         help="compare a copy of the slow view whose clock tree is 0.4 ns short")
     damage.add_argument("--bad-sdc", action="store_true",
-                        help="check a copy of the partition's func SDC that sources the helper")
+                        help="check a copy of the partition's func SDC that sources the sign-off tool's script")
     arguments = parser.parse_args()
 
     modes = arguments.modes.split(",")

@@ -23,7 +23,7 @@ proc run {what command} {
 file delete $result
 
 # Read the hand-off netlist with its abstracts
-# The LEF masters let the mean-arrival helper tell macros from registers, as
+# The LEF masters let the mean-arrival procedure tell macros from registers, as
 # in the flow's own session.
 foreach file [split $::env(SDC_LEFS) ","] {
   say "reading $file"
