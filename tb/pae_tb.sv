@@ -59,6 +59,17 @@ module pae_tb;
     .scan_out      ()
   );
 
+  // Hold the assertions off until the reset has reached every register
+  // In two-state simulation a reset net can start low, and the registers
+  // behind it then see no falling edge and keep random values up to the
+  // first clock edge. The partition's no_overwrite fired there at seed 3.
+  initial begin : assertions_after_reset
+    $assertoff;
+    repeat (2) @(posedge bus.clk);
+    @(negedge bus.clk);
+    $asserton;
+  end
+
   initial begin : main
     pae_env env;
     void'($value$plusargs("test=%s", test_name));
