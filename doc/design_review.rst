@@ -268,3 +268,44 @@ run.
        ``sg13g2_dlygate4sd3_1`` after its port buffer, and the top's
        repairs leave the sample wires alone.
      - Sign-off ``slack`` at ``pae_top``, ``make check-flat``
+   * - IR-11
+     - The top's ports had no buffers (374 in record r15): the sample wires
+       ran from the north edge straight onto the partitions' pins, because
+       the north band held no rows, against DR-07, and the result stream
+       and some AHB-Lite inputs met their registers and decode directly.
+     - serious
+     - The core takes three rows from the north band, and the upper two
+       hold a buffer for each sample port beside the partition's pins,
+       with rails and via stacks of their own. Every other port gets its
+       buffer at placement.
+     - Sign-off ``electrical`` (port buffers) at ``pae_top``
+   * - IR-12
+     - The top's clock splits were lost: ``insert_buffer`` found no pin
+       whose instance name holds an escaped character, so most of the 196
+       split buffers of record r15 got no loads and were removed. Three
+       gated roots kept 16 loads, and leaves of the result stream's
+       entries spread over 965 um (210.7 ps of clock slew at typical).
+     - serious
+     - The splits are made in the database. A leaf's far runs get copies
+       of its driver, fed from the driver's own input, so their depth
+       stays that of the tree.
+     - Sign-off ``electrical`` (fanout) and ``clocks`` at ``pae_top``
+   * - IR-13
+     - The top's 12 gate-level runs at seed 3 stopped at the first clock
+       edge on the partition's ``no_overwrite`` assertion: in two-state
+       simulation the reset net started low, so the synchronizer behind it
+       saw no falling edge and kept a random value until that edge.
+     - minor
+     - The testbench turns the assertions on after two clock edges.
+     - Sign-off ``gatesim`` at ``pae_top`` (24 of 24 runs pass)
+   * - IR-14
+     - The top's ECO read its last extraction at the typical scale and
+       reported -0.244 ns, where sign-off found -0.760 ns. Its repairs
+       time the nets that they change on estimates, and weak cells left on
+       long wires, such as a ``sg13g2_buf_1`` at 1.19 ns of transition,
+       moved most between the two.
+     - serious
+     - The ECO scales each corner's extraction as sign-off does. The top
+       holds its repairs to edges of 0.75 ns and runs a second ECO round on
+       the extraction of the first.
+     - Sign-off ``slack`` at ``pae_top``

@@ -200,7 +200,14 @@ margin of 10.08 um on the west and east. The height is a fifth of the
 width. The strip's height gives the top's cells 50% of the core area
 outside the partitions and their halos, to the nearest whole row, so the
 starting utilization lies within half a row of 50%. The bands take the
-rest of the height, outside the core.
+rest of the height, outside the core, except three rows that the core
+takes from the north band. Above each partition, the upper two of them
+span its sample pins and 20 um to either side and hold the sample ports'
+buffers (``port_row_*``), so that every sample wire meets its buffer
+beside the partition's pin. The row against the partition is left out,
+so that no rail lies on the partition's edge. These rows get their Metal1
+rails from ``pdn-top``, with a via stack to every partition strap of
+their supply that crosses them.
 
 .. list-table::
    :header-rows: 1
@@ -231,7 +238,8 @@ rest of the height, outside the core.
      - 935,115 um2
      - ``floorplan-top``
    * - Bands
-     - 102.06 um south, 105.15 um north
+     - 102.06 um south, 105.15 um north, of which the port rows take
+       11.34 um
      - ``floorplan-top``
    * - Die
      - 6,611.52 x 1,322.31 um (5.000:1), 8.743 mm2
@@ -258,8 +266,12 @@ rest of the height, outside the core.
    * - Partitions
      - 249.48 to 1,217.16
      - ``u_part0`` to ``u_part3``
+   * - Port rows
+     - 1,220.94 to 1,228.50
+     - the sample ports' buffers, 240 um wide above each partition's
+       sample pins
    * - North band
-     - 1,217.16 to 1,322.31
+     - 1,228.50 to 1,322.31
      - the VSS and VDD bars, no cells
 
 Macro positions
@@ -326,7 +338,8 @@ band between the SRAM rows could not be routed (records r07 and r10).
 
 The partitions stand in R0 in a row against the north edge of the top's
 core (``floorplan-top``). A blockage covers each partition and its halo of
-10 um on the west, east and south. The top has no rows above the strip.
+10 um on the west, east and south. Above the strip, the top has rows only
+in the port rows.
 
 .. list-table::
    :header-rows: 1
@@ -384,10 +397,18 @@ so that the top's clock trunk keeps its width into it.
      - south
      - 120 um centered below partition N
    * - Top
-     - ``clk``, ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` and
-       ``scan_out`` bits 16 to 19
+     - ``clk``
      - south
-     - 80 um at the center
+     - at the center, 4 um clear of the next pin, because its wire is
+       twice the minimum width and spacing
+   * - Top
+     - ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in`` bits 16 to 19
+     - south
+     - 40 to 5 um west of the center
+   * - Top
+     - ``scan_out`` bits 16 to 19
+     - south
+     - 5 to 40 um east of the center
    * - Top
      - ``hclk``, ``hresetn``, ``ahb_*``
      - south

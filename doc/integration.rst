@@ -166,15 +166,23 @@ move after that stage.
      - 96
      - 2,905.92 to 3,255.36
    * - South
-     - ``clk`` 3,265.92, ``scan_en`` 3,266.40, ``scan_in`` bits 16 to 19
-       3,266.88 to 3,268.32, ``test_mode`` 3,268.80
-     - 7
-     - 3,265.92 to 3,268.80
+     - ``scan_en`` 3,265.92, ``scan_in`` bits 16 to 19 3,266.40 to
+       3,267.84, ``test_mode`` 3,268.32
+     - 6
+     - 3,265.92 to 3,268.32
    * - South
-     - ``rst_n`` 3,304.80, ``scan_out`` bits 16 to 19 3,305.28 to
-       3,306.72
-     - 5
-     - 3,304.80 to 3,306.72
+     - ``rst_n``
+     - 1
+     - 3,300.48
+   * - South
+     - ``clk``, 4.32 um clear of the next pin, since its wire is twice the
+       minimum width and spacing
+     - 1
+     - 3,304.80
+   * - South
+     - ``scan_out`` bits 16 to 19
+     - 4
+     - 3,311.04 to 3,312.48
    * - South
      - ``res_*``
      - 131
@@ -187,6 +195,12 @@ move after that stage.
      - ``scan_in`` and ``scan_out`` bits 12 to 15
      - 8
      - 5,844.96 to 5,848.32
+
+Every top port meets a ``sg13g2_buf_4`` before any logic. The buffers of
+the sample ports stand in two rows directly above each partition's sample
+pins, between the partition and the north supply band, so the wire from a
+north pin runs about 94 um to its buffer and a few um on to the
+partition. The other buffers stand in the strip near their pins.
 
 Partition
 ~~~~~~~~~

@@ -57,12 +57,18 @@ if {$die_height - $core_top < $band_least} {
     [expr {$die_height - $core_top}] $band_least]
 }
 
+# Reach three rows into the north band
+# The rows above each partition's sample pins hold the sample ports'
+# buffers. The band keeps 93.8 um, and its bars need 90.
+set port_rows 3
+set core_top [expr {$core_top + $port_rows * $row_height}]
+
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $core_bottom [expr {$die_width - $margin_x}] $core_top]
 make_cell_tracks
 
-# Place the partitions west to east against the north edge of the core
+# Place the partitions west to east below the port rows
 set part_bottom $strip_top
 foreach name $parts x $part_xs {
   place_macro -macro_name $name -location [list $x $part_bottom] -orientation R0 -exact
@@ -112,10 +118,14 @@ foreach window $windows {
   set_io_pin_constraint -pin_names $chain_ports -region bottom:${x1}-${x2}
   incr index
 }
-set center_ports [get_ports {clk rst_n scan_en test_mode scan_in[16] scan_in[17] scan_in[18]
-  scan_in[19] scan_out[16] scan_out[17] scan_out[18] scan_out[19]}]
-set_io_pin_constraint -pin_names $center_ports \
-  -region bottom:[expr {$center - 40}]-[expr {$center + 40}]
+# The clock pin stands alone, 4 um clear of the others, because its wire
+# is twice the minimum width and spacing.
+set_io_pin_constraint -pin_names [get_ports clk] \
+  -region bottom:[expr {$center - 1}]-[expr {$center + 1}]
+set_io_pin_constraint -pin_names [get_ports {rst_n scan_en test_mode scan_in[16] scan_in[17]
+  scan_in[18] scan_in[19]}] -region bottom:[expr {$center - 40}]-[expr {$center - 5}]
+set_io_pin_constraint -pin_names [get_ports {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}] \
+  -region bottom:[expr {$center + 5}]-[expr {$center + 40}]
 set_io_pin_constraint -pin_names [get_ports {hclk hresetn ahb_*}] \
   -region bottom:[expr {$center - 400}]-[expr {$center - 50}]
 set_io_pin_constraint -pin_names [get_ports {res_*}] \

@@ -43,15 +43,24 @@ proc sharpen_partition_inputs {} {
 }
 
 # Keep repair off the sample wires
-# They run from the north edge straight onto the partitions' pins, and the
-# top has no rows there, so a hold buffer on one is placed in the strip and
-# the wire detours by over 2 mm.
+# Each runs from the north edge to its buffer in the rows above the
+# partition, and on to the partition's pin. The top has no other rows there,
+# so a hold buffer on one would be placed in the strip and the wire would
+# detour by over 2 mm.
 proc hold_sample_wires {} {
   set count 0
   foreach term [[ord::get_db_block] getBTerms] {
     if {![string match smp* [$term getName]]} continue
-    [$term getNet] setDoNotTouch 1
+    set net [$term getNet]
+    $net setDoNotTouch 1
     incr count
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set pin [expr {[$iterm isInputSignal] ? "X" : "A"}]
+      [[$inst findITerm $pin] getNet] setDoNotTouch 1
+      incr count
+    }
   }
   puts "$count sample wires left to the router"
 }

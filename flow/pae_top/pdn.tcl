@@ -14,6 +14,41 @@ set strap_width 6.0
 set strap_offset 28.08
 puts [format "strap pitch %.2f um, %d a partition pitch" $strap_pitch $straps]
 
+# Rows for the sample port buffers
+# The core reaches three rows above the partitions. The upper two rows there
+# span each partition's sample pins and 20 um to either side, so that the
+# buffers of the sample ports stand beside the pins. The row against the
+# partition is left out, so that no rail lies on the partition's edge.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [$site getWidth]
+set row_height [$site getHeight]
+set part_master [[ord::get_db] findMaster pae_part]
+set pin_xs {}
+foreach mterm [$part_master getMTerms] {
+  if {![string match smp_* [$mterm getName]]} continue
+  set box [$mterm getBBox]
+  lappend pin_xs [$box xMin] [$box xMax]
+}
+if {![llength $pin_xs]} {
+  error "pdn: the partition has no sample pins"
+}
+set reach [expr {20 * $dbu}]
+set windows 0
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] ne $part_master} continue
+  set x [lindex [$inst getLocation] 0]
+  set x1 [expr {$x + [tcl::mathfunc::min {*}$pin_xs] - $reach}]
+  set x1 [expr {[$core xMin] + ($x1 - [$core xMin]) / $site_width * $site_width}]
+  set sites [expr {([tcl::mathfunc::max {*}$pin_xs] - [tcl::mathfunc::min {*}$pin_xs] + 2 * $reach) / $site_width + 1}]
+  for {set y [expr {[[$inst getBBox] yMax] + $row_height}]} {$y + $row_height <= [$core yMax]} {incr y $row_height} {
+    set orient [expr {(($y - [$core yMin]) / $row_height) % 2 ? "MX" : "R0"}]
+    odb::dbRow_create $block port_row_[incr windows] $site $x1 $y $orient HORIZONTAL $sites $site_width
+  }
+}
+puts "$windows port rows above the partitions"
+
 # Rails and TopMetal1 straps
 # The straps end at the core. The bands beyond it are drawn below.
 define_pdn_grid -name core -voltage_domains CORE
@@ -33,7 +68,6 @@ foreach third {1 2} {
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 pdngen
 
-set block [ord::get_db_block]
 set top_layer [[ord::get_db_tech] findLayer TopMetal1]
 set jumper_layer [[ord::get_db_tech] findLayer Metal5]
 set cut [[ord::get_db_tech] findVia TopVia1EWNS]
@@ -49,7 +83,6 @@ proc wire_of {net_name} {
 # core and the outer one 6 um beyond it. VSS has the outer bar in the south
 # band and VDD in the north band.
 set die [$block getDieArea]
-set core [$block getCoreArea]
 set bar_width 30.0
 set bar_inset 18.0
 set bar_gap 6.0
@@ -185,4 +218,63 @@ foreach {net_name y} $bars {
     $bpin setPlacementStatus FIRM
     puts [format "landing pad %s at %.2f, %.2f um" $net_name [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
+}
+
+# Rails of the port rows
+# pdngen draws no rails in the port rows, since none of its straps reaches
+# them. Each row edge gets a Metal1 rail as wide as pdngen's, and each
+# partition strap of the same supply that crosses it gets the via stack
+# that pdngen puts where its 6 um straps cross the rails in the strip.
+set metal1 [[ord::get_db_tech] findLayer Metal1]
+set stacks {}
+set crossings {}
+foreach net_name {VDD VSS} {
+  foreach box [[wire_of $net_name] getWires] {
+    if {![$box isVia] || [$box getBlockVia] eq "NULL"} continue
+    if {![string match via*_6000_440_* [[$box getBlockVia] getName]]} continue
+    lassign [$box getViaXY] x y
+    dict lappend crossings $net_name,$x,$y [$box getBlockVia]
+  }
+  foreach {key vias} [dict get $crossings] {
+    if {[string match $net_name,* $key] && [llength $vias] == 5} {
+      dict set stacks $net_name $vias
+      break
+    }
+  }
+  if {![dict exists $stacks $net_name]} {
+    error "pdn: no via stack of pdngen found on $net_name"
+  }
+}
+
+set rails {}
+foreach row [$block getRows] {
+  if {![string match port_row_* [$row getName]]} continue
+  set box [$row getBBox]
+  set low [expr {[$row getOrient] eq "R0" ? "VSS" : "VDD"}]
+  set high [expr {$low eq "VSS" ? "VDD" : "VSS"}]
+  dict set rails [list [$box xMin] [$box xMax] [$box yMin]] $low
+  dict set rails [list [$box xMin] [$box xMax] [$box yMax]] $high
+}
+set rail_half [um 0.22]
+set stack_count 0
+set stacked {}
+dict for {rail net_name} $rails {
+  lassign $rail x1 x2 y
+  set wire [wire_of $net_name]
+  odb::dbSBox_create $wire $metal1 $x1 [expr {$y - $rail_half}] $x2 [expr {$y + $rail_half}] FOLLOWPIN
+  foreach box [$wire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $top_layer} continue
+    if {[$box yMin] > $y || [$box yMax] < $y || [$box getDX] > [$box getDY]} continue
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {$x - [um 3.0] < $x1 || $x + [um 3.0] > $x2 || [dict exists $stacked $x,$y]} continue
+    dict set stacked $x,$y 1
+    foreach via [dict get $stacks $net_name] {
+      odb::dbSBox_create $wire $via $x $y STRIPE
+    }
+    incr stack_count
+  }
+}
+puts "[dict size $rails] port row rails, $stack_count via stacks"
+if {$stack_count == 0} {
+  error "pdn: no strap reaches the port rows"
 }

@@ -19,3 +19,10 @@ foreach corner $::corners {
   set_wire_rc -corner $corner -signal -resistance 2.07259e-3 -capacitance [expr {$scale * $per_net}]
   set_wire_rc -corner $corner -clock -resistance 2.48603e-3 -capacitance [expr {$scale * $per_net}]
 }
+
+# Hold the repairs' edges to 0.75 ns
+# Weak cells left to drive long wires with edges over 1 ns lost 0.6 ns of
+# setup between the ECO's estimate and extraction in record r15, among them
+# a sg13g2_buf_1 at 1.19 ns on the path into u_result_tx/res_data[124].
+# Repaired against this limit, their delay follows the wire less.
+set_max_transition 0.75 [current_design]

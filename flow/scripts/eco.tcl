@@ -1,19 +1,25 @@
 # Timing ECO stage
 
 source flow/scripts/load.tcl
+
+# Name the round's input and output
+# A second round on the top reads the database of the first.
+set from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "8_route"}]
+set to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "9_eco"}]
 set top_layer [expr {$design eq "pae_part" ? "Metal5" : "TopMetal1"}]
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-file delete $build/9_eco.odb
+file delete $build/$to.odb
 
 # Extract the routed database in a session of its own
 # extract_parasitics rewrites every wire and drops the router's patches, so
 # the database that is repaired and routed here is never extracted before
-# it is written. The child session only reads 8_route.odb and writes SPEF.
-step "extracting 8_route in a separate session"
-set spef $build/8_route.spef
-set script $build/8_route_extract.tcl
+# it is written. The child session only reads the input database and
+# writes SPEF.
+step "extracting $from in a separate session"
+set spef $build/${from}.spef
+set script $build/${from}_extract.tcl
 set out [open $script w]
-puts $out "read_db $build/8_route.odb"
+puts $out "read_db $build/${from}.odb"
 puts $out "define_process_corner -ext_model_index 0 X"
 puts $out "extract_parasitics -ext_model_file $platform/rcx_patterns.rules"
 puts $out "write_spef $spef"
@@ -21,10 +27,10 @@ close $out
 file delete $spef
 exec openroad -no_init -threads [ord::thread_count] -exit $script >@ stdout 2>@ stderr
 if {![file exists $spef]} {
-  error "eco: the extraction of 8_route wrote no SPEF"
+  error "eco: the extraction of $from wrote no SPEF"
 }
 
-read_stage 8_route
+read_stage $from
 set_kit_rules
 set ::clock_tree_built 1
 set block [ord::get_db_block]
@@ -32,11 +38,11 @@ set block [ord::get_db_block]
 # Count the router's markers left in the database
 set category [$block findMarkerCategory DRC]
 if {$category eq "NULL"} {
-  error "eco: 8_route.odb holds no DRC markers from the detailed router"
+  error "eco: ${from}.odb holds no DRC markers from the detailed router"
 }
 set start_markers [$category getMarkerCount]
-set start_antennas [check_antennas -report_file $build/reports/9_eco_before_antennas.txt]
-puts "8_route: $start_markers router markers, $start_antennas nets over the antenna rule"
+set start_antennas [check_antennas -report_file $build/reports/${to}_before_antennas.txt]
+puts "$from: $start_markers router markers, $start_antennas nets over the antenna rule"
 
 # Make room for new cells
 # The fill is removed before any parasitics are estimated, because deleting
@@ -69,7 +75,7 @@ estimate_parasitics -placement
 read_spef -corner slow [corner_spef $spef slow 1.12]
 read_spef -corner fast [corner_spef $spef fast 0.88]
 report_parasitic_annotation
-report_timing 9_eco_before
+report_timing ${to}_before
 
 # Leave a routed top with nothing to repair as it is
 # Each reroute of the top rips up some untouched nets as well, the clock
@@ -84,8 +90,8 @@ read_constraints func
 puts [format "before repair: setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violators" \
   $setup_slack $hold_slack $violators]
 if {$design eq "pae_top" && $setup_slack >= 0.0 && $hold_slack >= 0.0 && $violators == 0} {
-  file copy -force $build/8_route.odb $build/9_eco.odb
-  puts "eco: nothing to repair, 9_eco is 8_route"
+  file copy -force $build/${from}.odb $build/$to.odb
+  puts "eco: nothing to repair, $to is $from"
   exit
 }
 
@@ -169,7 +175,7 @@ puts "$macro_buffers macro outputs buffered"
 
 # Buffer the partition's ports that have none
 # Scan chains are stitched after the port buffers are placed, and ports
-# with no load then have none. The top's ports meet the chip's pads.
+# with no load then have none. The top buffers its ports at placement.
 set port_buffers 0
 foreach term [expr {$design eq "pae_part" ? [$block getBTerms] : {}}] {
   if {[$term getSigType] ne "SIGNAL" || [$term getName] eq "clk"} continue
@@ -328,7 +334,7 @@ global_route -end_incremental -allow_congestion -verbose
 # The router's first three passes route only the nets without wires, and
 # the later ones repair markers anywhere, the old ones too.
 step "detailed routing"
-set route_args [list -output_drc $build/reports/9_eco_drc.rpt -droute_end_iter 8 -verbose 1]
+set route_args [list -output_drc $build/reports/${to}_drc.rpt -droute_end_iter 8 -verbose 1]
 detailed_route {*}$route_args
 puts "detailed route: [detailed_route_num_drvs] violations"
 
@@ -337,7 +343,7 @@ puts "detailed route: [detailed_route_num_drvs] violations"
 # Each round widens the margin, because a net that a round's diode did not
 # cure was rerouted as long as before.
 step "checking antennas"
-set antennas [check_antennas -report_file $build/reports/9_eco_antennas.txt]
+set antennas [check_antennas -report_file $build/reports/${to}_antennas.txt]
 foreach margin {10 20 30} {
   if {!$antennas} break
   remove_fillers
@@ -347,7 +353,7 @@ foreach margin {10 20 30} {
   if {!$diodes} break
   detailed_route {*}$route_args
   puts "detailed route: [detailed_route_num_drvs] violations"
-  set antennas [check_antennas -report_file $build/reports/9_eco_antennas.txt]
+  set antennas [check_antennas -report_file $build/reports/${to}_antennas.txt]
 }
 
 # Find the nets that the reroute left in pieces
@@ -356,10 +362,10 @@ foreach margin {10 20 30} {
 # the database is extracted in a session of its own, and every driver whose
 # loads are partly unannotated names a broken net.
 proc broken_nets {} {
-  set copy $::build/9_eco_check.odb
-  set spef $::build/9_eco_check.spef
+  set copy $::build/${::to}_check.odb
+  set spef $::build/${::to}_check.spef
   write_db $copy
-  set script $::build/9_eco_check.tcl
+  set script $::build/${::to}_check.tcl
   set out [open $script w]
   puts $out "source flow/scripts/load.tcl"
   puts $out "read_db $copy"
@@ -428,21 +434,22 @@ set end_markers [detailed_route_num_drvs]
 puts "router markers: $start_markers before, $end_markers after"
 puts "nets over the antenna rule: $start_antennas before, $antennas after"
 if {$end_markers > $start_markers} {
-  write_db $build/9_eco_rejected.odb
+  write_db $build/${to}_rejected.odb
   error "eco: the router left $end_markers violations, more than the $start_markers before"
 }
 
 # Write the database before extracting
 # extract_parasitics drops the router's min-area patches from the database.
-write_stage 9_eco
-save_layout_image 9_eco
+write_stage $to
+save_layout_image $to
 
 read_constraints func
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/9_eco.spef
-read_spef $build/9_eco.spef
-report_timing 9_eco
+write_spef $build/$to.spef
+read_spef -corner slow [corner_spef $build/$to.spef slow 1.12]
+read_spef -corner fast [corner_spef $build/$to.spef fast 0.88]
+report_timing $to
 
 # Check that every routed net is in one piece
 # The router's later passes also rip up nets that the ECO never touched.
@@ -459,12 +466,12 @@ if {![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]
 # judges the misses that the ECO could not repair.
 if {$partial} {
   puts -nonewline $annotation
-  file rename -force $build/9_eco.odb $build/9_eco_rejected.odb
+  file rename -force $build/$to.odb $build/${to}_rejected.odb
   if {$design ne "pae_top"} {
     error "eco: $partial nets are left in pieces after routing"
   }
-  file copy -force $build/8_route.odb $build/9_eco.odb
-  puts "eco: $partial nets are left in pieces after routing, so 9_eco is 8_route"
+  file copy -force $build/${from}.odb $build/$to.odb
+  puts "eco: $partial nets are left in pieces after routing, so $to is $from"
   exit
 }
 puts "every extracted net is in one piece"

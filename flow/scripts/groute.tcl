@@ -71,8 +71,8 @@ if {$routed && $design eq "pae_part"} {
 # The top's incremental route after repair stopped with GRT-0232 even
 # where congestion was allowed (record r12). The top is repaired on the
 # global routes, then legalized and routed again in full, which takes under
-# a minute. Its sample wires are left alone, since the top has no rows
-# beside them.
+# a minute. Its sample wires are left alone, since the top's only rows
+# beside them hold their port buffers.
 if {$routed && $design eq "pae_top"} {
   source flow/pae_top/inputs.tcl
   hold_sample_wires

@@ -156,61 +156,125 @@ detailed_placement
 step "building the register trees"
 clock_tree_synthesis -clk_nets [join $tree_nets] -sink_clustering_enable -sink_clustering_size 8 \
   -sink_clustering_max_diameter 60 -distance_between_buffers 250 -apply_ndr none
-split_clock_fanout
 
-# Split the leaves that spread far
-# The builder puts sparse registers, such as the status registers of the
-# four partitions, on one leaf up to 1.7 mm across, and its far sinks then
-# see 0.24 ns of transition at the slow corner. The sinks of a leaf that
-# spans more than 400 um are grouped by x into runs of at most 200 um, each
-# behind a buffer of the driver's kind.
-set trunk_names [lmap net $trunk_nets {$net getName}]
-set leaf_count 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [$net getName] in $trunk_names} continue
+# Move clock sinks onto a new buffer
+# The buffer, of the given kind, is fed from the given net and stands amid
+# its sinks. The edit is made in the database, because insert_buffer finds
+# no pin whose instance name holds an escaped character, and in record r15
+# it left most of its split buffers without loads.
+proc buffer_clock_sinks {master input_net iterms name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm X] connect $net
+  $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
+    [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+  $buffer setPlacementStatus PLACED
+}
+
+# Find a clock net's driving buffer and its loads, sorted by x
+proc clock_loads {net} {
   set driver ""
   set loads {}
-  set sinks_only 1
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver [$iterm getInst]
     } elseif {[$iterm isInputSignal]} {
-      if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
-        set sinks_only 0
-      }
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $x $y [string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]]]
+      lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm]
     }
   }
-  if {$driver eq "" || !$sinks_only || [llength $loads] < 2} continue
-  if {![string match sg13g2_buf* [[$driver getMaster] getName]]} continue
-  set loads [lsort -integer -index 0 $loads]
-  if {[lindex $loads end 0] - [lindex $loads 0 0] <= 400 * $dbu} continue
-  set reach [expr {200 * $dbu}]
-  set groups {}
-  set group {}
-  foreach load $loads {
-    if {[llength $group] && [lindex $load 0] - [lindex $group 0 0] > $reach} {
-      lappend groups $group
-      set group {}
-    }
-    lappend group $load
+  if {$driver eq "" || ![string match sg13g2_buf* [[$driver getMaster] getName]]} {
+    return {}
   }
-  lappend groups $group
-  if {[llength $groups] < 2} continue
-  foreach group $groups {
-    set xs [lmap load $group {lindex $load 0}]
-    set ys [lmap load $group {lindex $load 1}]
-    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / double($dbu)}]
-    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / double($dbu)}]
-    set name clk_leaf_split_[incr leaf_count]
-    insert_buffer -buffer_cell [[$driver getMaster] getName] \
-      -load_pins [get_pins [lmap load $group {string map {[ \\[ ] \\]} [lindex $load 2]}]] \
-      -location [list $x $y] -buffer_name $name -net_name ${name}_net
-  }
-  puts "[$net getName]: [llength $loads] sinks in [llength $groups] runs"
+  list $driver [lmap load [lsort -integer -index 0 $loads] {lindex $load 1}]
 }
-puts "$leaf_count leaf buffers added"
+
+# Split the clock nets over the fanout limit
+# The builder gives some roots of gated trees 16 loads. They are split by x
+# into groups of eight, each behind a buffer of the driver's kind.
+set trunk_names [lmap net $trunk_nets {$net getName}]
+set split_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getName] in $trunk_names} continue
+  lassign [clock_loads $net] driver loads
+  if {[llength $loads] <= 8} continue
+  for {set first 0} {$first < [llength $loads]} {incr first 8} {
+    buffer_clock_sinks [$driver getMaster] $net [lrange $loads $first [expr {$first + 7}]] \
+      clk_split_[incr split_count]
+  }
+  puts "[$net getName]: [llength $loads] loads split"
+}
+
+# Split the leaves that spread far
+# The builder puts sparse registers, such as the result stream's entries,
+# on one leaf up to 1.7 mm across, and its far sinks then see over 0.2 ns
+# of transition at the typical corner (record r15). The sinks of a leaf
+# that spans more than 600 um are grouped by x into runs of at most 300 um.
+# The run nearest the driver stays on it, and each other run gets a buffer
+# of the driver's kind on the leaf. Copies of the driver fed from its own
+# input made that net long and cost 0.8 ns of setup inside the lanes.
+set leaf_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getName] in $trunk_names} continue
+  lassign [clock_loads $net] driver loads
+  if {[llength $loads] < 2} continue
+  set sinks_only 1
+  foreach iterm $loads {
+    if {[string match sg13g2_buf* [[[$iterm getInst] getMaster] getName]]} {
+      set sinks_only 0
+    }
+  }
+  if {!$sinks_only} continue
+  set first_x [lindex [[[lindex $loads 0] getInst] getLocation] 0]
+  set last_x [lindex [[[lindex $loads end] getInst] getLocation] 0]
+  if {$last_x - $first_x <= 600 * $dbu} continue
+  set reach [expr {300 * $dbu}]
+  set runs {}
+  set run {}
+  set run_x 0
+  foreach iterm $loads {
+    set x [lindex [[$iterm getInst] getLocation] 0]
+    if {[llength $run] && $x - $run_x > $reach} {
+      lappend runs $run
+      set run {}
+    }
+    if {![llength $run]} {
+      set run_x $x
+    }
+    lappend run $iterm
+  }
+  lappend runs $run
+
+  # Keep the run nearest the driver on it
+  set driver_x [lindex [$driver getLocation] 0]
+  set kept 0
+  set best -1
+  for {set index 0} {$index < [llength $runs]} {incr index} {
+    set x [lindex [[[lindex $runs $index 0] getInst] getLocation] 0]
+    set distance [expr {abs($x - $driver_x)}]
+    if {$best < 0 || $distance < $best} {
+      set best $distance
+      set kept $index
+    }
+  }
+  for {set index 0} {$index < [llength $runs]} {incr index} {
+    if {$index == $kept} continue
+    buffer_clock_sinks [$driver getMaster] $net [lindex $runs $index] clk_leaf_split_[incr leaf_count]
+  }
+  puts "[$net getName]: [llength $loads] sinks in [llength $runs] runs"
+}
+puts "$split_count split buffers, $leaf_count leaf buffers"
 detailed_placement
 global_connect
 
@@ -370,12 +434,16 @@ read_constraints
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.05 -repair_tns 100
 
+# Legalize with a wide search
+# The west end of the strip is its densest part, and after the tree and
+# hold repair a few of its cells found no site within 240 um (DPL-0036).
 step "legalizing"
-detailed_placement
+set reach {2000 100}
+detailed_placement -max_displacement $reach
 read_constraints func
 estimate_parasitics -placement
 repair_timing -setup -skip_buffering -repair_tns 100
-detailed_placement
+detailed_placement -max_displacement $reach
 global_connect
 check_cells
 check_macros
