@@ -85,7 +85,9 @@ if {$stage eq "floorplan"} {
 
 # Check the keep-outs
 # A keep-out reaches the halo beyond the macro on every side, or the core
-# edge where the macro stands closer to it.
+# edge where the macro stands closer to it. Above the top's partitions the
+# core holds only the sample ports' rows, so there the keep-out ends at the
+# partition's edge.
 foreach inst [blocks $block] {
   set box [$inst getBBox]
   set reach [expr {round($halo * [[ord::get_db_tech] getDbUnitsPerMicron])}]
@@ -93,6 +95,9 @@ foreach inst [blocks $block] {
   set south [expr {max([$box yMin] - $reach, [$core yMin])}]
   set east [expr {min([$box xMax] + $reach, [$core xMax])}]
   set north [expr {min([$box yMax] + $reach, [$core yMax])}]
+  if {$level eq "pae_top"} {
+    set north [$box yMax]
+  }
   set covered 0
   foreach blockage [$block getBlockages] {
     set area [$blockage getBBox]
