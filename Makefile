@@ -78,20 +78,8 @@ $(eval $(call stage_rules,trunk,top,repair-top,TOP_BUILD,6_cts,5_repair,pae_top,
 $(eval $(call stage_rules,groute,top,trunk-top,TOP_BUILD,7_groute,6_cts,pae_top,$(PART_VIEWS)))
 $(eval $(call stage_rules,droute,top,groute-top,TOP_BUILD,8_route,7_groute,pae_top,$(PART_VIEWS)))
 $(eval $(call stage_rules,eco,top,droute-top,TOP_BUILD,9_eco,8_route,pae_top,$(PART_VIEWS)))
-$(eval $(call stage_rules,final,top,eco2-top,TOP_BUILD,final,9_eco2,pae_top,$(PART_VIEWS) \
+$(eval $(call stage_rules,final,top,eco-top,TOP_BUILD,final,9_eco,pae_top,$(PART_VIEWS) \
   $(PART_BUILD)/final.gds flow/scripts/gds.py))
-
-# The top's second ECO round
-# The first round times the nets that it changes on estimates, and its
-# reroute moves others. The second round repairs what the extraction of
-# the first round's database still shows, or copies it when nothing fails.
-.PHONY: eco2-top
-eco2-top: eco-top
-	$(STAGE) $(TOP_BUILD)/9_eco2.stamp $(TOP_BUILD)/9_eco.odb flow/scripts/load.tcl flow/scripts/outline.tcl \
-	  flow/scripts/repair_setup.tcl flow/scripts/eco.tcl $(wildcard flow/pae_top/*.tcl) \
-	  constraints/pae_top/flow.sdc constraints/pae_top/ports.sdc $(PART_VIEWS) -- \
-	  bash -o pipefail -c 'ECO_FROM=9_eco ECO_TO=9_eco2 DESIGN=pae_top BUILD=$(TOP_BUILD) \
-	    $(OPENROAD) flow/scripts/eco.tcl |& tee $(TOP_BUILD)/9_eco2.log'
 
 # Partition views
 # Each corner's Liberty is written in a session of its own, because with

@@ -305,7 +305,6 @@ run.
        long wires, such as a ``sg13g2_buf_1`` at 1.19 ns of transition,
        moved most between the two.
      - serious
-     - The ECO scales each corner's extraction as sign-off does. The top
-       holds its repairs to edges of 0.75 ns and runs a second ECO round on
-       the extraction of the first.
+     - The ECO scales each corner's extraction as sign-off does, and the
+       top holds its repairs to edges of 0.75 ns.
      - Sign-off ``slack`` at ``pae_top``

@@ -23,13 +23,21 @@ proc sharpen_partition_inputs {} {
   }
 
   set count 0
+  set number 1
   foreach entry $slow {
     lassign $entry inst_name pin_name
     set inst [$block findInst $inst_name]
     set iterm [$inst findITerm $pin_name]
     set net [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
-    set name part_input_[incr count]
+
+    # Take the next name that an earlier stage has not used
+    incr count
+    while {[$block findInst part_input_$number] ne "NULL" ||
+           [$block findNet part_input_${number}_net] ne "NULL"} {
+      incr number
+    }
+    set name part_input_$number
     set buffer [odb::dbInst_create $block $master $name]
     set new_net [odb::dbNet_create $block ${name}_net]
     $iterm disconnect

@@ -223,8 +223,10 @@ foreach {net_name y} $bars {
 # Rails of the port rows
 # pdngen draws no rails in the port rows, since none of its straps reaches
 # them. Each row edge gets a Metal1 rail as wide as pdngen's, and each
-# partition strap of the same supply that crosses it gets the via stack
-# that pdngen puts where its 6 um straps cross the rails in the strip.
+# strap of the same supply at least 6 um wide that crosses it gets the via
+# stack that pdngen puts where its 6 um straps cross the rails in the
+# strip. On the 4 um straps the stack's TopMetal1 overhang left slivers
+# 1 um wide (TM1.a, record r16).
 set metal1 [[ord::get_db_tech] findLayer Metal1]
 set stacks {}
 set crossings {}
@@ -264,7 +266,7 @@ dict for {rail net_name} $rails {
   odb::dbSBox_create $wire $metal1 $x1 [expr {$y - $rail_half}] $x2 [expr {$y + $rail_half}] FOLLOWPIN
   foreach box [$wire getWires] {
     if {[$box isVia] || [$box getTechLayer] ne $top_layer} continue
-    if {[$box yMin] > $y || [$box yMax] < $y || [$box getDX] > [$box getDY]} continue
+    if {[$box yMin] > $y || [$box yMax] < $y || [$box getDX] > [$box getDY] || [$box getDX] < [um 6.0]} continue
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     if {$x - [um 3.0] < $x1 || $x + [um 3.0] > $x2 || [dict exists $stacked $x,$y]} continue
     dict set stacked $x,$y 1

@@ -44,6 +44,48 @@ set start_markers [$category getMarkerCount]
 set start_antennas [check_antennas -report_file $build/reports/${to}_before_antennas.txt]
 puts "$from: $start_markers router markers, $start_antennas nets over the antenna rule"
 
+# Remove the via stacks on narrow straps above the partitions
+# The top's grid of record r16 put the 6 um via stacks of its port rows on
+# 4 um straps as well, and their TopMetal1 overhang broke TM1.a. The grid
+# script no longer draws them, and a database that has them loses them
+# here. The rails keep their stacks on the 6 um straps.
+if {$design eq "pae_top"} {
+  set top_metal [[ord::get_db_tech] findLayer TopMetal1]
+  set part_top [[[$block findInst u_part0] getBBox] yMax]
+  set removed 0
+  foreach net_name {VDD VSS} {
+    set wide {}
+    set stacks {}
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          if {[$box getBlockVia] ne "NULL" && [string match via*_6000_440_* [[$box getBlockVia] getName]]} {
+            lappend stacks $box
+          }
+        } elseif {[$box getTechLayer] eq $top_metal && [$box getDY] > [$box getDX] && [$box getDX] >= 6000} {
+          lappend wide [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    foreach box $stacks {
+      lassign [$box getViaXY] x y
+      if {$y < $part_top} continue
+      set on_wide 0
+      foreach area $wide {
+        lassign $area x1 y1 x2 y2
+        if {$x >= $x1 && $x <= $x2 && $y >= $y1 && $y <= $y2} {
+          set on_wide 1
+        }
+      }
+      if {!$on_wide} {
+        odb::dbSBox_destroy $box
+        incr removed
+      }
+    }
+  }
+  puts "$removed vias of stacks on narrow straps removed"
+}
+
 # Make room for new cells
 # The fill is removed before any parasitics are estimated, because deleting
 # cells afterwards stops repair with EST-0104.
@@ -334,7 +376,10 @@ global_route -end_incremental -allow_congestion -verbose
 # The router's first three passes route only the nets without wires, and
 # the later ones repair markers anywhere, the old ones too.
 step "detailed routing"
-set route_args [list -output_drc $build/reports/${to}_drc.rpt -droute_end_iter 8 -verbose 1]
+# The top's reroute runs more passes, since its densest corner, below the
+# first partition's south channel, kept 60 markers after eight (record r16).
+set route_passes [expr {$design eq "pae_top" ? 20 : 8}]
+set route_args [list -output_drc $build/reports/${to}_drc.rpt -droute_end_iter $route_passes -verbose 1]
 detailed_route {*}$route_args
 puts "detailed route: [detailed_route_num_drvs] violations"
 

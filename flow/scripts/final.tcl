@@ -1,10 +1,7 @@
 # Final stage
 
 source flow/scripts/load.tcl
-
-# Read the last ECO round
-# The top runs a second round, and the partition one.
-read_stage [expr {$design eq "pae_top" ? "9_eco2" : "9_eco"}]
+read_stage 9_eco
 set_kit_rules
 
 # Write the database, DEF and netlist
