@@ -215,12 +215,13 @@ foreach line [split $violators "\n"] {
 }
 puts "$macro_buffers macro outputs buffered"
 
-# Buffer the partition's ports that have none
+# Buffer the ports that have none
 # Scan chains are stitched after the port buffers are placed, and ports
-# with no load then have none. The top buffers its ports at placement.
+# with no load then have none. At the top a repair took the buffer off
+# scan_out[17] (record r16).
 set port_buffers 0
-foreach term [expr {$design eq "pae_part" ? [$block getBTerms] : {}}] {
-  if {[$term getSigType] ne "SIGNAL" || [$term getName] eq "clk"} continue
+foreach term [$block getBTerms] {
+  if {[$term getSigType] ne "SIGNAL" || [$term getName] in {clk hclk}} continue
   set net [$term getNet]
   if {$net eq "NULL"} continue
   set buffered 0
