@@ -171,3 +171,12 @@ column.
      - 0
      - 1 router marker, 1 DRC
      - 629,670
+   * - ``r16_top_port_rows``
+     - ``pae_top``
+     - detailed route, sign-off without the ECO (ECO failed)
+     - -0.839 (sign-off)
+     - -1.6
+     - -0.181
+     - 0
+     - 0 router markers, 48 DRC (TM1.a)
+     - 648,046
