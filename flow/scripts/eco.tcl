@@ -238,7 +238,7 @@ foreach term [$block getBTerms] {
       lappend loads $iterm
     }
   }
-  if {$buffered} continue
+  if {$buffered || ([$term getIoType] eq "INPUT" && ![llength $loads])} continue
   set box [$term getBBox]
   if {[$term getIoType] ne "INPUT"} {
     set loads [list $term]
