@@ -474,6 +474,34 @@ for {set attempt 1} {$attempt <= 2} {incr attempt} {
   puts "detailed route: [detailed_route_num_drvs] violations"
 }
 
+# Route the nets of the router's markers again
+# A marker left after the passes sat on one net, which the router had taken
+# over a partition (record r16). Its wires are removed and it is routed
+# again with new guides, up to twice.
+for {set attempt 1} {$attempt <= 2 && [detailed_route_num_drvs] > $start_markers} {incr attempt} {
+  step "rerouting the nets of the markers, attempt $attempt"
+  set report [open $build/reports/${to}_drc.rpt]
+  set marked [lsort -unique [regexp -all -inline {net:[^\s]+} [read $report]]]
+  close $report
+  global_route -start_incremental
+  set count 0
+  foreach item $marked {
+    set name [string range $item 4 end]
+    if {$name in {VDD VSS}} continue
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  puts "$count nets of the markers rerouted"
+  global_route -end_incremental -allow_congestion -verbose
+  detailed_route {*}$route_args
+  puts "detailed route: [detailed_route_num_drvs] violations"
+}
+
 global_connect
 check_cells
 check_supplies
