@@ -169,6 +169,17 @@ the peak span, so it is rail current passing through, not the cells'
 own; its path was not found. Not run on this database: ``make check-flat``
 and the top's ``make views``.
 
-A rebuild of the top from its floorplan with the scripts of commit
-7ef8b2a and the ECO of the commit after it was running when this record
-was written.
+Rebuild with the fixed grid
+---------------------------
+
+The top was rebuilt from its floorplan with the grid fix of commit
+7ef8b2a (build folder ``top_t2``). Up to the tree it gave the same
+figures as above; its detailed route ended with 0 markers and 0 antenna
+nets. Its ECO buffered 304 partition outputs and left 16 markers after
+20 route passes. The ECO with the marker reroute of commit fbec72e was
+run directly on that routed database, outside ``make``, because an
+aborted ``make`` at 12 threads had already rerun the partition's stages
+up to placement in the shared build folder. The partition's final
+database and views were not touched, but a later ``make`` rebuilds the
+partition. That ECO had not finished when this record was written, so
+no sign-off of it is recorded.
