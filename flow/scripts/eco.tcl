@@ -194,16 +194,22 @@ proc buffer_loads {net loads x y name} {
 # repair_design leaves a net driven by a macro pin as it is, so a long read
 # data wire keeps the macro's pin over its limit. A buffer goes beside the
 # pin and takes every load.
-# The partition's search tightens the limit by 10%, so that a pin just
-# under it in the flow's extraction is buffered too. The top's search takes
-# the limit itself: sign-off of record r16's routed top found no pin over
-# it, and the 327 buffers of the tightened search crowded the strip below
-# the first partition, where the reroute then kept its markers. A net that
-# repair must leave alone, such as the top's sample wires, keeps its loads.
+# The partition's search tightens the SRAM outputs' limit of 0.064 pF by
+# 10%, so that a pin just under it in the flow's extraction is buffered too.
+# The top's search takes each partition pin's own limit from its timing
+# view. A search at 0.064 pF there buffered 304 partition outputs that
+# sign-off of record r16 found within their limits, and the buffers crowded
+# the strip below the first partition, where the reroute then kept its
+# markers. A net that repair must leave alone, such as the top's sample
+# wires, keeps its loads.
 set macro_buffers 0
-set_max_capacitance [expr {$design eq "pae_top" ? 0.064 : 0.0576}] [current_design]
+if {$design eq "pae_part"} {
+  set_max_capacitance 0.0576 [current_design]
+}
 tee -quiet -variable violators {report_check_types -max_capacitance -violators}
-set_max_capacitance 1.0 [current_design]
+if {$design eq "pae_part"} {
+  set_max_capacitance 1.0 [current_design]
+}
 foreach line [split $violators "\n"] {
   if {![regexp {^(\S+)/([^/\s]+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
   set inst [$block findInst $inst_name]
