@@ -158,11 +158,12 @@ clock_tree_synthesis -clk_nets [join $tree_nets] -sink_clustering_enable -sink_c
   -sink_clustering_max_diameter 60 -distance_between_buffers 250 -apply_ndr none
 
 # Move clock sinks onto a new buffer
-# The buffer, of the given kind, is fed from the given net and stands amid
-# its sinks. The edit is made in the database, because insert_buffer finds
-# no pin whose instance name holds an escaped character, and in record r15
-# it left most of its split buffers without loads.
-proc buffer_clock_sinks {master input_net iterms name} {
+# The buffer, of the given kind, stands amid its sinks. It is fed from the
+# given net, or from a repeater of its kind at the given point on that net.
+# The edit is made in the database, because insert_buffer finds no pin
+# whose instance name holds an escaped character, and in record r15 it left
+# most of its split buffers without loads.
+proc buffer_clock_sinks {master input_net iterms name {feed_location {}}} {
   set block [ord::get_db_block]
   set buffer [odb::dbInst_create $block $master $name]
   set net [odb::dbNet_create $block ${name}_net]
@@ -175,6 +176,16 @@ proc buffer_clock_sinks {master input_net iterms name} {
     lappend ys $y
     $iterm disconnect
     $iterm connect $net
+  }
+  if {[llength $feed_location]} {
+    set repeater [odb::dbInst_create $block $master ${name}_feed]
+    set feed_net [odb::dbNet_create $block ${name}_feed_net]
+    $feed_net setSigType CLOCK
+    [$repeater findITerm A] connect $input_net
+    [$repeater findITerm X] connect $feed_net
+    $repeater setLocation {*}$feed_location
+    $repeater setPlacementStatus PLACED
+    set input_net $feed_net
   }
   [$buffer findITerm A] connect $input_net
   [$buffer findITerm X] connect $net
@@ -220,10 +231,16 @@ foreach net [$block getNets] {
 # The builder puts sparse registers, such as the result stream's entries,
 # on one leaf up to 1.7 mm across, and its far sinks then see over 0.2 ns
 # of transition at the typical corner (record r15). The sinks of a leaf
-# that spans more than 600 um are grouped by x into runs of at most 300 um.
-# The run nearest the driver stays on it, and each other run gets a buffer
-# of the driver's kind on the leaf. Copies of the driver fed from its own
-# input made that net long and cost 0.8 ns of setup inside the lanes.
+# that spans more than 600 um are grouped by x into runs of at most 300 um,
+# and each run gets a buffer of the driver's kind amid its sinks. The run
+# nearest the driver takes its buffer straight from the leaf, and every
+# other run from a repeater beside the driver, so that the leaf stays short.
+# With the far runs' buffers on the leaf itself, the leaf was 1.5 mm long
+# and its own sinks saw 184 ps at the typical corner (record r16). With
+# only the repeater beside the driver, the far sinks saw 0.53 ns at the
+# slow corner at the end of the long wire. Copies of the driver fed from
+# its own input made that net long and cost 0.8 ns of setup inside the
+# lanes.
 set leaf_count 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getName] in $trunk_names} continue
@@ -256,7 +273,7 @@ foreach net [$block getNets] {
   }
   lappend runs $run
 
-  # Keep the run nearest the driver on it
+  # Find the run nearest the driver
   set driver_x [lindex [$driver getLocation] 0]
   set kept 0
   set best -1
@@ -269,8 +286,8 @@ foreach net [$block getNets] {
     }
   }
   for {set index 0} {$index < [llength $runs]} {incr index} {
-    if {$index == $kept} continue
-    buffer_clock_sinks [$driver getMaster] $net [lindex $runs $index] clk_leaf_split_[incr leaf_count]
+    set location [expr {$index == $kept ? {} : [$driver getLocation]}]
+    buffer_clock_sinks [$driver getMaster] $net [lindex $runs $index] clk_leaf_split_[incr leaf_count] $location
   }
   puts "[$net getName]: [llength $loads] sinks in [llength $runs] runs"
 }
