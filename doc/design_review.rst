@@ -308,3 +308,23 @@ run.
      - The ECO scales each corner's extraction as sign-off does, and the
        top holds its repairs to edges of 0.75 ns.
      - Sign-off ``slack`` at ``pae_top``
+   * - IR-15
+     - The top's ECO searched partition outputs against 0.064 pF, the
+       SRAM outputs' limit, and buffered 304 of them that sign-off found
+       within their limits. The buffers crowded the strip below the first
+       partition's channel, and the ECO's reroute kept its markers there.
+     - serious
+     - The top's search takes each partition pin's own limit from its
+       timing view.
+     - The top's ECO stage, not yet run to its end on the change (record
+       r17)
+   * - IR-16
+     - A split clock leaf fed the buffers of its far runs from the leaf
+       itself, so the leaf ran 1.5 mm and its own sink saw 184 ps at the
+       typical corner, against 150 ps.
+     - minor
+     - Each far run takes its buffer from a repeater beside the leaf's
+       driver (worst register clock pin 0.191 ns at slow on the tree
+       stage's estimate, from 0.270 ns).
+     - Sign-off ``clocks`` at ``pae_top``, not yet run on the change
+       (record r17)

@@ -180,3 +180,30 @@ column.
      - 0
      - 0 router markers, 48 DRC (TM1.a)
      - 648,046
+   * - ``r17_rebuild_and_leaf_repeaters``
+     - ``pae_part``
+     - rebuilt from an empty build folder, final, SIGNOFF PASS
+     - +0.082 (sign-off)
+     - 0.0
+     - +0.030
+     - 0
+     - 0 router markers, 0 DRC
+     - 535,097
+   * - ``r17_rebuild_and_leaf_repeaters``
+     - ``pae_top``
+     - first antenna round of detailed route (commit a801c15)
+     - -0.675 (global route)
+     - -1.0
+     - -0.045
+     - 0
+     - 0 router markers before the antenna rounds
+     - 
+   * - ``r17_rebuild_and_leaf_repeaters``
+     - ``pae_top``
+     - first antenna round of detailed route (commit 60e8d51)
+     - -0.339 (global route)
+     - -1.0
+     - -0.045
+     - 0
+     - 0 router markers before the antenna rounds
+     - 

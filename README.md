@@ -20,8 +20,9 @@ unwrapping, the result stream and the memory BIST controller.
 
 The partition `pae_part` is signed off: `signoff run signoff/pae_part.toml`
 gives SIGNOFF PASS, and with `--release` as well, on the database of
-record r15. Its figures are in `runs/signoff.csv`. The top `pae_top` is
-not signed off. Record r16 rebuilt it with a buffer at every port and the
+record r15. Record r17 rebuilt it from an empty build folder and got the
+same databases and the same sign-off figures, which are in
+`runs/signoff.csv`. The top `pae_top` is not signed off. Record r16 rebuilt it with a buffer at every port and the
 clock splits made in the database, and its routed database has no router
 marker, but its ECO failed on router markers in the strip's densest
 corner, so sign-off judged the routed database without the ECO: SIGNOFF
@@ -31,11 +32,16 @@ width markers at the port rows' via stacks open. The gate-level runs now
 pass. Of the project's checks, IR drop, scan shift, four-state reset and
 the crossing proofs pass; supply electromigration and the trunk width
 miss, and flat timing was last run on record r12. Every open item, with
-its figure and cause, is listed in `signoff/pending`.
+its figure and cause, is listed in `signoff/pending`. The top builds of
+record r17, with the ECO's search of partition outputs and the clock leaf
+repeaters, had not reached their ECO when it was written, so the top's
+figures below are still those of record r16. The AHB-Lite read path
+misses because the placer puts the register file 2.3 mm west of its pins
+(record r17).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8.695 ns (115 MHz) | setup +0.082 ns at slow, all modes | r15, SIGNOFF PASS |
+| Core clock, partition | 8.695 ns (115 MHz) | setup +0.082 ns at slow, all modes | r15, r17, SIGNOFF PASS |
 | Core clock, top | 8.695 ns | setup +0.074 ns on `clk`; -0.839 ns on `hclk`, `ahb_haddr[6]` to `ahb_hrdata[30]`, 3 endpoints, without the ECO | r16 |
 | Hold, slow and fast corners | 0 ns | +0.030 ns (`pae_part`, r15); -0.181 ns at slow and -0.086 ns at fast (`pae_top`, scan paths, without the ECO, r16) | r15, r16 |
 | Routing, DRC, LVS | no marker | partition 0 markers, DRC 0, LVS clean (r15); top 0 router markers, 48 TM1.a at the port rows' via stacks, LVS clean (top DRC without the kit's extra rules, r16) | r15, r16 |
@@ -58,6 +64,8 @@ its figure and cause, is listed in `signoff/pending`.
 | Scan shift | every chain | every chain shifts: 4 of 714 in the partition, 20 at the top | r16, `check-scan` |
 | Four-state reset | no unknown control output | pass | `check-xstate` |
 
+Figures of run r17 come from the partition built and signed off with the
+scripts of commit a801c15.
 Figures of run r16 come from the top built with the scripts of commit
 90e49ff and signed off at commit 7ef8b2a, on the partition of run r15.
 Figures of run r15 come from both levels built and signed off with the
