@@ -326,5 +326,5 @@ run.
      - Each far run takes its buffer from a repeater beside the leaf's
        driver (worst register clock pin 0.191 ns at slow on the tree
        stage's estimate, from 0.270 ns).
-     - Sign-off ``clocks`` at ``pae_top``, not yet run on the change
-       (record r17)
+     - Sign-off ``clocks`` at ``pae_top`` (record r17, no clock pin over
+       the limit)

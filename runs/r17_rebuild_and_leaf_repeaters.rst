@@ -133,13 +133,84 @@ inclusive form stopped timing-driven placement in its first repair:
 
 The fence was not kept.
 
+Routed top with the leaf repeaters
+----------------------------------
+
+The build at commit a801c15 was stopped in its first antenna round to
+free its cores. The build at commit 60e8d51 (``top_b``) needed four
+antenna rounds, each a whole reroute of the top (track assignment over all
+335,821 guides). They found 191, 16, 4 and 1 nets over the rule, and each
+reroute ended with 0 markers, in 2 h 20 min. Its ECO was stopped for time,
+so ``flow/scripts/final.tcl`` wrote the final database from a copy of
+``8_route.odb`` (build folder ``top_b_r8``) and ``signoff run
+signoff/pae_top.toml`` judged it.
+
+.. code-block:: text
+
+   FAIL  antenna      fail pending/*: nothing fails under the pending row pae_top:antenna: remove the row
+   FAIL  drc          fail pending/*: nothing fails under the pending row pae_top:drc: remove the row
+   FAIL  clocks       fail pending/*: nothing fails under the pending row pae_top:clocks: remove the row
+   OPEN  electrical   fail port_buffers: 2 ports meet logic with no buffer or pad between: scan_in[17], scan_out[17]
+   OPEN  slack        fail setup/func/slow_1p08V_125C: -0.57986 ns, ahb_haddr[6] to u_ahb_regs/ahb_hrdata[30]$_DFF_PN0_/D; 8 of 9361 endpoints miss
+                      fail hold/func/slow_1p08V_125C: -0.14881 ns, u_result_tx/g_entry[4].beat_q[41]$_DFF_PN0_/Q to u_dump_gather/push_data[41]$_DFFE_PN0P_/SCD; 16 of 9140
+                      fail hold/func/fast_1p32V_m40C: -0.081341 ns, u_result_tx/g_entry[5].beat_q[114]$_DFF_PN0_/Q to g_lane[0].u_atan/stage_q[224]$_DFF_PN0_/SCD; 24 of 9140
+   PASS  lvs          10 of 10 items passed
+   PASS  gatesim      24 of 24 items passed
+
+The three pending rows whose checks now pass were removed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Record r16 (no ECO)
+     - This run (no ECO)
+   * - Clock pins over 150 ps at typical
+     - 1, 184.0 ps
+     - 0
+   * - DRC
+     - 48 (TM1.a at the port rows' via stacks)
+     - 0
+   * - Antenna nets
+     - 2
+     - 0
+   * - Ports without a buffer
+     - 1
+     - 2 (``scan_in[17]``, ``scan_out[17]``)
+   * - Setup WNS at slow (ns)
+     - -0.839, 3 endpoints, all hclk
+     - -0.580, 8 endpoints, all hclk
+   * - Hold WNS (ns)
+     - -0.181 at slow, -0.086 at fast
+     - -0.149 at slow, -0.081 at fast
+
+.. image:: img/r17_pae_top_routed.png
+   :width: 100%
+
+Project checks on this database
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make check-ir``
+     - pass, VDD 8.64 mV (0.720%), VSS 7.27 mV (0.606%) at 1.25 x, both
+       levels added (top 5.11 and 3.67 mV as run)
+   * - ``make check-em``
+     - fail, top VDD Metal1 2.290 at (864.41, 151.20) um, the place of
+       record r16's worst, VSS Metal1 1.146; the partition's worst 0.587
+   * - ``make check-trunk``
+     - fail, 50.11 um in 40 segments at minimum width on 16 trunk nets, 32
+       of them the router's pin access
+
+Power over the peak span was 338.33 mW.
+
 Not finished
 ------------
 
-The antenna rounds of both top builds were still rerouting when this
-record was written, so neither reached its ECO, and no sign-off of the top
-is recorded here. The top's figures in the README remain those of record
-r16. The effect of commits a801c15 and 60e8d51 on the routed top, its
-ECO and sign-off's clock check is therefore not measured. Not run on these
-builds: ``make views``, ``make check-flat``, ``make check-em``,
-``make check-ir`` and ``make check-trunk``.
+The top's ECO, which would repair the setup, hold and port misses above,
+was not run on this database. Not run on it: ``make views``, ``make
+check-flat``, ``make check-scan``, ``make check-xstate`` and ``make
+check-cdc``.

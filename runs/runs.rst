@@ -200,10 +200,10 @@ column.
      - 
    * - ``r17_rebuild_and_leaf_repeaters``
      - ``pae_top``
-     - first antenna round of detailed route (commit 60e8d51)
-     - -0.339 (global route)
-     - -1.0
-     - -0.045
+     - detailed route (commit 60e8d51), sign-off without the ECO
+     - -0.580 (sign-off)
+     - -1.9
+     - -0.081
      - 0
-     - 0 router markers before the antenna rounds
-     - 
+     - 0 router markers, 0 DRC
+     - 654,170
