@@ -412,7 +412,8 @@ so that the top's clock trunk keeps its width into it.
    * - Top
      - ``hclk``, ``hresetn``, ``ahb_*``
      - south
-     - 400 to 50 west of the center
+     - 40 to 390 um east of partition 0's scan pins (922.72 to 1,272.72 um),
+       where the register file and the configuration crossing are placed
    * - Top
      - ``res_*``
      - south

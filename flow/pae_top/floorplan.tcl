@@ -126,8 +126,12 @@ set_io_pin_constraint -pin_names [get_ports {rst_n scan_en test_mode scan_in[16]
   scan_in[18] scan_in[19]}] -region bottom:[expr {$center - 40}]-[expr {$center - 5}]
 set_io_pin_constraint -pin_names [get_ports {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}] \
   -region bottom:[expr {$center + 5}]-[expr {$center + 40}]
+# The fabric group sits east of the first partition's scan pins, where the
+# register file and the configuration crossing settle: left to itself the
+# placer puts them below the first partition, whatever their pins.
+lassign [lindex $windows 0] x1 x2
 set_io_pin_constraint -pin_names [get_ports {hclk hresetn ahb_*}] \
-  -region bottom:[expr {$center - 400}]-[expr {$center - 50}]
+  -region bottom:[expr {$x2 + 40}]-[expr {$x2 + 390}]
 set_io_pin_constraint -pin_names [get_ports {res_*}] \
   -region bottom:[expr {$center + 50}]-[expr {$center + 500}]
 place_pins -hor_layers Metal3 -ver_layers {Metal2 Metal4} -min_distance 1 -min_distance_in_tracks
