@@ -427,12 +427,47 @@ proc broken_nets {} {
   puts $out "define_process_corner -ext_model_index 0 X"
   puts $out "extract_parasitics -ext_model_file $::platform/rcx_patterns.rules"
   puts $out "write_spef $spef"
-  puts $out "read_spef $spef"
+  puts $out "set spef $spef"
+  puts $out {
+# Take out the nets that the extraction left with no connections
+# A net whose wires no longer reach its pins is written with an empty
+# *CONN section, which read_spef refuses.
+set in [open $spef]
+set lines [split [read $in] "\n"]
+close $in
+set names {}
+set kept {}
+set empty {}
+set skipping 0
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  if {[regexp {^(\*\d+) (\S+)$} $line -> key name]} {
+    dict set names $key $name
+  }
+  if {[regexp {^\*D_NET (\S+) } $line -> key] && [lindex $lines [expr {$index + 1}]] eq "*CONN" &&
+      [lindex $lines [expr {$index + 2}]] eq "*CAP"} {
+    lappend empty [expr {[dict exists $names $key] ? [dict get $names $key] : $key}]
+    set skipping 1
+  }
+  if {!$skipping} {
+    lappend kept $line
+  } elseif {$line eq "*END"} {
+    set skipping 0
+  }
+}
+set out [open $spef w]
+puts -nonewline $out [join $kept "\n"]
+close $out
+read_spef $spef
+}
   puts $out {tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}}
   puts $out {if {![regexp {Found (\d+) partially unannotated drivers\.\n(.*)$} $annotation -> count list]} {
   error "eco: report_parasitic_annotation gave no count of partially annotated nets"
 }
-puts "partial drivers: $count"
+puts "partial drivers: [expr {$count + [llength $empty]}]"
+foreach name $empty {
+  puts "broken net: $name"
+}
 foreach line [split $list "\n"] {
   if {![regexp {^ (\S+)$} $line -> driver]} continue
   set pin [get_pins -quiet $driver]
