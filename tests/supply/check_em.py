@@ -8,7 +8,9 @@ import sys
 from collections import defaultdict
 
 import signoff_files as files
+import supply_rails as rails
 from signoff_files import CannotRun, say
+from supply_rails import RAIL_LAYER
 
 CURRENT_SCALE = 1.25
 LIMIT_SHARE = 0.35
@@ -25,6 +27,7 @@ class Item:
         self.where = where
         self.line = line
         self.link = False
+        self.handed = False
         self.ratio = CURRENT_SCALE * amperes * 1e3 / allowed_ma
 
 
@@ -170,7 +173,27 @@ def judge_net(supply, rows, technology, where):
     return items
 
 
-def judge_level(output, technology, only_net=None):
+def balance_rails(design, net, rows, items, layout, technology):
+    # Trace the rail resistors over their allowance
+    rail_items = {item.line: item for item in items.get(RAIL_LAYER, [])}
+    over = [line for line, item in rail_items.items() if item.ratio > 1]
+    if not over:
+        return []
+    say(f"{design} {net}: balancing the end nodes of {len(over)} {RAIL_LAYER} resistors over their allowance")
+    reach = merge_reach(technology, RAIL_LAYER, layout.units)
+    chains = rails.trace_chains(rows, over, layout, net, reach, CURRENT_SCALE)
+
+    # Hand the unbalanced chains on the rails to the rail bound
+    for chain in chains:
+        chain.items = [rail_items[line] for line in chain.lines]
+        chain.worst = max(chain.items, key=lambda item: item.ratio)
+        if not chain.balanced and chain.on_rail:
+            for item in chain.items:
+                item.handed = True
+    return chains
+
+
+def judge_level(output, technology, only_net=None, rail_layout=None):
     report = output.report()
     layout = output.file("layout/final.def")
     say(f"{output.design}: reading {files.relative(layout)}")
@@ -178,7 +201,7 @@ def judge_level(output, technology, only_net=None):
     power = report.get("figures", {}).get("power_mw")
     if power is not None:
         say(f"{output.design}: the analysis ran at {power:.4g} mW")
-    judged = {}
+    judged, chains = {}, {}
     for net in files.NETS if only_net is None else (only_net,):
         supply = supplies[net]
         counts = ", ".join(f"{count} {kind}" for kind, count in sorted(supply.counts.items()))
@@ -187,10 +210,53 @@ def judge_level(output, technology, only_net=None):
         where = files.relative(output.folder / f"ir/{net}.current.csv")
         say(f"{output.design} {net}: judging {len(rows)} resistors of {where}")
         judged[net] = judge_net(supply, rows, technology, where)
-    return judged
+        if rail_layout is not None:
+            chains[net] = balance_rails(output.design, net, rows, judged[net], rail_layout, technology)
+    return judged, chains
 
 
-def record(design, judged, technology, results):
+def describe_end(end):
+    node = end["node"]
+    return (f"({node[1]:.3f}, {node[2]:.3f}) {end['amperes'] * 1e3:.4f} mA against "
+            f"{end['others'] * 1e3:.4f} mA elsewhere and {end['draw'] * 1e3:.4f} mA that its cells can draw")
+
+
+def record_chains(key, chains, results):
+    unbalanced = [chain for chain in chains if not chain.balanced]
+    balanced = [chain for chain in chains if chain.balanced]
+    say(f"  {'':10} {len(chains):7d} chains over the allowance: {len(unbalanced)} unbalanced "
+        f"(the analysis' own currents do not balance), {len(balanced)} balanced")
+    results.add(f"{key}.over_limit_chains", len(chains))
+    results.add(f"{key}.unbalanced_chains", len(unbalanced))
+    results.add(f"{key}.balanced_chains", len(balanced))
+
+    # Show the worst of each kind
+    for name, group in (("unbalanced", unbalanced), ("balanced", balanced)):
+        if not group:
+            continue
+        top = max(group, key=lambda chain: chain.worst.ratio)
+        end = max(top.ends, key=lambda end: end["residual"])
+        say(f"  {'':10} {'':7} {name} worst {top.worst.ratio:.3f} at {top.worst.where} (line {top.worst.line}), "
+            f"{len(top.lines)} resistors; end {describe_end(end)}")
+        results.add(f"{key}.{name}_worst_ratio", top.worst.ratio)
+        results.add(f"{key}.{name}_worst_current_ma", top.worst.amperes * 1e3)
+        results.add(f"{key}.{name}_worst_at", top.worst.where)
+
+    # Report the chains handed to the rail bound
+    off_rail = [chain for chain in unbalanced if not chain.on_rail]
+    handed = len(unbalanced) - len(off_rail)
+    if handed:
+        resistors = sum(len(chain.lines) for chain in unbalanced if chain.on_rail)
+        say(f"  {'':10} {'':7} {handed} unbalanced chains on the rails and their cells' pins ({resistors} resistors) "
+            f"are judged by the rail bound instead")
+        results.add(f"{key}.handed_chains", handed)
+        results.add(f"{key}.handed_resistors", resistors)
+    if off_rail:
+        say(f"  {'':10} {'':7} {len(off_rail)} unbalanced chains leave the rails and stay judged")
+        results.add(f"{key}.unbalanced_off_rail_chains", len(off_rail))
+
+
+def record(design, judged, chains, technology, results):
     order = {layer: index for index, layer in enumerate(technology.order)}
     worst = 0.0
     for net, layers in judged.items():
@@ -218,14 +284,84 @@ def record(design, judged, technology, results):
             if links:
                 results.add(f"{key}.cell_pin_links", links)
                 say(f"  {'':10} {links:7d} of them run onto cell pins and are judged against their rail")
-            worst = max(worst, top.ratio)
-    results.add(f"{design}.worst_ratio", worst)
+            if layer == RAIL_LAYER and net in chains:
+                record_chains(key, chains[net], results)
+
+            # Judge the resistors left to this check
+            kept = [item for item in items if not item.handed]
+            if len(kept) < len(items):
+                if kept:
+                    top = max(kept, key=lambda item: item.ratio)
+                    size = f"{top.size:.3f} um"
+                    say(f"  {'the rest':10} {len(kept):7d} {top.ratio:7.3f} {top.amperes * 1e3:9.4f} "
+                        f"{top.allowed_ma:9.4f} {size:>9}  {top.where} (line {top.line})")
+                    results.add(f"{key}.judged_worst_ratio", top.ratio)
+                    results.add(f"{key}.judged_worst_at", top.where)
+                else:
+                    results.add(f"{key}.judged_worst_ratio", 0.0)
+            if kept:
+                worst = max(worst, max(item.ratio for item in kept))
+    results.add(f"{design}.resistor_worst_ratio", worst)
     return worst
+
+
+def record_rails(design, layout, technology, results):
+    say(f"\n{design} rail bound: each span between feed vias carries at most its cells' current")
+    if layout.blocks:
+        say(f"  {len(layout.blocks)} blocks draw from the grid above the rails and are left out: "
+            + ", ".join(instance for instance, _ in layout.blocks[:4]) + (" ..." if len(layout.blocks) > 4 else ""))
+    results.add(f"{design}.blocks", len(layout.blocks))
+    say(f"  {'net':6} {'rails':>6} {'spans':>6} {'cells':>6} {'worst':>7} {'I mA':>9} {'limit mA':>9} {'cells':>6}  at")
+
+    # The two-sided bound peaks at the feeds with this same total, so each span is judged by its total.
+    def ratio(span):
+        allowed = LIMIT_SHARE * technology.limit(RAIL_LAYER) * span.rail.width / layout.units
+        return CURRENT_SCALE * span.amperes * 1e3 / allowed, allowed
+
+    worst, faults = 0.0, 0
+    for net in files.NETS:
+        key = f"{design}.{net}.rail"
+        spans = layout.spans(net)
+        unfed = [span for span in spans if not span.fed and span.amperes > 0]
+        unplaced = layout.unplaced[net]
+
+        # Judge every span
+        top = max(spans, key=lambda span: ratio(span)[0])
+        top_ratio, top_allowed = ratio(top)
+        say(f"  {net:6} {len(layout.rails[net]):6d} {len(spans):6d} {layout.cells[net]:6d} {top_ratio:7.3f} "
+            f"{top.amperes * 1e3:9.4f} {top_allowed:9.4f} {top.cells:6d}  {top.where(layout.units)}")
+        results.add(f"{key}.rails", len(layout.rails[net]))
+        results.add(f"{key}.spans", len(spans))
+        results.add(f"{key}.cells", layout.cells[net])
+        results.add(f"{key}.worst_ratio", top_ratio)
+        results.add(f"{key}.worst_current_ma", top.amperes * 1e3)
+        results.add(f"{key}.worst_allowed_ma", top_allowed)
+        results.add(f"{key}.worst_cells", top.cells)
+        results.add(f"{key}.worst_at", top.where(layout.units))
+        over = sum(ratio(span)[0] > 1 for span in spans)
+        if over:
+            say(f"  {'':6} spans over their allowance: {over}")
+        results.add(f"{key}.over_limit_spans", over)
+        if layout.stray_vias[net]:
+            say(f"  {'':6} {layout.stray_vias[net]} {RAIL_LAYER} vias touch no rail and feed nothing counted")
+        worst = max(worst, top_ratio)
+
+        # Fail on cells or rails the bound cannot cover
+        if unfed:
+            say(f"  {'':6} {len(unfed)} rails carry cells but have no feed via, e.g. at {unfed[0].where(layout.units)}")
+            results.add(f"{key}.unfed_rails", len(unfed))
+            faults += len(unfed)
+        if unplaced:
+            say(f"  {'':6} {len(unplaced)} cells touch no {net} rail, e.g. {', '.join(unplaced[:3])}")
+            results.add(f"{key}.unplaced_cells", len(unplaced))
+            faults += len(unplaced)
+    results.add(f"{design}.rail_worst_ratio", worst)
+    return worst, faults
 
 
 def damage(level, technology, target):
     design, folder = level
-    judged = judge_level(files.SignoffOutput(folder, design), technology, only_net="VDD")["VDD"]
+    judged = judge_level(files.SignoffOutput(folder, design), technology, only_net="VDD")[0]["VDD"]
 
     # Pick the strap nearest its limit on the top layer
     wires = [layer for layer in judged if technology.kind[layer] == "ROUTING"]
@@ -253,21 +389,59 @@ def damage(level, technology, target):
         f"{strap.amperes * 1e3:.4f} mA, raised {factor:.4g} times")
 
 
+def damage_power(level, technology, target):
+    design, folder = level
+    output = files.SignoffOutput(folder, design)
+    layout = rails.RailLayout(output, technology)
+
+    # Pick the VDD span nearest its limit and its busiest cell
+    span = max(layout.spans("VDD"), key=lambda span: span.amperes / span.rail.width)
+    allowed = LIMIT_SHARE * technology.limit(RAIL_LAYER) * span.rail.width / layout.units
+    loads = [load for load in span.rail.loads if load[0] <= span.high and load[1] >= span.low and load[2] > 0]
+    if not loads:
+        raise CannotRun(f"no cell on the worst VDD span of {design} draws current")
+    _, _, amperes, instance = max(loads, key=lambda load: load[2])
+    wanted = BAD_RATIO * allowed * 1e-3 / CURRENT_SCALE
+    factor = max((amperes + wanted - span.amperes) / amperes, 1.0)
+
+    # Write the damaged power table
+    source = output.file("power/instances.tsv")
+    path = target / "power" / "instances.tsv"
+    written = 0
+    with open(source) as reader, open(path, "w") as writer:
+        for text in reader:
+            fields = text.rstrip("\n").split("\t")
+            if fields[0] == instance:
+                for index in rails.POWER_COLUMNS:
+                    fields[index] = repr(float(fields[index]) * factor)
+                text = "\t".join(fields) + "\n"
+                written += 1
+            writer.write(text)
+    if written != 1:
+        raise CannotRun(f"{files.relative(source)} lists {instance} {written} times")
+    say(f"bad input: {design} {instance} on the VDD span {span.where(layout.units)} draws "
+        f"{amperes * 1e3:.4f} mA of the span's {span.amperes * 1e3:.4f} mA, its power raised {factor:.4g} times")
+
+
 def bad_copies(levels, technology):
     base = files.fresh_folder(files.OUTPUT / "bad_input" / "em")
     copies = []
     for design, folder in levels:
         source = files.SignoffOutput(folder, design)
         target = base / design
-        (target / "ir").mkdir(parents=True)
-        (target / "layout").mkdir()
+        for name in ("ir", "layout", "power"):
+            (target / name).mkdir(parents=True)
         shutil.copy(source.file("report.json"), target / "report.json")
         # The layout and the untouched tables are linked, never copied or written.
-        os.symlink(source.file("layout/final.def").resolve(), target / "layout" / "final.def")
-        for net in files.NETS:
-            os.symlink(source.file(f"ir/{net}.current.csv").resolve(), target / "ir" / f"{net}.current.csv")
+        linked = ["layout/final.def"]
+        linked += [f"ir/{net}.{kind}" for net in files.NETS for kind in ("current.csv", "tcl", "log")]
+        if design != levels[0][0]:
+            linked.append("power/instances.tsv")
+        for name in linked:
+            os.symlink(source.file(name).resolve(), target / name)
         copies.append((design, target))
     damage(levels[0], technology, copies[0][1])
+    damage_power(levels[0], technology, copies[0][1])
     return copies
 
 
@@ -276,7 +450,8 @@ def main():
     parser.add_argument("--part", default=str(files.ROOT / "build/signoff/pae_part"), help="sign-off output of pae_part")
     parser.add_argument("--top", default=str(files.ROOT / "build/signoff/pae_top"), help="sign-off output of pae_top")
     parser.add_argument("--level", choices=("both", "part", "top"), default="both")
-    parser.add_argument("--bad-input", action="store_true", help="judge a copy with one strap over its limit")
+    parser.add_argument("--bad-input", action="store_true",
+                        help="judge a copy with one strap and one rail span over their limits")
     parser.add_argument("--lef", default=str(files.TECH_LEF), help="technology LEF")
     options = parser.parse_args()
 
@@ -294,17 +469,36 @@ def main():
             if layer in technology.density:
                 unit = "mA/cut" if technology.kind[layer] == "CUT" else "mA/um"
                 say(f"  {layer:10} {technology.density[layer]} {unit}")
-        say(f"a resistor passes at {CURRENT_SCALE} times its current within {LIMIT_SHARE} times the LEF limit")
+        say(f"a resistor or rail span passes at {CURRENT_SCALE} times its current within {LIMIT_SHARE} "
+            f"times the LEF limit")
 
         # Judge each level
         judged_levels = bad_copies(levels, technology) if options.bad_input else levels
-        worst = 0.0
+        resistor_worst, rail_worst, faults, handed = 0.0, 0.0, 0, 0
         for design, folder in judged_levels:
             output = files.SignoffOutput(folder, design)
-            worst = max(worst, record(design, judge_level(output, technology), technology, results))
-        results.add("worst_ratio", worst)
-        say(f"\nworst ratio {worst:.3f} (at most 1)")
-        return worst <= 1.0
+            layout = rails.RailLayout(output, technology)
+            judged, chains = judge_level(output, technology, rail_layout=layout)
+            level_resistors = record(design, judged, chains, technology, results)
+            level_rails, level_faults = record_rails(design, layout, technology, results)
+            results.add(f"{design}.worst_ratio", max(level_resistors, level_rails))
+            resistor_worst = max(resistor_worst, level_resistors)
+            rail_worst = max(rail_worst, level_rails)
+            faults += level_faults
+            handed += sum(not chain.balanced and chain.on_rail for net in chains for chain in chains[net])
+
+        # Give the verdict
+        results.add("resistor_worst_ratio", resistor_worst)
+        results.add("rail_worst_ratio", rail_worst)
+        results.add("worst_ratio", max(resistor_worst, rail_worst))
+        results.add("handed_chains", handed)
+        say(f"\nresistors: worst ratio {resistor_worst:.3f} (at most 1)"
+            + (f", without {handed} unbalanced rail chains, which the rail bound judges instead" if handed else ""))
+        say(f"rail bound: worst ratio {rail_worst:.3f} (at most 1)"
+            + (f", {faults} cells or rails it cannot cover" if faults else ""))
+        for name, passed in (("resistors", resistor_worst <= 1.0), ("rail bound", rail_worst <= 1.0 and not faults)):
+            say(f"{name}: {'PASS' if passed else 'FAIL'}")
+        return resistor_worst <= 1.0 and rail_worst <= 1.0 and not faults
 
     sys.exit(files.finish(judge, results))
 

@@ -828,8 +828,7 @@ def _pin_shapes(statement, supplies, where):
                                            max(c[0] for c in corners) + x, max(c[1] for c in corners) + y), "block pins")
 
 
-def _instance_pins(supplies, components, lefs, units, where):
-    masters = {master for master, _, _ in components.values()}
+def read_masters(masters, lefs):
     files = {}
     # The run's own LEF files come first, then the kit's.
     for path in lefs + sorted(file for folder in KIT_LEF_FOLDERS for file in Path(folder).glob("*.lef")):
@@ -844,6 +843,11 @@ def _instance_pins(supplies, components, lefs, units, where):
     for path in sorted(set(files.values()), key=str):
         wanted = {name for name, file in files.items() if file == path}
         macros.update(read_macros(path, wanted))
+    return macros
+
+
+def _instance_pins(supplies, components, lefs, units, where):
+    macros = read_masters({master for master, _, _ in components.values()}, lefs)
     # Place each pin shape of the supply nets
     for net, supply in supplies.items():
         every = {pin for instance, pin in supply.connections if instance == "*"}
