@@ -328,3 +328,35 @@ run.
        stage's estimate, from 0.270 ns).
      - Sign-off ``clocks`` at ``pae_top`` (record r17, no clock pin over
        the limit)
+   * - IR-17
+     - The placer put the AHB-Lite register file and the configuration
+       crossing below the first partition, 2.3 mm west of their pins, so
+       the read path from ``ahb_haddr`` to ``ahb_hrdata`` crossed the
+       strip twice and missed setup by 0.580 ns (record r17).
+     - serious
+     - The AHB-Lite pins sit where those blocks settle, 40 to 390 um east
+       of the first partition's scan pins. The hclk slack at placement
+       rose from +0.28 to +2.24 ns.
+     - Sign-off ``slack`` at ``pae_top`` (record r18)
+   * - IR-18
+     - The top's ECO reroute left the clock net ``clk`` with no wire on its
+       pins. The extraction wrote it with an empty connection section,
+       ``read_spef`` stopped on it, and the ECO failed after 45 minutes.
+     - serious
+     - The ECO's connectivity check drops such nets from its SPEF and names
+       them as broken, so they are routed again. On the failed database
+       it named ``clk`` and five trunk nets.
+     - The top's ECO stage (record r18)
+   * - IR-19
+     - The current table of sign-off's IR analysis does not balance on the
+       top's Metal1 rails. A rail piece at (864.41, 151.20) um carries
+       0.282 mA between two nodes whose other resistors carry 0.7 uA, and
+       491 of the 497 VDD rail chains over their allowance are unbalanced
+       in the same way. The supply EM check judged them as real.
+     - serious
+     - ``make check-em`` tests Kirchhoff's current law at both ends of
+       every rail chain over its allowance. Unbalanced chains are judged
+       instead by a bound of its own, in which each rail span between
+       feed vias carries at most the current of the cells on it, taken
+       from sign-off's power per instance at 1.25 x.
+     - ``make check-em`` (record r18)

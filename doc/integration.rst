@@ -158,13 +158,13 @@ move after that stage.
      - 8
      - 878.88 to 882.24
    * - South
+     - ``ahb_*``, with ``hresetn`` at 1,231.68 and ``hclk`` at 1,232.16
+     - 96
+     - 923.04 to 1,272.48
+   * - South
      - ``scan_in`` and ``scan_out`` bits 4 to 7
      - 8
      - 2,534.40 to 2,537.76
-   * - South
-     - ``ahb_*``, with ``hresetn`` at 3,214.56 and ``hclk`` at 3,215.04
-     - 96
-     - 2,905.92 to 3,255.36
    * - South
      - ``scan_en`` 3,265.92, ``scan_in`` bits 16 to 19 3,266.40 to
        3,267.84, ``test_mode`` 3,268.32
@@ -367,7 +367,7 @@ top draws again from band to band.
 Clocks
 ------
 
-``clk`` enters on the south edge at x 3,265.92 um and ``hclk`` at 3,215.04
+``clk`` enters on the south edge at x 3,304.80 um and ``hclk`` at 1,232.16
 um. ``make trunk-top`` (``flow/scripts/trunk.tcl``) builds a buffered trunk
 from ``clk`` to the four partition clock pins along the middle of the
 strip. The root buffer (``sg13g2_buf_16``) sits midway between two split

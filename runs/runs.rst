@@ -207,3 +207,21 @@ column.
      - 0
      - 0 router markers, 0 DRC
      - 654,170
+   * - ``r18_ahb_pins_and_eco_checks``
+     - ``pae_top``
+     - placement with the AHB-Lite pins moved (commit 5d82c61)
+     - -2.044 (placement)
+     - -79.4
+     - -0.751
+     - 
+     - 
+     - 
+   * - ``r18_ahb_pins_and_eco_checks``
+     - ``pae_top``
+     - ECO (commit fb6014a), final, sign-off
+     - +0.444 (sign-off)
+     - 0.0
+     - +0.025
+     - 0
+     - 0 router markers, 0 DRC
+     - 630,110
