@@ -92,6 +92,55 @@ if {$design eq "pae_top"} {
 step "removing fill"
 remove_fillers
 
+# Find the port registers on the far runs of split clock leaves
+# A far run hangs behind a repeater and a buffer, about 0.3 ns after its
+# leaf, so a register at a port there can arrive over 0.5 ns after the mean
+# (discards_q[8] at 0.500 ns in record r18). Such a register is moved onto
+# the repeater's net, which ends amid the run.
+proc port_registers {} {
+  set found {}
+  foreach term [$::block getBTerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$term getSigType] ne "SIGNAL"} continue
+    foreach iterm [$net getITerms] {
+      set buffer [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+      set inner [[$buffer findITerm [expr {[$term getIoType] eq "INPUT" ? "X" : "A"}]] getNet]
+      if {$inner eq "NULL"} continue
+      foreach inner_iterm [$inner getITerms] {
+        if {[[$inner_iterm getInst] findITerm CLK] ne "NULL"} {
+          lappend found [$inner_iterm getInst]
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+set split_moves {}
+if {$design eq "pae_top"} {
+  foreach inst [port_registers] {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^clk_leaf_split_\d+$} [[$driver getInst] getName]]} continue
+    set feed_net [[[$driver getInst] findITerm A] getNet]
+    set feed [$feed_net getFirstOutput]
+    if {$feed eq "NULL" || ![string match *_feed [[$feed getInst] getName]]} continue
+    dict set split_moves [$inst getName] $feed_net
+  }
+}
+puts "[dict size $split_moves] port registers on split clock runs"
+
+# Move them before any parasitics are read
+# A clock pin moved after the SPEF is read stops repair with EST-0104.
+set split_nets {}
+dict for {cell feed_net} $split_moves {
+  set clock_pin [[$block findInst $cell] findITerm CLK]
+  lappend split_nets [[$clock_pin getNet] getName] [$feed_net getName]
+  $clock_pin disconnect
+  $clock_pin connect $feed_net
+  puts "moved $cell/CLK to [$feed_net getName]"
+}
+
 # Time the routed database
 # The placement estimate is set first, so that the nets that repair changes
 # are estimated. The SPEF then replaces it on every routed net.
@@ -132,43 +181,6 @@ read_constraints func
 puts [format "before repair: setup %.3f ns, hold %.3f ns, %d slew, capacitance or fanout violators" \
   $setup_slack $hold_slack $violators]
 
-# Find the port registers on the far runs of split clock leaves
-# A far run hangs behind a repeater and a buffer, about 0.3 ns after its
-# leaf, so a register at a port there can arrive over 0.5 ns after the mean
-# (discards_q[8] at 0.500 ns in record r18). Such a register is moved onto
-# the repeater's net, which ends amid the run.
-proc port_registers {} {
-  set found {}
-  foreach term [$::block getBTerms] {
-    set net [$term getNet]
-    if {$net eq "NULL" || [$term getSigType] ne "SIGNAL"} continue
-    foreach iterm [$net getITerms] {
-      set buffer [$iterm getInst]
-      if {![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
-      set inner [[$buffer findITerm [expr {[$term getIoType] eq "INPUT" ? "X" : "A"}]] getNet]
-      if {$inner eq "NULL"} continue
-      foreach inner_iterm [$inner getITerms] {
-        if {[[$inner_iterm getInst] findITerm CLK] ne "NULL"} {
-          lappend found [$inner_iterm getInst]
-        }
-      }
-    }
-  }
-  return [lsort -unique $found]
-}
-
-set split_moves {}
-if {$design eq "pae_top"} {
-  foreach inst [port_registers] {
-    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![regexp {^clk_leaf_split_\d+$} [[$driver getInst] getName]]} continue
-    set feed_net [[[$driver getInst] findITerm A] getNet]
-    set feed [$feed_net getFirstOutput]
-    if {$feed eq "NULL" || ![string match *_feed [[$feed getInst] getName]]} continue
-    dict set split_moves [$inst getName] $feed_net
-  }
-}
-puts "[dict size $split_moves] port registers on split clock runs"
 if {$design eq "pae_top" && $setup_slack >= 0.0 && $hold_slack >= 0.0 && $violators == 0 &&
     ![dict size $split_moves]} {
   file copy -force $build/${from}.odb $build/$to.odb
@@ -201,14 +213,6 @@ proc cell_places {} {
 # Record the placement and connections before repair
 set places_before [cell_places]
 set pins_before [net_pins]
-
-# Move the port registers off the split runs
-dict for {cell feed_net} $split_moves {
-  set clock_pin [[$block findInst $cell] findITerm CLK]
-  $clock_pin disconnect
-  $clock_pin connect $feed_net
-  puts "moved $cell/CLK to [$feed_net getName]"
-}
 
 # Set the routing layers as the global route did
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
@@ -406,7 +410,7 @@ foreach name $touched_cells {
     }
   }
 }
-set touched_nets [lsort -unique $touched_nets]
+set touched_nets [lsort -unique [concat $touched_nets $split_nets]]
 puts "[llength $touched_cells] cells added, resized or moved, $removed_cells removed,\
   [llength $touched_nets] nets touched"
 
