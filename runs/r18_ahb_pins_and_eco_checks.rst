@@ -4,7 +4,8 @@ AHB-Lite pins beside the register file, ECO connectivity and port skew
 The top was rebuilt from synthesis in the build folder ``top_c`` at 7
 threads, on the partition of record r17, with the AHB-Lite pins moved
 (commit 5d82c61). Its ECO ran with the connectivity fix of commit
-fb6014a, and again with the port register move of commit 71aabe5.
+fb6014a. The port register move of commits 71aabe5 and 5f881ff was
+not run to its end.
 
 AHB-Lite pins
 -------------
@@ -122,6 +123,11 @@ recorded in record r12 and passes only once a run is recorded.
 .. image:: img/r18_pae_top_routed.png
    :width: 100%
 
+The partition's ECO stage was redone by ``make`` with the changed
+``flow/scripts/eco.tcl``. Its ``9_eco.odb`` came out with the same content
+as in record r17, so the final stage and the views were left as they
+were.
+
 Port skew
 ---------
 
@@ -131,8 +137,18 @@ split leaf ``clkbuf_leaf_49_clk_top``, behind ``clk_leaf_split_16_feed``
 and ``clk_leaf_split_16``, which add 0.47 ns to the leaf's 2.93 ns. Commit
 71aabe5 moves every register at a top port that sits on such a run onto
 the repeater's net, before the ECO's repairs. On this database it finds
-exactly ``discards_q[8]``. The ECO was run again with it; its result is
-given in the section below when it has one.
+exactly ``discards_q[8]``. The ECO run with it stopped before its
+repairs, because the pin was moved after the SPEF had been read:
+
+.. code-block:: text
+
+   1 port registers on split clock runs
+   moved discards_q\[8\]$_DFF_PN0_/CLK to clk_leaf_split_16_feed_net
+   [ERROR EST-0104] inconsistent parasitics state
+
+Commit 5f881ff moves the pin before any parasitics are read and routes
+both clock nets again. It was not run in this record, so the routed top
+of record r18 is the database of the first ECO, with the port skew miss.
 
 Supply electromigration
 -----------------------

@@ -28,8 +28,8 @@ ECO. Sign-off then gave SIGNOFF FAIL with one miss: a port register,
 `discards_q[8]`, reaches its clock 0.50003 ns after the mean, against
 0.5 ns. Setup (+0.444 ns), hold (+0.025 ns), the electrical checks,
 routing, DRC, LVS, antennas and the gate-level runs pass. The ECO is
-written to move that register and was being run again when this record
-was written. Of the project's checks, IR drop, scan shift, four-state
+written to move that register (commit 5f881ff) and has not been run
+with it yet. Of the project's checks, IR drop, scan shift, four-state
 reset and the crossing proofs pass. Supply electromigration and the trunk
 width miss, and flat timing was last run on record r12. Every open item,
 with its figure and cause, is listed in `signoff/pending`. The supply EM
@@ -63,7 +63,7 @@ not balance by a bound of its own (see `doc/design_review.rst`, IR-19).
 
 Figures of run r18 come from the top built with the scripts of commit
 5d82c61 and its ECO of commit fb6014a, on the partition of record r17,
-and signed off at commit 71aabe5.
+and signed off at commit d67a806.
 Figures of run r17 come from the partition built and signed off with the
 scripts of commit a801c15, and from the top built with those of commit
 60e8d51 and signed off without its ECO.
