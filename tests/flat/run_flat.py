@@ -69,7 +69,7 @@ SDC_COMMANDS = {
     "set_clock_groups", "set_disable_timing", "set_max_transition", "set_max_capacitance",
     "set_max_fanout", "set_clock_gating_check", "set_sense",
 }
-SDC_QUERIES = {"get_ports", "get_pins", "get_clocks", "get_cells", "get_nets", "get_lib_cells"}
+SDC_QUERIES = {"current_design", "get_ports", "get_pins", "get_clocks", "get_cells", "get_nets", "get_lib_cells"}
 
 PASS = 0
 FAIL = 1
