@@ -95,8 +95,8 @@ remove_fillers
 # Find the port registers on the far runs of split clock leaves
 # A far run hangs behind a repeater and a buffer, about 0.3 ns after its
 # leaf, so a register at a port there can arrive over 0.5 ns after the mean
-# (discards_q[8] at 0.500 ns in record r18). Such a register is moved onto
-# the repeater's net, which ends amid the run.
+# (discards_q[8] at 0.500 ns in record r18). Such a register is clocked
+# from the repeater's net, which ends amid the run.
 proc port_registers {} {
   set found {}
   foreach term [$::block getBTerms] {
@@ -130,15 +130,39 @@ if {$design eq "pae_top"} {
 }
 puts "[dict size $split_moves] port registers on split clock runs"
 
-# Move them before any parasitics are read
-# A clock pin moved after the SPEF is read stops repair with EST-0104.
+# Put a buffer between a net and the given loads
+# The loads move to a new net that the buffer drives, and the buffer stands
+# at the given point, for the placer to legalize.
+proc buffer_loads {net loads x y name} {
+  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+  set new_net [odb::dbNet_create $::block ${name}_net]
+  foreach load $loads {
+    $load disconnect
+    $load connect $new_net
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $new_net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Clock them from the repeater's net before any parasitics are read
+# A clock pin moved after the SPEF is read stops repair with EST-0104. On the
+# repeater's net itself, which ends about 900 um from the repeater, the
+# register's clock edge took 212 ps at the typical corner against 150 ps, so
+# a buffer beside the register takes the net's end and drives only the
+# register.
 set split_nets {}
+set split_buffers {}
 dict for {cell feed_net} $split_moves {
-  set clock_pin [[$block findInst $cell] findITerm CLK]
-  lappend split_nets [[$clock_pin getNet] getName] [$feed_net getName]
-  $clock_pin disconnect
-  $clock_pin connect $feed_net
-  puts "moved $cell/CLK to [$feed_net getName]"
+  set inst [$block findInst $cell]
+  set clock_pin [$inst findITerm CLK]
+  set name split_port_buffer_[expr {[llength $split_buffers] + 1}]
+  lappend split_nets [[$clock_pin getNet] getName] [$feed_net getName] ${name}_net
+  lassign [$inst getLocation] x y
+  buffer_loads $feed_net [list $clock_pin] $x $y $name
+  lappend split_buffers $name
+  puts "clocked $cell from [$feed_net getName] through $name"
 }
 
 # Time the routed database
@@ -211,8 +235,13 @@ proc cell_places {} {
 }
 
 # Record the placement and connections before repair
+# The new split run buffers count as added, so that the placer legalizes
+# them.
 set places_before [cell_places]
 set pins_before [net_pins]
+foreach name $split_buffers {
+  dict unset places_before $name
+}
 
 # Set the routing layers as the global route did
 set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
@@ -224,22 +253,6 @@ global_route -start_incremental
 # Repair slew and capacitance, then setup, against the functional mode
 step "repairing slew and capacitance"
 repair_design -slew_margin 10 -cap_margin 10
-
-# Put a buffer between a net and the given loads
-# The loads move to a new net that the buffer drives, and the buffer stands
-# at the given point, for the placer to legalize.
-proc buffer_loads {net loads x y name} {
-  set buffer [odb::dbInst_create $::block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-  set new_net [odb::dbNet_create $::block ${name}_net]
-  foreach load $loads {
-    $load disconnect
-    $load connect $new_net
-  }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $new_net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-}
 
 # Buffer the macro outputs that still break their capacitance limit
 # repair_design leaves a net driven by a macro pin as it is, so a long read
