@@ -95,8 +95,7 @@ remove_fillers
 # Find the port registers on the far runs of split clock leaves
 # A far run hangs behind a repeater and a buffer, about 0.3 ns after its
 # leaf, so a register at a port there can arrive over 0.5 ns after the mean
-# (discards_q[8] at 0.500 ns in record r18). Such a register is clocked
-# from the repeater's net, which ends amid the run.
+# (discards_q[8] at 0.500 ns in record r18).
 proc port_registers {} {
   set found {}
   foreach term [$::block getBTerms] {
@@ -117,15 +116,54 @@ proc port_registers {} {
   return [lsort -unique $found]
 }
 
+# Tell whether a clock net reaches clk_top through buffers alone
+proc ungated_clock {net} {
+  while {$net ne "NULL" && [$net getName] ne "clk_top"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  expr {$net ne "NULL"}
+}
+
+# Find the ungated leaf buffer nearest to a cell whose input net has room
+# for one more load under the fanout limit of 8
+proc nearest_leaf {inst} {
+  lassign [$inst getLocation] x y
+  set nearest NULL
+  set nearest_distance 0
+  foreach buffer [$::block getInsts] {
+    if {![string match clkbuf_leaf_* [$buffer getName]]} continue
+    set input [[$buffer findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getITerms]] > 8 || ![ungated_clock $input]} continue
+    lassign [$buffer getLocation] buffer_x buffer_y
+    set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+    if {$nearest eq "NULL" || $distance < $nearest_distance} {
+      set nearest $buffer
+      set nearest_distance $distance
+    }
+  }
+  return $nearest
+}
+
 set split_moves {}
 if {$design eq "pae_top"} {
   foreach inst [port_registers] {
-    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    set clock_net [[$inst findITerm CLK] getNet]
+    set driver [$clock_net getFirstOutput]
     if {$driver eq "NULL" || ![regexp {^clk_leaf_split_\d+$} [[$driver getInst] getName]]} continue
-    set feed_net [[[$driver getInst] findITerm A] getNet]
-    set feed [$feed_net getFirstOutput]
+    set feed [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
     if {$feed eq "NULL" || ![string match *_feed [[$feed getInst] getName]]} continue
-    dict set split_moves [$inst getName] $feed_net
+    if {![ungated_clock $clock_net]} {
+      error "eco: [$inst getName] sits on a split run behind a clock gate"
+    }
+    set leaf [nearest_leaf $inst]
+    if {$leaf eq "NULL"} {
+      error "eco: no ungated leaf with room for [$inst getName]"
+    }
+    dict set split_moves [$inst getName] $leaf
   }
 }
 puts "[dict size $split_moves] port registers on split clock runs"
@@ -146,23 +184,25 @@ proc buffer_loads {net loads x y name} {
   $buffer setPlacementStatus PLACED
 }
 
-# Clock them from the repeater's net before any parasitics are read
-# A clock pin moved after the SPEF is read stops repair with EST-0104. On the
-# repeater's net itself, which ends about 900 um from the repeater, the
-# register's clock edge took 212 ps at the typical corner against 150 ps, so
-# a buffer beside the register takes the net's end and drives only the
-# register.
+# Clock them from a leaf's own input net before any parasitics are read
+# A clock pin moved after the SPEF is read stops repair with EST-0104. Moved
+# onto the repeater's net, which ends about 900 um from the repeater, the
+# register's clock edge took 212 ps at the typical corner against 150 ps. A
+# buffer at the end of that net put it 0.546 ns after the mean. A buffer
+# beside the register, in parallel with the nearest ungated leaf buffer,
+# gives it the leaf's arrival and a sharp edge.
 set split_nets {}
 set split_buffers {}
-dict for {cell feed_net} $split_moves {
+dict for {cell leaf} $split_moves {
   set inst [$block findInst $cell]
   set clock_pin [$inst findITerm CLK]
+  set input [[$leaf findITerm A] getNet]
   set name split_port_buffer_[expr {[llength $split_buffers] + 1}]
-  lappend split_nets [[$clock_pin getNet] getName] [$feed_net getName] ${name}_net
+  lappend split_nets [[$clock_pin getNet] getName] [$input getName] ${name}_net
   lassign [$inst getLocation] x y
-  buffer_loads $feed_net [list $clock_pin] $x $y $name
+  buffer_loads $input [list $clock_pin] $x $y $name
   lappend split_buffers $name
-  puts "clocked $cell from [$feed_net getName] through $name"
+  puts "clocked $cell beside [$leaf getName] from [$input getName] through $name"
 }
 
 # Time the routed database
