@@ -360,3 +360,26 @@ run.
        feed vias carries at most the current of the cells on it, taken
        from sign-off's power per instance at 1.25 x.
      - ``make check-em`` (record r18)
+   * - IR-20
+     - The top's trunk stage matches each clock group's mean arrival to the
+       partitions' on placement estimates (3.73 to 3.83 ns at slow). After
+       extraction the top's groups arrive 0.3 to 1.0 ns earlier (group
+       means 2.77 to 3.45 ns), while the partitions' sinks stay at 3.33 to
+       3.90 ns, so the flat skew across the hierarchy is 0.995 ns against
+       0.8 ns (record r19).
+     - serious
+     - Open. The matching is to be repeated in the ECO on extracted
+       parasitics, leaf by leaf, since the ungated group alone spreads
+       over 0.74 ns.
+     - ``make check-flat`` (record r19)
+   * - IR-21
+     - A port register on a split leaf's far run sat 0.50003 ns after the
+       port registers' mean. Moved onto the repeater's net, which ends
+       900 um from its repeater, its clock edge took 212 ps at the typical
+       corner against 150 ps, and behind a buffer at that net's end it sat
+       0.546 ns after the mean.
+     - minor
+     - The ECO hangs such a register on a buffer of its own in parallel
+       with the nearest ungated leaf buffer, whose input net has room
+       under the fanout limit.
+     - ``signoff run signoff/pae_top.toml`` (record r19)

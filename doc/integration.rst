@@ -405,8 +405,12 @@ the top's fabric logic, through a tree that the same stage builds.
 
 The specification's limits are 5.1 ns of clock insertion and 0.8 ns of
 skew across the hierarchy, judged by ``make check-flat`` on flat timing of
-both levels. In record r12 the insertion delay is 3.822 ns at slow and the
-skew across the hierarchy 0.569 ns at slow and 0.318 ns at fast.
+both levels. In record r19 the insertion delay is 3.888 ns at slow, and
+the skew across the hierarchy is 0.995 ns at slow, which misses the limit,
+and 0.463 ns at fast. The top's own registers reach the clock at 2.89 to
+3.78 ns at slow and the partitions' sinks at 3.33 to 3.89 ns. A chip team
+timing the top with the partitions' views should expect the views' falling
+clock tree paths to be up to 106 ps shorter than flat timing.
 
 Port budgets
 ------------
@@ -626,29 +630,37 @@ final netlists.
 Sign-off state
 --------------
 
-``pae_part`` has SIGNOFF PASS on the final database of record r11, whose
-figures are written to ``runs/signoff.csv``.
+Both levels have SIGNOFF PASS: ``pae_part`` on the database of record r15,
+rebuilt unchanged in records r17 and r19, and ``pae_top`` on the database
+of record r19. Their figures are written to ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Value
+     - ``pae_part``
+     - ``pae_top``
    * - Router markers, DRC, LVS
+     - 0, 0, clean
      - 0, 0, clean
    * - Setup WNS at slow, ``func`` and ``mbist``
      - +0.082 ns
-   * - Hold WNS at fast
-     - +0.011 ns
-   * - Clock latency and skew at slow
-     - 2.361 ns, 0.349 ns
+     - +0.443 ns
+   * - Hold WNS
+     - +0.030 ns
+     - +0.024 ns
    * - Power over the peak span
-     - 81.74 mW
-   * - IR drop
-     - 2.141 mV (0.178%)
+     - 81.79 mW
+     - 338.14 mW, partitions included
+   * - IR drop at 1.25 x, both levels added
+     - VDD 8.49 mV (0.707%), VSS 7.68 mV (0.640%)
+     -
 
-The state of ``pae_top`` is given in the Status section of the README and
-in ``signoff/pending``.
+The design as a whole is not signed off. Three of the project's checks
+miss in record r19: the clock skew across the hierarchy (0.995 ns at
+slow, against 0.8 ns), supply electromigration on the Metal1 rails, and
+the trunk width where the router reaches the trunk buffers' pins. Each is
+listed in ``signoff/pending`` with its figure and cause.
 
 Known limits
 ------------

@@ -225,3 +225,39 @@ column.
      - 0
      - 0 router markers, 0 DRC
      - 630,110
+   * - ``r19_port_register_and_flat_timing``
+     - ``pae_top``
+     - ECO (commit 2f76cc1, ``top_d``), final, sign-off
+     - +0.424 (ECO)
+     - 0.0
+     - +0.036 (ECO)
+     - 0
+     - 0 router markers, 0 DRC
+     - 
+   * - ``r19_port_register_and_flat_timing``
+     - ``pae_top``
+     - ECO (commit 418f6de, ``top_e``), final, sign-off, SIGNOFF PASS
+     - +0.443 (sign-off)
+     - 0.0
+     - +0.024
+     - 0
+     - 0 router markers, 0 DRC
+     - 630,121
+   * - ``r19_port_register_and_flat_timing``
+     - ``pae_part``
+     - clean rebuild (commit 6df7eb4), sign-off, SIGNOFF PASS
+     - +0.082 (sign-off)
+     - 0.0
+     - +0.030
+     - 0
+     - 0 router markers, 0 DRC
+     - 535,100
+   * - ``r19_port_register_and_flat_timing``
+     - ``pae_top``
+     - clean rebuild (commit 6df7eb4), sign-off
+     - +0.486 (sign-off)
+     - 0.0
+     - +0.030
+     - 0
+     - 0 router markers, 0 DRC
+     - 629,960

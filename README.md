@@ -14,38 +14,36 @@ placed four times, with four two-port 512x32 SRAM macros each, and the top
 crossing, the dump gather, the arctangent and coherence lane, range
 unwrapping, the result stream and the memory BIST controller.
 
-![Routed top, four partitions in a row above the top's strip](runs/img/r18_pae_top_routed.png)
+![Routed top, four partitions in a row above the top's strip](runs/img/r19_pae_top_routed.png)
 
 ## Status
 
 The partition `pae_part` is signed off: `signoff run signoff/pae_part.toml`
 gives SIGNOFF PASS, and with `--release` as well, on the database of
-record r15. Record r17 rebuilt it from an empty build folder and got the
-same databases and the same sign-off figures, which are in
-`runs/signoff.csv`. The top `pae_top` is not signed off. Record r18
-rebuilt it with the AHB-Lite pins beside the register file and ran its
-ECO. Sign-off then gave SIGNOFF FAIL with one miss: a port register,
-`discards_q[8]`, reaches its clock 0.50003 ns after the mean, against
-0.5 ns. Setup (+0.444 ns), hold (+0.025 ns), the electrical checks,
-routing, DRC, LVS, antennas and the gate-level runs pass. The ECO is
-written to move that register (commit 5f881ff) and has not been run
-with it yet. Of the project's checks, IR drop, scan shift, four-state
-reset and the crossing proofs pass. Supply electromigration and the trunk
-width miss, and flat timing was last run on record r12. Every open item,
-with its figure and cause, is listed in `signoff/pending`. The supply EM
-check judges the top's rail pieces whose currents in sign-off's table do
-not balance by a bound of its own (see `doc/design_review.rst`, IR-19).
+record r15. Records r17 and r19 rebuilt it from an empty build folder and
+got the same databases and the same sign-off figures, which are in
+`runs/signoff.csv`. The top `pae_top` passes every sign-off check in
+record r19 (SIGNOFF PASS, recorded with `--record`), after an ECO that clocks one port register
+from a buffer beside the nearest leaf of its tree. The design is still
+not signed off, because three of the project's own checks miss: the flat
+timing across the hierarchy (skew 0.995 ns against 0.8 ns), supply
+electromigration on the Metal1 rails, and the trunk width at pin access.
+IR drop, scan shift, four-state reset and the crossing proofs pass. Every
+open item, with its figure and cause, is listed in `signoff/pending`.
+The supply EM check judges the top's rail pieces whose currents in
+sign-off's table do not balance by a bound of its own (see
+`doc/design_review.rst`, IR-19). There is no release yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 8.695 ns (115 MHz) | setup +0.082 ns at slow, all modes | r15, r17, SIGNOFF PASS |
-| Core clock, top | 8.695 ns | setup +0.444 ns at slow, all modes | r18 |
-| Hold, slow and fast corners | 0 ns | +0.030 ns (`pae_part`, r15, r17); +0.025 ns (`pae_top`, r18) | r15, r17, r18 |
-| Routing, DRC, LVS | no marker | partition 0 markers, DRC 0, LVS clean (r15, r17); top 0 router markers, DRC 0, LVS clean (top DRC without the kit's extra rules, r18) | r15, r17, r18 |
-| Antennas | ratio 200 | partition 0 nets (r15, r17); top 0 nets (r18) | r15, r17, r18 |
+| Core clock, top | 8.695 ns | setup +0.443 ns at slow, all modes | r19 |
+| Hold, slow and fast corners | 0 ns | +0.030 ns (`pae_part`, r15, r17, r19); +0.024 ns (`pae_top`, r19) | r15, r17, r19 |
+| Routing, DRC, LVS | no marker | partition 0 markers, DRC 0, LVS clean (r15, r17, r19); top 0 router markers, DRC 0, LVS clean (top DRC without the kit's extra rules, r19) | r15, r17, r19 |
+| Antennas | ratio 200 | partition 0 nets (r15, r17); top 0 nets (r19) | r15, r17, r19 |
 | Throughput | one sample pair per cycle per partition | 0 input stall cycles in the workload run | testbench `workload` |
 | Peak span | 34,780 ns at least | 44,228 ns (5,086 cycles of four full streams) | testbench `workload`, r11 |
-| Power over the peak span | | 81.79 mW a partition (36.35 mW in its macros in r11, r15), 338.1 mW the top (r18) | r15, r18 |
+| Power over the peak span | | 81.79 mW a partition (36.35 mW in its macros in r11, r15), 338.1 mW the top (r19) | r15, r19 |
 | Dump time | 4,096 / `ATAN_UNITS` cycles | 4,096 cycles with one lane | testbench `workload` |
 | MBIST | under 30,000 cycles, all 16 macros | 22,059 cycles; six MBIST runs with faults show the exact fail flags on the RTL and on both levels' synthesized and final netlists | testbench `mbist`, `registers`, r11, r12 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | r11, r12 |
@@ -54,13 +52,16 @@ not balance by a bound of its own (see `doc/design_review.rst`, IR-19).
 | Starting utilization | 52% partition, 50% top strip | 52.4%, 50.7% | `check-floorplan`, `check-floorplan-top` |
 | Channels between partitions | 30 um at most | 30 um | `floorplan-top` |
 | Cells | about 16,000 per partition and 10,000 at the top as planned | 35,266 and 27,068 after synthesis, 38,924 and 32,986 placed | r11, r12 |
-| Static IR drop, both levels added | 2% at 1.25 x peak | VDD 8.49 mV (0.707%), VSS 7.68 mV (0.640%) | r18, `check-ir` |
-| Clock insertion and skew across the hierarchy | 5.1 ns, 0.8 ns | 3.822 ns; skew 0.569 ns at slow and 0.318 ns at fast | r12, `check-flat` |
-| Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | partition 1.100 (VSS rail bound); top 1.986 (VSS rail bound), 1.468 (balanced VDD rail chain); every strap and via passes; missed | r18, `check-em` |
-| Clock trunk width | twice minimum | 46.06 um in 38 segments at minimum width, 28 of them in pin access, missed | r18, `check-trunk` |
+| Static IR drop, both levels added | 2% at 1.25 x peak | VDD 8.49 mV (0.707%), VSS 7.68 mV (0.640%) | r19, `check-ir` |
+| Clock insertion and skew across the hierarchy | 5.1 ns, 0.8 ns | 3.888 ns; skew 0.995 ns at slow, missed, and 0.463 ns at fast | r19, `check-flat` |
+| Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | partition 1.100 (VSS rail bound); top 1.948 (VSS rail bound), 1.468 (balanced VDD rail chain); every strap and via passes; missed | r19, `check-em` |
+| Clock trunk width | twice minimum | 42.81 um in 41 segments at minimum width, 30 of them in pin access, missed | r19, `check-trunk` |
 | Scan shift | every chain | every chain shifts: 4 of 714 in the partition, 20 at the top | r16, `check-scan` |
 | Four-state reset | no unknown control output | pass | `check-xstate` |
 
+Figures of run r19 come from the top of record r18 (scripts of commit
+5d82c61, routed at 7 threads) with its ECO of commit 418f6de, signed off
+and checked at commit 418f6de with the pending list of this record.
 Figures of run r18 come from the top built with the scripts of commit
 5d82c61 and its ECO of commit fb6014a, on the partition of record r17,
 and signed off at commit d67a806.
