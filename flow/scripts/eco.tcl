@@ -232,6 +232,83 @@ read_spef -corner fast [corner_spef $spef fast 0.88]
 report_parasitic_annotation
 report_timing ${to}_before
 
+# Measure the top's clock sinks against the partitions
+# The tree stage matches the top's clock groups to the partitions on
+# placement estimates, and in record r19 extraction put the top's registers
+# at 2.89 to 3.78 ns and the partitions' at 3.33 to 3.89 ns at the slow
+# corner, 0.995 ns apart against the specification's skew of 0.8 ns. The
+# partitions' span is taken from each clock pin's arrival and its view's
+# clock tree paths, derated as the constraints derate late delays. The
+# top's registers must arrive in a window that ends at the latest
+# partition register and begins 0.65 ns before it, which leaves 0.15 ns for
+# the views' own error (45 ps in record r19) and the reroute.
+proc late_clock_arrival {pin} {
+  set found ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[regexp {^\S+ slow \S+ clk \^ \(clock prop\)} [$path tag]]} {
+      set time [sta::time_sta_ui [$path arrival]]
+      if {$found eq "" || $time > $found} {
+        set found $time
+      }
+    }
+  }
+  $paths finish
+  return $found
+}
+
+proc top_clock_sinks {} {
+  set sinks [dict create]
+  foreach pin [all_registers -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell ref_name] eq "pae_part" || "clk" ni [get_property [get_property $pin clocks] full_name]} continue
+    set time [late_clock_arrival $pin]
+    if {$time ne ""} {
+      dict set sinks $pin $time
+    }
+  }
+  return $sinks
+}
+
+# Read the partition's internal insertion from its slow view
+proc clock_spans {} {
+  set view [open $::env(PART_BUILD)/pae_part_slow.lib]
+  set text [read $view]
+  close $view
+  if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> inner_min] ||
+      ![regexp {timing_type : max_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([0-9.]+)"\)} $text -> inner_max]} {
+    error "eco: the partition's slow view has no clock tree path"
+  }
+  sta::find_timing_cmd 1
+  set part_times {}
+  foreach pin [get_pins u_part*/clk] {
+    set time [late_clock_arrival $pin]
+    if {$time eq ""} {
+      error "eco: no clock arrival at [get_full_name $pin]"
+    }
+    lappend part_times [expr {$time + 1.05 * $inner_min}] [expr {$time + 1.05 * $inner_max}]
+  }
+  set top_times [dict values [top_clock_sinks]]
+  set spans [list [tcl::mathfunc::min {*}$part_times] [tcl::mathfunc::max {*}$part_times] \
+    [tcl::mathfunc::min {*}$top_times] [tcl::mathfunc::max {*}$top_times]]
+  puts [format "clk at the partitions %.3f to %.3f ns, at the top %.3f to %.3f ns" {*}$spans]
+  return $spans
+}
+
+set balance_window {}
+set early_sinks 0
+if {$design eq "pae_top"} {
+  lassign [clock_spans] part_first part_last top_first top_last
+  set balance_window [list [expr {$part_last - 0.65}] [tcl::mathfunc::max $part_last $top_last]]
+  foreach time [dict values [top_clock_sinks]] {
+    if {$time < [lindex $balance_window 0]} {
+      incr early_sinks
+    }
+  }
+  puts [format "window %.3f to %.3f ns, %d top sinks before it" {*}$balance_window $early_sinks]
+}
+
 # Leave a routed top with nothing to repair as it is
 # Each reroute of the top rips up some untouched nets as well, the clock
 # trunk among them, so the stage changes nothing there where setup, hold,
@@ -246,7 +323,7 @@ puts [format "before repair: setup %.3f ns, hold %.3f ns, %d slew, capacitance o
   $setup_slack $hold_slack $violators]
 
 if {$design eq "pae_top" && $setup_slack >= 0.0 && $hold_slack >= 0.0 && $violators == 0 &&
-    ![dict size $split_moves]} {
+    ![dict size $split_moves] && !$early_sinks} {
   file copy -force $build/${from}.odb $build/$to.odb
   puts "eco: nothing to repair, $to is $from"
   exit
@@ -289,6 +366,137 @@ set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4-$top_layer 0.1
 global_route -start_incremental
+
+# Delay the early parts of the top's clock tree
+# Every subtree whose earliest register lies before the window gets a chain
+# of sg13g2_buf_4 in front of its driver, at the highest buffer or clock
+# gate where the chain keeps the subtree's latest register inside the
+# window. Registers that no subtree can take share a chain in front of their
+# own pins. Each buffer adds about 0.126 ns at the slow corner, so the
+# chains are measured and grown again in a second and third pass.
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Find a cell's pin by its library name
+proc cell_pin {cell name} {
+  foreach pin [get_pins -of_objects $cell] {
+    if {[get_property $pin lib_pin_name] eq $name} {
+      return $pin
+    }
+  }
+  error "eco: [get_full_name $cell] has no pin $name"
+}
+
+proc lookup {dictionary key default} {
+  expr {[dict exists $dictionary $key] ? [dict get $dictionary $key] : $default}
+}
+
+proc balance_pass {lower upper} {
+  set step 0.126
+  set roots [dict create]
+  set children [dict create]
+  set direct [dict create]
+  set span [dict create]
+  dict for {pin time} [top_clock_sinks] {
+    set node ""
+    set iterm [sta::sta_to_db_pin $pin]
+    while {1} {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getName] in {clk_top clk_gates}} break
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} break
+      set inst [$driver getInst]
+      if {$node eq ""} {
+        dict lappend direct $inst [list $pin $time]
+      } elseif {$node ni [lookup $children $inst {}]} {
+        dict lappend children $inst $node
+      }
+      lassign [lookup $span $inst [list $time $time]] first last
+      dict set span $inst [list [expr {min($first, $time)}] [expr {max($last, $time)}]]
+      set node $inst
+      set iterm [clock_input $inst]
+      if {$iterm eq "NULL"} break
+    }
+    if {$node ne ""} {
+      dict set roots $node 1
+    }
+  }
+
+  set cells [dict create]
+  foreach cell [get_cells *] {
+    dict set cells [[sta::sta_to_db_inst $cell] getName] $cell
+  }
+
+  set chains {}
+  set stack [dict keys $roots]
+  while {[llength $stack]} {
+    set inst [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    if {![dict exists $span $inst]} continue
+    lassign [dict get $span $inst] first last
+    if {$first >= $lower} continue
+    set count [expr {int(ceil(($lower - $first) / $step))}]
+    if {$last + $count * $step <= $upper} {
+      set input [clock_input $inst]
+      lappend chains [list [list [cell_pin [dict get $cells [$inst getName]] [[$input getMTerm] getName]]] \
+        $count [$inst getLocation]]
+      continue
+    }
+    lappend stack {*}[lookup $children $inst {}]
+    set pins {}
+    set times {}
+    foreach sink [lookup $direct $inst {}] {
+      lassign $sink pin time
+      if {$time < $lower} {
+        lappend pins $pin
+        lappend times $time
+      }
+    }
+    if {![llength $pins]} continue
+    set count [expr {int(ceil(($lower - [tcl::mathfunc::min {*}$times]) / $step))}]
+    set room [expr {int(floor(($upper - [tcl::mathfunc::max {*}$times]) / $step))}]
+    set count [expr {min($count, $room)}]
+    if {$count > 0} {
+      lappend chains [list $pins $count [[[sta::sta_to_db_pin [lindex $pins 0]] getInst] getLocation]]
+    }
+  }
+
+  set added 0
+  foreach chain $chains {
+    lassign $chain load_pins count location
+    lassign $location x y
+    for {set index 0} {$index < $count} {incr index} {
+      set name clk_balance_[incr ::balance_count]
+      set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load_pins \
+        -location [list [expr {double($x) / 1000}] [expr {double($y) / 1000}]] \
+        -buffer_name $name -net_name ${name}_net]
+      set load_pins [list [cell_pin $buffer A]]
+      incr added
+    }
+  }
+  puts "[llength $chains] chains, $added buffers added"
+  return $added
+}
+
+if {[llength $balance_window]} {
+  step "balancing the top's clock sinks"
+  set balance_count 0
+  lassign $balance_window lower upper
+  for {set pass 1} {$pass <= 3} {incr pass} {
+    if {![balance_pass $lower $upper]} break
+    sta::find_timing_cmd 1
+    set top_times [dict values [top_clock_sinks]]
+    puts [format "pass %d: clk at the top %.3f to %.3f ns" $pass \
+      [tcl::mathfunc::min {*}$top_times] [tcl::mathfunc::max {*}$top_times]]
+  }
+}
 
 # Repair slew and capacitance, then setup, against the functional mode
 step "repairing slew and capacitance"
@@ -672,6 +880,9 @@ write_spef $build/$to.spef
 read_spef -corner slow [corner_spef $build/$to.spef slow 1.12]
 read_spef -corner fast [corner_spef $build/$to.spef fast 0.88]
 report_timing $to
+if {$design eq "pae_top"} {
+  clock_spans
+}
 
 # Check that every routed net is in one piece
 # The router's later passes also rip up nets that the ECO never touched.
