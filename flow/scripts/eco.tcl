@@ -372,8 +372,10 @@ global_route -start_incremental
 # of sg13g2_buf_4 in front of its driver, at the highest buffer or clock
 # gate where the chain keeps the subtree's latest register inside the
 # window. Registers that no subtree can take share a chain in front of their
-# own pins. Each buffer adds about 0.126 ns at the slow corner, so the
-# chains are measured and grown again in a second and third pass.
+# own pins. A buffer is counted as 0.126 ns at the slow corner, derated,
+# and the chains are measured and grown again in up to two more passes.
+
+# Find a clock buffer's or clock gate's input
 proc clock_input {inst} {
   foreach name {A CLK} {
     set iterm [$inst findITerm $name]
@@ -394,6 +396,7 @@ proc cell_pin {cell name} {
   error "eco: [get_full_name $cell] has no pin $name"
 }
 
+# Read a dictionary entry with a default
 proc lookup {dictionary key default} {
   expr {[dict exists $dictionary $key] ? [dict get $dictionary $key] : $default}
 }
@@ -404,6 +407,8 @@ proc balance_pass {lower upper} {
   set children [dict create]
   set direct [dict create]
   set span [dict create]
+
+  # Trace each sink up to the root of its group
   dict for {pin time} [top_clock_sinks] {
     set node ""
     set iterm [sta::sta_to_db_pin $pin]
@@ -429,11 +434,13 @@ proc balance_pass {lower upper} {
     }
   }
 
+  # Index the timer's cells by their database names
   set cells [dict create]
   foreach cell [get_cells *] {
     dict set cells [[sta::sta_to_db_inst $cell] getName] $cell
   }
 
+  # Walk down from the roots to the highest subtrees that fit
   set chains {}
   set stack [dict keys $roots]
   while {[llength $stack]} {
@@ -468,6 +475,8 @@ proc balance_pass {lower upper} {
     }
   }
 
+  # Grow each chain from its loads upwards
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set added 0
   foreach chain $chains {
     lassign $chain load_pins count location
@@ -475,7 +484,7 @@ proc balance_pass {lower upper} {
     for {set index 0} {$index < $count} {incr index} {
       set name clk_balance_[incr ::balance_count]
       set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $load_pins \
-        -location [list [expr {double($x) / 1000}] [expr {double($y) / 1000}]] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
         -buffer_name $name -net_name ${name}_net]
       set load_pins [list [cell_pin $buffer A]]
       incr added
