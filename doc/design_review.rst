@@ -368,10 +368,11 @@ run.
        3.90 ns, so the flat skew across the hierarchy is 0.995 ns against
        0.8 ns (record r19).
      - serious
-     - Open. The matching is to be repeated in the ECO on extracted
-       parasitics, leaf by leaf, since the ungated group alone spreads
-       over 0.74 ns.
-     - ``make check-flat`` (record r19)
+     - The ECO measures every top register on the extracted wires and
+       puts ``sg13g2_buf_4`` chains in front of the highest subtrees that
+       arrive more than 0.65 ns before the latest partition register. Skew
+       0.717 ns at slow and 0.363 ns at fast.
+     - ``make check-flat`` (record r20)
    * - IR-21
      - A port register on a split leaf's far run sat 0.50003 ns after the
        port registers' mean. Moved onto the repeater's net, which ends
@@ -383,3 +384,13 @@ run.
        with the nearest ungated leaf buffer, whose input net has room
        under the fanout limit.
      - ``signoff run signoff/pae_top.toml`` (record r19)
+   * - IR-22
+     - A partition output joins the top's net only on its pin's metal, and
+       the partition's abstract has no antenna data. The kit's antenna
+       deck, crediting only real diodes, found 24 top gates on such nets
+       over the ratio of 200, up to 382.8, which neither the flow's check
+       nor sign-off sees.
+     - serious
+     - Open. A diode beside each top gate that a partition output drives
+       is to be placed before global routing.
+     - The kit's antenna deck with diodes only (record r20)

@@ -400,17 +400,22 @@ The top's own registers on ``clk`` hang on ``clk_top`` and its clock gates
 on ``clk_gates``, each behind its own buffer at the root. Chains of
 ``sg13g2_buf_4`` at the head of each group delay it to the latest group.
 The partitions count with their pin arrival plus the middle of their
-internal insertion in the partition's slow Liberty. ``hclk`` reaches only
-the top's fabric logic, through a tree that the same stage builds.
+internal insertion in the partition's slow Liberty. That match is made on
+placement estimates, which put the top's registers 0.19 to 1.02 ns later
+than extraction does. The ECO therefore measures every top register on
+the extracted wires and delays the subtrees that arrive more than 0.65 ns
+before the latest partition register (``clk_balance_*`` cells). ``hclk``
+reaches only the top's fabric logic, through a tree that the same stage
+builds.
 
 The specification's limits are 5.1 ns of clock insertion and 0.8 ns of
 skew across the hierarchy, judged by ``make check-flat`` on flat timing of
-both levels. In record r19 the insertion delay is 3.888 ns at slow, and
-the skew across the hierarchy is 0.995 ns at slow, which misses the limit,
-and 0.463 ns at fast. The top's own registers reach the clock at 2.89 to
-3.78 ns at slow and the partitions' sinks at 3.33 to 3.89 ns. A chip team
-timing the top with the partitions' views should expect the views' falling
-clock tree paths to be up to 106 ps shorter than flat timing.
+both levels. In record r20 the insertion delay is 3.772 ns at slow, and
+the skew across the hierarchy is 0.717 ns at slow and 0.363 ns at fast.
+The top's own registers reach the clock at 3.055 to 3.772 ns at slow and
+the partitions' sinks at 3.349 to 3.765 ns. If you time the top with the
+partitions' views, expect the views' falling clock tree paths to be up to
+103 ps shorter than flat timing.
 
 Port budgets
 ------------
@@ -632,7 +637,9 @@ Sign-off state
 
 Both levels have SIGNOFF PASS: ``pae_part`` on the database of record r15,
 rebuilt unchanged in records r17 and r19, and ``pae_top`` on the database
-of record r19. Their figures are written to ``runs/signoff.csv``.
+of record r19 and again on that of record r20, whose ECO balances the
+clock. The figures of records r15 and r19 are written to
+``runs/signoff.csv``; the table gives those of record r20 for the top.
 
 .. list-table::
    :header-rows: 1
@@ -645,21 +652,23 @@ of record r19. Their figures are written to ``runs/signoff.csv``.
      - 0, 0, clean
    * - Setup WNS at slow, ``func`` and ``mbist``
      - +0.082 ns
-     - +0.443 ns
+     - +0.577 ns
    * - Hold WNS
      - +0.030 ns
-     - +0.024 ns
+     - +0.025 ns
    * - Power over the peak span
      - 81.79 mW
-     - 338.14 mW, partitions included
+     - 338.15 mW, partitions included
    * - IR drop at 1.25 x, both levels added
-     - VDD 8.49 mV (0.707%), VSS 7.68 mV (0.640%)
+     - VDD 8.50 mV (0.708%), VSS 7.69 mV (0.641%)
      -
 
 The design as a whole is not signed off. Three of the project's checks
-miss in record r19: the clock skew across the hierarchy (0.995 ns at
-slow, against 0.8 ns), supply electromigration on the Metal1 rails, and
-the trunk width where the router reaches the trunk buffers' pins. Each is
+miss in record r20: flat timing, where the skew across the hierarchy now
+passes but the partition's views differ from flat timing by more than
+50 ps on their falling clock tree paths and on one input arc, supply
+electromigration on the Metal1 rails, and the trunk width where the
+router reaches the trunk buffers' pins. Each is
 listed in ``signoff/pending`` with its figure and cause.
 
 Known limits

@@ -261,3 +261,12 @@ column.
      - 0
      - 0 router markers, 0 DRC
      - 629,960
+   * - ``r20_clock_balance_and_strip_straps``
+     - ``pae_top``
+     - ECO with clock balance (commit f82bcf2, ``top_f``), final, sign-off, SIGNOFF PASS
+     - +0.577 (sign-off)
+     - 0.0
+     - +0.025
+     - 0
+     - 0 router markers, 0 DRC
+     - 630,130

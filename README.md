@@ -14,7 +14,7 @@ placed four times, with four two-port 512x32 SRAM macros each, and the top
 crossing, the dump gather, the arctangent and coherence lane, range
 unwrapping, the result stream and the memory BIST controller.
 
-![Routed top, four partitions in a row above the top's strip](runs/img/r19_pae_top_routed.png)
+![Routed top, four partitions in a row above the top's strip](runs/img/r20_pae_top_routed.png)
 
 ## Status
 
@@ -23,11 +23,14 @@ gives SIGNOFF PASS, and with `--release` as well, on the database of
 record r15. Records r17 and r19 rebuilt it from an empty build folder and
 got the same databases and the same sign-off figures, which are in
 `runs/signoff.csv`. The top `pae_top` passes every sign-off check in
-record r19 (SIGNOFF PASS, recorded with `--record`), after an ECO that clocks one port register
-from a buffer beside the nearest leaf of its tree. The design is still
-not signed off, because three of the project's own checks miss: the flat
-timing across the hierarchy (skew 0.995 ns against 0.8 ns), supply
-electromigration on the Metal1 rails, and the trunk width at pin access.
+record r19 (SIGNOFF PASS, recorded with `--record`), and again in record
+r20 after an ECO that balances its clock sinks against the partitions on
+the extracted wires. The design is still not signed off, because three of
+the project's own checks miss: the flat timing check (the skew across the
+hierarchy now passes, at 0.717 ns, but the partition's views differ from
+flat timing by more than 50 ps on their falling clock tree paths and on
+one input arc), supply electromigration on the Metal1 rails, and the trunk
+width at pin access.
 IR drop, scan shift, four-state reset and the crossing proofs pass. Every
 open item, with its figure and cause, is listed in `signoff/pending`.
 The supply EM check judges the top's rail pieces whose currents in
@@ -37,10 +40,10 @@ sign-off's table do not balance by a bound of its own (see
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 8.695 ns (115 MHz) | setup +0.082 ns at slow, all modes | r15, r17, SIGNOFF PASS |
-| Core clock, top | 8.695 ns | setup +0.443 ns at slow, all modes | r19 |
-| Hold, slow and fast corners | 0 ns | +0.030 ns (`pae_part`, r15, r17, r19); +0.024 ns (`pae_top`, r19) | r15, r17, r19 |
-| Routing, DRC, LVS | no marker | partition 0 markers, DRC 0, LVS clean (r15, r17, r19); top 0 router markers, DRC 0, LVS clean (top DRC without the kit's extra rules, r19) | r15, r17, r19 |
-| Antennas | ratio 200 | partition 0 nets (r15, r17); top 0 nets (r19) | r15, r17, r19 |
+| Core clock, top | 8.695 ns | setup +0.577 ns at slow, all modes | r20, SIGNOFF PASS |
+| Hold, slow and fast corners | 0 ns | +0.030 ns (`pae_part`, r15, r17, r19); +0.025 ns (`pae_top`, r20) | r15, r17, r20 |
+| Routing, DRC, LVS | no marker | partition 0 markers, DRC 0, LVS clean (r15, r17, r19); top 0 router markers, DRC 0, LVS clean (top DRC without the kit's extra rules, r20) | r15, r17, r20 |
+| Antennas | ratio 200 | partition 0 nets (r15, r17); top 0 nets in the flow's check and sign-off (r20); the kit's deck crediting only real diodes finds 24 top gates behind partition outputs up to 382.8, open | r15, r17, r20 |
 | Throughput | one sample pair per cycle per partition | 0 input stall cycles in the workload run | testbench `workload` |
 | Peak span | 34,780 ns at least | 44,228 ns (5,086 cycles of four full streams) | testbench `workload`, r11 |
 | Power over the peak span | | 81.79 mW a partition (36.35 mW in its macros in r11, r15), 338.1 mW the top (r19) | r15, r19 |
@@ -52,13 +55,16 @@ sign-off's table do not balance by a bound of its own (see
 | Starting utilization | 52% partition, 50% top strip | 52.4%, 50.7% | `check-floorplan`, `check-floorplan-top` |
 | Channels between partitions | 30 um at most | 30 um | `floorplan-top` |
 | Cells | about 16,000 per partition and 10,000 at the top as planned | 35,266 and 27,068 after synthesis, 38,924 and 32,986 placed | r11, r12 |
-| Static IR drop, both levels added | 2% at 1.25 x peak | VDD 8.49 mV (0.707%), VSS 7.68 mV (0.640%) | r19, `check-ir` |
-| Clock insertion and skew across the hierarchy | 5.1 ns, 0.8 ns | 3.888 ns; skew 0.995 ns at slow, missed, and 0.463 ns at fast | r19, `check-flat` |
+| Static IR drop, both levels added | 2% at 1.25 x peak | VDD 8.50 mV (0.708%), VSS 7.69 mV (0.641%) | r20, `check-ir` |
+| Clock insertion and skew across the hierarchy | 5.1 ns, 0.8 ns | 3.772 ns; skew 0.717 ns at slow and 0.363 ns at fast; views' falling clock tree paths 103 ps short of flat timing, missed | r20, `check-flat` |
 | Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | partition 1.100 (VSS rail bound); top 1.948 (VSS rail bound), 1.468 (balanced VDD rail chain); every strap and via passes; missed | r19, `check-em` |
-| Clock trunk width | twice minimum | 42.81 um in 41 segments at minimum width, 30 of them in pin access, missed | r19, `check-trunk` |
+| Clock trunk width | twice minimum | 39.38 um in 32 segments at minimum width, 27 of them in pin access, missed | r20, `check-trunk` |
 | Scan shift | every chain | every chain shifts: 4 of 714 in the partition, 20 at the top | r16, `check-scan` |
 | Four-state reset | no unknown control output | pass | `check-xstate` |
 
+Figures of run r20 come from the routed top of record r19 with the ECO
+of commit f82bcf2 (`top_f`), signed off and checked at commit f82bcf2
+with the pending list of record r19; the partition is that of record r17.
 Figures of run r19 come from the top of record r18 (scripts of commit
 5d82c61, routed at 7 threads) with its ECO of commit 418f6de, signed off
 and checked at commit 418f6de with the pending list of this record.
@@ -193,23 +199,29 @@ default when you compare with a record.
   synchronizer that no test yet catches.
 - The alignment of the four streams after a sync holds only for streams
   fewer than 64 samples apart that run at full rate while discarded.
-- The top's ECO repairs its timing, but the reroute that follows breaks
-  parts of the clock trunk, so the top keeps its routed database and its
-  setup, hold and electrical misses (record r12). The trunk stage repairs
-  on placement estimates only.
-- The power grid was sized on the average power. At the peak span the
-  top's VDD Metal1 rails and a VSS TopMetal1 strap at the north supply bar
-  exceed the electromigration allowance (1.308 and 1.146). The straps must
-  be widened at the bars, and the rails relieved, at both levels.
-- The partition's timing views carry no derate, and their input arcs are
-  characterized for a sharp edge, while the top drives some partition
-  inputs with edges of up to 2.4 ns; `make check-flat` shows the views
-  differ from flat timing there by up to 658 ps at slow.
+- The trunk stage matches the top's clock groups on placement estimates,
+  which put them 0.19 to 1.02 ns later than extraction. The ECO corrects
+  the skew on the extracted wires, so the tree stage's own skew report
+  does not hold for the routed top.
+- The Metal1 rails miss the electromigration allowance at 1.25 x peak: the
+  rail bound reaches 1.948 on the top's VSS rails and 1.100 on the
+  partition's, and the top's VDD rails carry current pushed along them
+  between straps at up to 1.468 (record r20).
+- The partition's timing views carry no derate, and their arcs are
+  characterized for a sharp edge at every input. `make check-flat` finds
+  their falling clock tree paths 103 ps shorter than flat timing at slow,
+  and one input arc 50.4 ps off where the top's edge is 0.153 ns
+  (record r20).
 - The partition's abstract carries no antenna data. Each partition input
   has a diode at its pin inside the partition, which the top's antenna
-  check does not see.
+  check does not see. On the partitions' outputs the kit's antenna deck,
+  crediting only real diodes, finds 24 top gates over the ratio of 200
+  (up to 382.8, record r20), mostly dump gather registers, which neither
+  the flow's check nor sign-off sees.
 - The router reaches the trunk buffers' and the partitions' clock pins at
-  minimum width (36.75 um in all).
+  minimum width (39.38 um in all, record r20). The top ECO's reroute also
+  rips up trunk nets that it did not touch and routes them again; in
+  record r19 that moved two partitions' clock pins 0.15 ns later.
 - The electromigration check judges the rail resistors that end inside a
   cell's pin finger at the rail's width (0.44 um), because the current
   stays in the rail. Judged at the finger's width, the top's VDD Metal1
