@@ -3,9 +3,11 @@
 # Buffer each slow partition input beside its pin
 # The partition's timing views take every input edge as sharp, and a slow
 # edge moves the partition's sample point by about a quarter of its
-# transition. Each partition input whose transition exceeds 0.15 ns gets a
+# transition. Each partition input whose transition exceeds 0.12 ns gets a
 # sg13g2_buf_8 in the strip, 12 um below its pin, for the next legalization
-# to place. The sample inputs come straight from the north edge and are
+# to place. The reroute can slow an edge further, and at a limit of 0.15 ns
+# u_part1/coef_data[10] reached 0.153 ns after it, 50.4 ps from flat timing
+# (record r20). The sample inputs come straight from the north edge and are
 # left as they are.
 proc sharpen_partition_inputs {} {
   step "buffering slow partition inputs"
@@ -18,7 +20,7 @@ proc sharpen_partition_inputs {} {
   set slow {}
   foreach pin [get_pins -of_objects [get_cells u_part*] -filter "direction == input && name != clk"] {
     if {[string match smp_* [get_property $pin lib_pin_name]]} continue
-    if {[get_property $pin slew_max] <= 0.15} continue
+    if {[get_property $pin slew_max] <= 0.12} continue
     lappend slow [list [get_full_name [get_cells -of_objects $pin]] [get_property $pin lib_pin_name]]
   }
 
