@@ -55,15 +55,18 @@ define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch -offset $strap_offset
 
-# Extra VDD straps in the strip
-# At the peak span the strip's VDD rails carried 1.3 times their current
-# limit at a strap pitch of 75 um, since the strip is fed from the south
-# band. Two narrower VDD straps between each pair cut the rail length to a
-# third. Over the partitions the macros stop them.
+# Extra straps in the strip
+# At the peak span the strip's rails carried up to twice their current
+# limit between straps 75 um apart, since the strip is fed from the south
+# band (record r19). Two narrower straps of each supply between its main
+# ones cut every rail span to a third. pdngen draws VSS at the offset and
+# VDD half a pitch on, so the VSS extras lie a third and two thirds on, and
+# the VDD extras a third either side of VDD. Extras at the thirds for VDD
+# alone left it a span of 50 um. Over the partitions the macros stop them.
 set extra_width 4.0
-foreach third {1 2} {
+foreach {net_name sixths} {VSS 2 VSS 4 VDD 1 VDD 5} {
   add_pdn_stripe -grid core -layer TopMetal1 -width $extra_width -pitch $strap_pitch \
-    -offset [expr {$strap_offset + $third * $strap_pitch / 3.0}] -nets VDD
+    -offset [expr {$strap_offset + $sixths * $strap_pitch / 6.0}] -nets $net_name
 }
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 pdngen
@@ -124,6 +127,20 @@ proc place_cuts {wire x1 y1 x2 y2} {
 set stub [um 12.0]
 set jumper_half [um 10.0]
 set landing [um 10.0]
+
+# Cross under a band's inner bar to its outer one
+proc outer_jumper {wire x1 x2 core_y sense half} {
+  set middle [expr {($x1 + $x2) / 2}]
+  set j1 [expr {$middle - $half}]
+  set j2 [expr {$middle + $half}]
+  set near [expr {$core_y + $sense * [um 1.0]}]
+  set far [expr {$core_y + $sense * ($::outer_far - [um 1.0])}]
+  odb::dbSBox_create $wire $::jumper_layer $j1 [expr {min($near, $far)}] $j2 [expr {max($near, $far)}] STRIPE
+  set land [expr {$near + $sense * $::landing}]
+  place_cuts $wire $x1 [expr {min($near, $land)}] $x2 [expr {max($near, $land)}]
+  set land [expr {$far - $sense * $::landing}]
+  place_cuts $wire $j1 [expr {min($far, $land)}] $j2 [expr {max($far, $land)}]
+}
 set band_half [um $strap_width]
 set straps {}
 foreach inst [$block getInsts] {
@@ -154,16 +171,7 @@ foreach strap [dict keys $straps] {
       continue
     }
     lappend ends [expr {$core_y + $sense * $stub}]
-    set middle [expr {($x1 + $x2) / 2}]
-    set j1 [expr {$middle - $jumper_half}]
-    set j2 [expr {$middle + $jumper_half}]
-    set near [expr {$core_y + $sense * [um 1.0]}]
-    set far [expr {$core_y + $sense * ($outer_far - [um 1.0])}]
-    odb::dbSBox_create $wire $jumper_layer $j1 [expr {min($near, $far)}] $j2 [expr {max($near, $far)}] STRIPE
-    set land [expr {$near + $sense * $landing}]
-    place_cuts $wire $x1 [expr {min($near, $land)}] $x2 [expr {max($near, $land)}]
-    set land [expr {$far - $sense * $landing}]
-    place_cuts $wire $j1 [expr {min($far, $land)}] $j2 [expr {max($far, $land)}]
+    outer_jumper $wire $x1 $x2 $core_y $sense $jumper_half
   }
   odb::dbSBox_create $wire $top_layer $x1 [lindex $ends 0] $x2 [lindex $ends 1] STRIPE
 
@@ -178,22 +186,35 @@ foreach strap [dict keys $straps] {
   odb::dbSBox_create $wire $top_layer $w1 $part_top $w2 [lindex $ends 1] STRIPE
 }
 
-# Join the extra VDD straps to the south band
-# VDD has the inner bar in the south band, so each extra strap runs straight
-# down onto it.
-set joined 0
+# Join the extra straps to the south band
+# VDD has the inner bar there, so each extra VDD strap runs straight down
+# onto it. Each extra VSS strap stops 12 um out from the core and crosses
+# under the inner bar on a Metal5 jumper of 10 um, clear of the main
+# straps' jumpers.
 set near_bottom [expr {[$core yMin] + [um 5.0]}]
-foreach swire [[$block findNet VDD] getSWires] {
-  foreach box [$swire getWires] {
-    if {[$box getTechLayer] ne $top_layer || [$box getDX] != [um $extra_width]} continue
-    if {[$box yMin] > $near_bottom || [$box getDY] < [$box getDX]} continue
-    odb::dbSBox_create $swire $top_layer [$box xMin] [expr {[$core yMin] - $inner_far}] [$box xMax] [$box yMin] STRIPE
+foreach net_name {VDD VSS} {
+  set joined 0
+  set boxes {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $top_layer || [$box getDX] != [um $extra_width]} continue
+      if {[$box yMin] > $near_bottom || [$box getDY] < [$box getDX]} continue
+      lappend boxes $swire [$box xMin] [$box xMax] [$box yMin]
+    }
+  }
+  foreach {swire x1 x2 y} $boxes {
+    if {$net_name eq "VDD"} {
+      odb::dbSBox_create $swire $top_layer $x1 [expr {[$core yMin] - $inner_far}] $x2 $y STRIPE
+    } else {
+      odb::dbSBox_create $swire $top_layer $x1 [expr {[$core yMin] - $stub}] $x2 $y STRIPE
+      outer_jumper $swire $x1 $x2 [$core yMin] -1 [um 5.0]
+    }
     incr joined
   }
-}
-puts "$joined extra VDD straps joined to the south band"
-if {$joined == 0} {
-  error "pdn: no extra VDD strap reaches the south band"
+  puts "$joined extra $net_name straps joined to the south band"
+  if {$joined == 0} {
+    error "pdn: no extra $net_name strap reaches the south band"
+  }
 }
 
 # Landing pads

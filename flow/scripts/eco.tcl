@@ -116,28 +116,30 @@ proc port_registers {} {
   return [lsort -unique $found]
 }
 
-# Tell whether a clock net reaches clk_top through buffers alone
-proc ungated_clock {net} {
-  while {$net ne "NULL" && [$net getName] ne "clk_top"} {
+# Name the root of a clock net's group
+# The walk goes up through buffers to the first clock gate, whose name is
+# the root, or to a net without a buffer driving it, such as clk_top.
+proc clock_root {net} {
+  while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      return 0
+      return [expr {$driver eq "NULL" ? [$net getName] : [[$driver getInst] getName]}]
     }
     set net [[[$driver getInst] findITerm A] getNet]
   }
-  expr {$net ne "NULL"}
+  return ""
 }
 
-# Find the ungated leaf buffer nearest to a cell whose input net has room
-# for one more load under the fanout limit of 8
-proc nearest_leaf {inst} {
+# Find the leaf buffer of the same group nearest to a cell whose input net
+# has room for one more load under the fanout limit of 8
+proc nearest_leaf {inst root} {
   lassign [$inst getLocation] x y
   set nearest NULL
   set nearest_distance 0
   foreach buffer [$::block getInsts] {
     if {![string match clkbuf_leaf_* [$buffer getName]]} continue
     set input [[$buffer findITerm A] getNet]
-    if {$input eq "NULL" || [llength [$input getITerms]] > 8 || ![ungated_clock $input]} continue
+    if {$input eq "NULL" || [llength [$input getITerms]] > 8 || [clock_root $input] ne $root} continue
     lassign [$buffer getLocation] buffer_x buffer_y
     set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
     if {$nearest eq "NULL" || $distance < $nearest_distance} {
@@ -148,6 +150,10 @@ proc nearest_leaf {inst} {
   return $nearest
 }
 
+# Move them onto a leaf of their own group
+# A gated AHB-Lite register sat on a split run in the top built with the
+# strip straps of record r20. A register whose group has no leaf with room
+# stays where it is, for sign-off's port skew to judge.
 set split_moves {}
 if {$design eq "pae_top"} {
   foreach inst [port_registers] {
@@ -156,12 +162,10 @@ if {$design eq "pae_top"} {
     if {$driver eq "NULL" || ![regexp {^clk_leaf_split_\d+$} [[$driver getInst] getName]]} continue
     set feed [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
     if {$feed eq "NULL" || ![string match *_feed [[$feed getInst] getName]]} continue
-    if {![ungated_clock $clock_net]} {
-      error "eco: [$inst getName] sits on a split run behind a clock gate"
-    }
-    set leaf [nearest_leaf $inst]
+    set leaf [nearest_leaf $inst [clock_root $clock_net]]
     if {$leaf eq "NULL"} {
-      error "eco: no ungated leaf with room for [$inst getName]"
+      puts "no leaf of its group has room for [$inst getName], which stays on its split run"
+      continue
     }
     dict set split_moves [$inst getName] $leaf
   }
@@ -189,7 +193,7 @@ proc buffer_loads {net loads x y name} {
 # onto the repeater's net, which ends about 900 um from the repeater, the
 # register's clock edge took 212 ps at the typical corner against 150 ps. A
 # buffer at the end of that net put it 0.546 ns after the mean. A buffer
-# beside the register, in parallel with the nearest ungated leaf buffer,
+# beside the register, in parallel with the nearest leaf buffer of its group,
 # gives it the leaf's arrival and a sharp edge.
 set split_nets {}
 set split_buffers {}
