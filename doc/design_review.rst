@@ -394,3 +394,15 @@ run.
      - Open. A diode beside each top gate that a partition output drives
        is to be placed before global routing.
      - The kit's antenna deck with diodes only (record r20)
+   * - IR-23
+     - The extra VDD straps of the top's strip were placed a third and two
+       thirds of a pitch from the VSS straps, where pdngen draws the first
+       net. VDD kept rail spans of 50 um and VSS of 75 um, and the rails
+       there reached 1.251 and 1.948 of their allowance (record r19).
+     - serious
+     - Two extra straps of each supply lie a third of a pitch either side
+       of its main straps, so that every rail span is 25 um. The extra VSS
+       straps reach the south band's outer bar on Metal5 jumpers. The
+       top's rail bound fell to 1.010, its balanced chains to 1.011, on the
+       routed top before its ECO.
+     - ``check_em.py`` on sign-off's IR files of the routed top (record r20)

@@ -1,10 +1,12 @@
 Clock balance on extracted wires, strip straps and a clean rebuild
 ==================================================================
 
-Runs were made at 7 threads. ``top_f`` took the routed top of record r19
-(``top_e``, its ``8_route.odb``) through the ECO of commit f82bcf2, which
-balances the top's clock sinks against the partitions. It uses the
-partition of record r17.
+Runs were made at 7 threads, all with the partition of record r17.
+``top_f`` took the routed top of record r19 (``top_e``, its
+``8_route.odb``) through the ECO of commit f82bcf2, which balances the
+top's clock sinks against the partitions. ``top_g`` rebuilt the top from
+its floorplan with the strip straps of commit 1e18f48. ``make signoff``
+ran from a clean clone of commit 967aa43 in a build folder of its own.
 
 Clock balance on extracted wires
 --------------------------------
@@ -139,3 +141,65 @@ antenna data, so neither the flow's check nor sign-off sees them. A
 diode beside each top gate that a partition output drives (360 gates)
 placed and legalized cleanly on the tree-stage database of ``top_g``; it
 is not in the flow yet, and the finding stays open.
+
+Strip straps
+------------
+
+The top VSS rail of record r19 at 4,853.52 to 4,928.76 um, y 238.14,
+carried 0.240 mA, 1.948 times its allowance, under four ``sg13g2_buf_16``
+of the ungated clock tree in the row below it. That span runs between two
+main VSS straps, 75.24 um apart. The strip's extra straps, meant to cut
+the VDD rail spans to a third, had been placed a third and two thirds of a
+pitch from the VSS straps, which pdngen draws first: they left VDD with
+spans of 12.5 and 50 um (the VDD rail at 4,828.44 to 4,878.60 um, 1.251)
+and VSS with none. Two extra straps of each supply now lie a third of a
+pitch either side of its own main straps, so every rail span in the strip
+is 25.08 um. The extra VSS straps stop 12 um below the core and reach the
+south band's outer bar on Metal5 jumpers of 10 um with TopVia1 arrays,
+clear of the main straps' 20 um jumpers.
+
+``top_g`` was built from ``top_e``'s floorplan with these straps: grid,
+placement, repair, tree, global route with 277 partition
+inputs buffered (0 overflow, setup -0.032 ns on the global routes after
+repair) and detailed route with three antenna rounds (161, 7 and 0 nets)
+to 0 markers. ``signoff run --only ir,macros`` on its routed database,
+before the ECO, gave the currents for ``check_em.py`` and
+``check_ir.py``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure at 1.25 x peak
+     - ``top_f``, final (grid of record r19)
+     - ``top_g``, routed, before its ECO
+   * - Top VSS rail bound
+     - 1.948 (75.24 um span)
+     - 1.010 (3,699.84 to 3,724.92 um, y 215.46, 6 cells)
+   * - Top VDD rail bound
+     - 1.251
+     - 0.865
+   * - Top VDD rail chains whose currents balance
+     - 1.468
+     - 1.011 (1,202.11 um, y 143.64)
+   * - Partition VSS rail bound
+     - 1.100
+     - 1.100 (the partition is unchanged)
+   * - Top IR drop, VDD and VSS
+     - 4.99 and 4.01 mV
+     - 4.97 and 2.77 mV
+   * - Both levels added, VDD and VSS
+     - 8.50 and 7.69 mV
+     - 8.48 and 6.14 mV
+
+Every strap and via passes. The partition's rails, whose TopMetal1
+straps are its supply pins, still have 75 um spans.
+
+.. image:: img/r20_top_g_routed.png
+   :width: 100%
+
+The ECO of ``top_g`` first stopped at once, because two gated AHB-Lite
+port registers sat on split runs, a case that the ECO of record r19 named
+an error. Commit 1e18f48 moves such a register to the nearest leaf of its
+own clock group with room, and leaves it in place where there is none, as
+for both registers here. The ECO was started again on the same routed
+database.

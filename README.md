@@ -57,7 +57,7 @@ sign-off's table do not balance by a bound of its own (see
 | Cells | about 16,000 per partition and 10,000 at the top as planned | 35,266 and 27,068 after synthesis, 38,924 and 32,986 placed | r11, r12 |
 | Static IR drop, both levels added | 2% at 1.25 x peak | VDD 8.50 mV (0.708%), VSS 7.69 mV (0.641%) | r20, `check-ir` |
 | Clock insertion and skew across the hierarchy | 5.1 ns, 0.8 ns | 3.772 ns; skew 0.717 ns at slow and 0.363 ns at fast; views' falling clock tree paths 103 ps short of flat timing, missed | r20, `check-flat` |
-| Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | partition 1.100 (VSS rail bound); top 1.948 (VSS rail bound), 1.468 (balanced VDD rail chain); every strap and via passes; missed | r19, `check-em` |
+| Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | partition 1.100 (VSS rail bound, r19); top 1.010 (VSS rail bound) and 1.011 (balanced VDD rail chain) on the routed top with the new strip straps, before its ECO; every strap and via passes; missed | r20, `check_em.py` |
 | Clock trunk width | twice minimum | 39.38 um in 32 segments at minimum width, 27 of them in pin access, missed | r20, `check-trunk` |
 | Scan shift | every chain | every chain shifts: 4 of 714 in the partition, 20 at the top | r16, `check-scan` |
 | Four-state reset | no unknown control output | pass | `check-xstate` |
@@ -204,9 +204,10 @@ default when you compare with a record.
   the skew on the extracted wires, so the tree stage's own skew report
   does not hold for the routed top.
 - The Metal1 rails miss the electromigration allowance at 1.25 x peak: the
-  rail bound reaches 1.948 on the top's VSS rails and 1.100 on the
-  partition's, and the top's VDD rails carry current pushed along them
-  between straps at up to 1.468 (record r20).
+  rail bound reaches 1.100 on the partition's VSS rails, whose feeds are
+  75 um apart, and 1.010 on the top's, whose VDD rails also carry current
+  pushed along them between straps at up to 1.011 (record r20, routed
+  top before its ECO).
 - The partition's timing views carry no derate, and their arcs are
   characterized for a sharp edge at every input. `make check-flat` finds
   their falling clock tree paths 103 ps shorter than flat timing at slow,
