@@ -371,7 +371,9 @@ run.
      - The ECO measures every top register on the extracted wires and
        puts ``sg13g2_buf_4`` chains in front of the highest subtrees that
        arrive more than 0.65 ns before the latest partition register. Skew
-       0.717 ns at slow and 0.363 ns at fast.
+       0.717 ns at slow and 0.363 ns at fast on the top of record r19. On a
+       rebuilt top, registers on split leaves' far runs came 0.5 ns after
+       the partitions, which the step cannot lower; open for those.
      - ``make check-flat`` (record r20)
    * - IR-21
      - A port register on a split leaf's far run sat 0.50003 ns after the

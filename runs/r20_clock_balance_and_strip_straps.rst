@@ -203,3 +203,22 @@ an error. Commit 1e18f48 moves such a register to the nearest leaf of its
 own clock group with room, and leaves it in place where there is none, as
 for both registers here. The ECO was started again on the same routed
 database.
+
+On ``top_g`` the balance step found a different spread:
+
+.. code-block:: text
+
+   clk at the partitions 3.311 to 3.711 ns, at the top 3.023 to 4.204 ns
+   window 3.061 to 4.204 ns, 295 top sinks before it
+   1 chains, 1 buffers added
+   pass 1: clk at the top 3.138 to 4.204 ns
+
+Here 32 top registers arrive after 3.8 ns, the latest at 4.20 ns
+(``discards_q[9]`` and ``u_dump_gather/dmp_req[2]``), all on the far runs
+of split leaves, 0.3 to 0.5 ns behind their leaf. The step only delays
+early subtrees, and its window ends at the latest register of either
+level, so the skew across the hierarchy on this top stays near 1.07 ns by
+these figures. Registers on far runs later than the partitions must be
+moved onto nearer leaves, as the port registers are. ``top_g``'s ECO and
+final stage had not ended when this record was written, and its flat
+timing and sign-off were not run.
