@@ -222,3 +222,26 @@ these figures. Registers on far runs later than the partitions must be
 moved onto nearer leaves, as the port registers are. ``top_g``'s ECO and
 final stage had not ended when this record was written, and its flat
 timing and sign-off were not run.
+
+Clean rebuild at commit 967aa43
+-------------------------------
+
+``make signoff THREADS=7`` ran from a clean clone of commit 967aa43 (the
+scripts of record r19, before the clock balance) in a build folder of its
+own. The partition was done after 100 minutes and both levels' sign-off
+after 297 minutes, with ``make`` and other runs sharing the machine.
+
+.. code-block:: text
+
+   SIGNOFF PASS pae_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+   SIGNOFF PASS pae_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+The partition's ECO and final databases are byte for byte those of record
+r17. The top's floorplan, grid and placement equal those of ``top_c`` and
+``top_e``, and its repair stage again differs: the logs are the same, and
+the database differs in 105 bytes, where a few values stand in another
+order. The top's sign-off figures: setup +0.487 ns, hold +0.002 ns, power
+338.15 mW, cell area 629,970 um2, wire 2,840,400 um. The port register
+that failed the clean rebuild of record r19 passes (``clocks`` 24 of 24).
+Hold is 2 ps from its limit, against +0.024 ns on ``top_e``: that margin
+is not reproduced between builds of the top.

@@ -270,3 +270,30 @@ column.
      - 0
      - 0 router markers, 0 DRC
      - 630,130
+   * - ``r20_clock_balance_and_strip_straps``
+     - ``pae_top``
+     - rebuilt with the strip straps (commit 1e18f48, ``top_g``), detailed route; IR only
+     - +1.251 (routed, before ECO)
+     - 0.0
+     - -0.180 (routed, before ECO)
+     - 0
+     - 0 router markers
+     - 
+   * - ``r20_clock_balance_and_strip_straps``
+     - ``pae_part``
+     - clean rebuild (commit 967aa43), sign-off, SIGNOFF PASS
+     - +0.082 (sign-off)
+     - 0.0
+     - +0.030
+     - 0
+     - 0 router markers, 0 DRC
+     - 535,100
+   * - ``r20_clock_balance_and_strip_straps``
+     - ``pae_top``
+     - clean rebuild (commit 967aa43), sign-off, SIGNOFF PASS
+     - +0.487 (sign-off)
+     - 0.0
+     - +0.002
+     - 0
+     - 0 router markers, 0 DRC
+     - 629,970
