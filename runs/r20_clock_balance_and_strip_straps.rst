@@ -245,3 +245,28 @@ order. The top's sign-off figures: setup +0.487 ns, hold +0.002 ns, power
 that failed the clean rebuild of record r19 passes (``clocks`` 24 of 24).
 Hold is 2 ps from its limit, against +0.024 ns on ``top_e``: that margin
 is not reproduced between builds of the top.
+
+The project's checks of the clean rebuild: 6 passed, 3 open, 0 failed,
+and ``make signoff`` ended with status 0 after 337 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Project check
+     - Clean rebuild (967aa43)
+   * - ``check-scan``, ``check-xstate``, ``check-cdc``
+     - pass
+   * - ``check-floorplan``, ``check-floorplan-top``
+     - pass
+   * - ``check-ir``
+     - pass, VDD 8.52 mV (0.710%), VSS 7.69 mV (0.641%)
+   * - ``check-flat``
+     - open: skew 0.966 ns at slow (this commit has no clock balance),
+       insertion 3.856 ns, flat setup +0.082 ns and hold +0.075 ns; the
+       views' falling clock tree paths 103.0 ps short
+   * - ``check-em``
+     - open: top rail bound 1.941, balanced top rail chains 1.468,
+       partition rail bound 1.100 (the old strip straps)
+   * - ``check-trunk``
+     - open: 32.38 um in 26 segments at minimum width, 19 of them pin
+       access

@@ -20,12 +20,15 @@ unwrapping, the result stream and the memory BIST controller.
 
 The partition `pae_part` is signed off: `signoff run signoff/pae_part.toml`
 gives SIGNOFF PASS, and with `--release` as well, on the database of
-record r15. Records r17 and r19 rebuilt it from an empty build folder and
+record r15. Records r17, r19 and r20 rebuilt it from an empty build folder and
 got the same databases and the same sign-off figures, which are in
 `runs/signoff.csv`. The top `pae_top` passes every sign-off check in
 record r19 (SIGNOFF PASS, recorded with `--record`), and again in record
 r20 after an ECO that balances its clock sinks against the partitions on
-the extracted wires. The design is still not signed off, because three of
+the extracted wires. `make signoff` from a clean clone of commit 967aa43
+(record r20, before that ECO change) gave SIGNOFF PASS at both levels,
+with the top's hold margin at only +0.002 ns. The design is still not
+signed off, because three of
 the project's own checks miss: the flat timing check (the skew across the
 hierarchy now passes, at 0.717 ns, but the partition's views differ from
 flat timing by more than 50 ps on their falling clock tree paths and on
@@ -58,7 +61,7 @@ sign-off's table do not balance by a bound of its own (see
 | Static IR drop, both levels added | 2% at 1.25 x peak | VDD 8.50 mV (0.708%), VSS 7.69 mV (0.641%) | r20, `check-ir` |
 | Clock insertion and skew across the hierarchy | 5.1 ns, 0.8 ns | 3.772 ns; skew 0.717 ns at slow and 0.363 ns at fast; views' falling clock tree paths 103 ps short of flat timing, missed | r20, `check-flat` |
 | Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | partition 1.100 (VSS rail bound, r19); top 1.010 (VSS rail bound) and 1.011 (balanced VDD rail chain) on the routed top with the new strip straps, before its ECO; every strap and via passes; missed | r20, `check_em.py` |
-| Clock trunk width | twice minimum | 39.38 um in 32 segments at minimum width, 27 of them in pin access, missed | r20, `check-trunk` |
+| Clock trunk width | twice minimum | 32.38 um in 26 segments at minimum width, 19 of them in pin access (clean rebuild; 39.38 um on `top_f`), missed | r20, `check-trunk` |
 | Scan shift | every chain | every chain shifts: 4 of 714 in the partition, 20 at the top | r16, `check-scan` |
 | Four-state reset | no unknown control output | pass | `check-xstate` |
 
@@ -220,7 +223,7 @@ default when you compare with a record.
   (up to 382.8, record r20), mostly dump gather registers, which neither
   the flow's check nor sign-off sees.
 - The router reaches the trunk buffers' and the partitions' clock pins at
-  minimum width (39.38 um in all, record r20). The top ECO's reroute also
+  minimum width (32.38 to 39.38 um in the builds of record r20). The top ECO's reroute also
   rips up trunk nets that it did not touch and routes them again; in
   record r19 that moved two partitions' clock pins 0.15 ns later.
 - The electromigration check judges the rail resistors that end inside a
