@@ -219,9 +219,12 @@ of split leaves, 0.3 to 0.5 ns behind their leaf. The step only delays
 early subtrees, and its window ends at the latest register of either
 level, so the skew across the hierarchy on this top stays near 1.07 ns by
 these figures. Registers on far runs later than the partitions must be
-moved onto nearer leaves, as the port registers are. ``top_g``'s ECO and
-final stage had not ended when this record was written, and its flat
-timing and sign-off were not run.
+moved onto nearer leaves, as the port registers are. ``top_g``'s ECO
+ended with 0 router markers, 0 antenna nets, every extracted net in one
+piece, setup +0.251 ns and hold +0.026 ns on its own extraction, and the
+top's registers at 3.143 to 4.211 ns against the partitions' 3.310 to
+3.714 ns. Its final database and GDS were written; its views, flat
+timing, sign-off and the EM check on its final database were not run.
 
 Clean rebuild at commit 967aa43
 -------------------------------
