@@ -1,4 +1,4 @@
-# Partition input edges
+# Partition boundary nets
 
 # Buffer each slow partition input beside its pin
 # The partition's timing views take every input edge as sharp, and a slow
@@ -73,4 +73,35 @@ proc hold_sample_wires {} {
     }
   }
   puts "$count sample wires left to the router"
+}
+
+# Protect the gates that the partitions drive
+# The partition's abstract carries no antenna data, and a partition output
+# joins the top's net only on its pin's metal. The kit's antenna deck,
+# crediting only real diodes, found 24 top gates on such nets over the
+# ratio of 200, up to 382.8 (record r20), which the flow's check cannot
+# see. Each top gate on a net that a partition output drives gets a
+# sg13g2_antennanp beside it, for the next legalization to place.
+proc protect_partition_loads {} {
+  step "protecting the gates that the partitions drive"
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "pae_part"} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} continue
+      foreach load [$net getITerms] {
+        set cell [$load getInst]
+        if {![$load isInputSignal] || [[$cell getMaster] isBlock] ||
+            [[$cell getMaster] getName] eq "sg13g2_antennanp"} continue
+        set diode [odb::dbInst_create $block $master partition_load_diode_[incr count]]
+        [$diode findITerm A] connect $net
+        $diode setLocation {*}[$cell getLocation]
+        $diode setPlacementStatus PLACED
+      }
+    }
+  }
+  puts "$count gates driven by the partitions protected"
 }

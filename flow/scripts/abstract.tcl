@@ -27,6 +27,96 @@ proc write_corner_spef {corner file} {
   close $out
 }
 
+# Find the earliest and latest clock arrival at a pin for one edge
+# The arrival counts from the clock port's own, so that it is the latency
+# through the tree. An empty list means that the edge does not reach it.
+proc clock_arrivals {pin edge} {
+  set mark [expr {$edge eq "rise" ? "\\^" : "v"}]
+  set found {}
+  foreach side {min max} {
+    set paths [[lindex [$pin vertices] 0] path_iterator $edge $side]
+    set best ""
+    while {[$paths has_next]} {
+      set path [$paths next]
+      if {[regexp "clk $mark \\(clock prop\\)" [$path tag]]} {
+        set time [sta::time_sta_ui [$path arrival]]
+        if {$best eq "" || ($side eq "max" ? $time > $best : $time < $best)} {
+          set best $time
+        }
+      }
+    }
+    $paths finish
+    if {$best eq ""} {
+      return {}
+    }
+    lappend found $best
+  }
+  return $found
+}
+
+# Widen the view's clock tree paths to every sink of the tree
+# write_timing_model takes its clock tree paths from the registers alone.
+# The memories' clock pins hang on the same tree, and at the slow corner
+# their falling edge arrived 0.08 ns after every register's, so that the
+# view gave a falling max clock tree path 103 ps short of flat timing
+# (record r20). The paths are measured here without derates, as the model
+# is: the registers' figures must agree with the model's within 1 ps, and
+# the view then takes the figures over registers and memories together.
+proc widen_clock_tree_paths {file} {
+  set_timing_derate -early 1.0
+  set_timing_derate -late 1.0
+  sta::find_timing_cmd 1
+  set source [sta::get_port_pin [get_ports clk]]
+  set registers [all_registers -edge_triggered -clock_pins]
+  set memories [get_pins -quiet -hier "*/A_CLK */B_CLK */A_BIST_CLK */B_BIST_CLK"]
+  if {![llength $memories]} {
+    error "abstract: no memory clock pin found"
+  }
+  set in [open $file]
+  set text [read $in]
+  close $in
+  foreach edge {rise fall} {
+    set start [clock_arrivals $source $edge]
+    if {![llength $start]} {
+      error "abstract: no $edge arrival at the clock port"
+    }
+    set start [lindex $start 0]
+    foreach {group pins} [list registers $registers all [concat $registers $memories]] {
+      set times {}
+      foreach pin $pins {
+        lappend times {*}[clock_arrivals $pin $edge]
+      }
+      if {![llength $times]} {
+        error "abstract: no $edge clock arrival at the $group"
+      }
+      dict set figures $group $edge min [expr {[tcl::mathfunc::min {*}$times] - $start}]
+      dict set figures $group $edge max [expr {[tcl::mathfunc::max {*}$times] - $start}]
+    }
+    foreach side {min max} {
+      set table [expr {$edge eq "rise" ? "cell_rise" : "cell_fall"}]
+      # Each brace of a table is matched as one character other than a space.
+      set number {[-+.0-9eE]+}
+      set pattern "(timing_type : ${side}_clock_tree_path;\\s*(?:cell_rise\\(scalar\\) \\S\\s*values\\(\"$number\"\\);\\s*\\S\\s*)?"
+      append pattern "$table\\(scalar\\) \\S\\s*values\\(\")($number)(\"\\))"
+      if {[regexp -all $pattern $text] != 1 || ![regexp $pattern $text -> head model]} {
+        error "abstract: $file has no single $side clock tree path $table"
+      }
+      set measured [dict get $figures registers $edge $side]
+      if {abs($measured - $model) > 0.001} {
+        error [format "abstract: the registers' %s %s clock tree path is %.5f ns, the model's %.5f ns" \
+          $edge $side $measured $model]
+      }
+      set widened [dict get $figures all $edge $side]
+      regsub $pattern $text [format "\\1%.5f\\3" $widened] text
+      puts [format "%s %s clock tree path: registers %.5f ns, with the memories %.5f ns" \
+        $edge $side $measured $widened]
+    }
+  }
+  set out [open $file w]
+  puts -nonewline $out $text
+  close $out
+}
+
 switch $::env(VIEW) {
   lef {
     step "writing $design.lef"
@@ -86,6 +176,7 @@ switch $::env(VIEW) {
     step "writing ${design}_$corner.lib"
     write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design \
       $build/${design}_$corner.lib
+    widen_clock_tree_paths $build/${design}_$corner.lib
   }
   spef {
     write_corner_spef $::env(CORNER) $build/${design}_$::env(CORNER).spef

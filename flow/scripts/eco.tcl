@@ -209,6 +209,28 @@ dict for {cell leaf} $split_moves {
   puts "clocked $cell beside [$leaf getName] from [$input getName] through $name"
 }
 
+# Remove the wires of the nets whose pins changed
+# The incremental global route builds its routes from the wires, and a wire
+# that misses a pin now on its net stops it with GRT-0703 (record r21, where
+# a probe moved clock leaves on the routed top_g). The nets are touched and
+# routed again with the rest.
+proc remove_wires {names} {
+  set removed 0
+  foreach name [lsort -unique $names] {
+    set net [$::block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: no net $name"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  return $removed
+}
+puts "[remove_wires $split_nets] wires removed from split run nets"
+
 # Time the routed database
 # The placement estimate is set first, so that the nets that repair changes
 # are estimated. The SPEF then replaces it on every routed net.
@@ -243,9 +265,11 @@ report_timing ${to}_before
 # corner, 0.995 ns apart against the specification's skew of 0.8 ns. The
 # partitions' span is taken from each clock pin's arrival and its view's
 # clock tree paths, derated as the constraints derate late delays. The
-# top's registers must arrive in a window that ends at the latest
-# partition register and begins 0.65 ns before it, which leaves 0.15 ns for
-# the views' own error (45 ps in record r19) and the reroute.
+# top's registers must arrive in a window that ends at the latest register
+# of either level and begins 0.65 ns before it, which leaves 0.15 ns for
+# the views' own error (45 ps in record r19) and the reroute. With a
+# window that began 0.65 ns before the latest partition register, top_g of
+# record r20 kept its top registers at 3.143 to 4.211 ns.
 proc late_clock_arrival {pin} {
   set found ""
   set paths [[lindex [$pin vertices] 0] path_iterator rise max]
@@ -304,7 +328,8 @@ set balance_window {}
 set early_sinks 0
 if {$design eq "pae_top"} {
   lassign [clock_spans] part_first part_last top_first top_last
-  set balance_window [list [expr {$part_last - 0.65}] [tcl::mathfunc::max $part_last $top_last]]
+  set latest [tcl::mathfunc::max $part_last $top_last]
+  set balance_window [list [expr {$latest - 0.65}] $latest]
   foreach time [dict values [top_clock_sinks]] {
     if {$time < [lindex $balance_window 0]} {
       incr early_sinks

@@ -80,6 +80,7 @@ if {$routed && $design eq "pae_top"} {
   read_constraints func
   repair_global_routes
   sharpen_partition_inputs
+  protect_partition_loads
   detailed_placement
   step "global routing after repair"
   global_route -congestion_iterations 10 -allow_congestion -verbose \

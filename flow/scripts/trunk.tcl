@@ -292,6 +292,135 @@ foreach net [$block getNets] {
   puts "[$net getName]: [llength $loads] sinks in [llength $runs] runs"
 }
 puts "$split_count split buffers, $leaf_count leaf buffers"
+
+# Feed each leaf from the nearest buffer of the level above
+# On the strip, 6.6 mm long and 0.1 mm high, the builder hung leaves on
+# buffers up to 2 mm away: clkbuf_4_11_0_clk_top at x 4,821 um fed leaves
+# from 2,766 to 3,882 um over 1.9 mm of Metal5 at minimum width, and
+# clkbuf_4_14_0_clk_top at 3,698 um leaves at 2,707 and 5,494 um. On the
+# extracted wires of top_g (record r20) their registers arrived up to
+# 0.5 ns after the partitions' latest, where the placement estimate had
+# them in line. Every builder leaf, and every far run's repeater, is moved
+# to the nearest buffer that feeds leaves of its own tree at the same level
+# and has room under the fanout limit of 8; a repeater then stands beside
+# its run's buffer. A buffer left without loads is removed.
+proc leaf_tree {leaf} {
+  if {![regexp {^clkbuf_leaf_\d+_(.+)$} [$leaf getName] -> tree]} {
+    error "trunk: [$leaf getName] is no leaf of the builder"
+  }
+  return $tree
+}
+
+proc input_driver {inst} {
+  set net [[$inst findITerm A] getNet]
+  if {$net eq "NULL"} {
+    return NULL
+  }
+  set driver [$net getFirstOutput]
+  expr {$driver eq "NULL" ? "NULL" : [$driver getInst]}
+}
+
+proc distance {a b} {
+  lassign [$a getLocation] ax ay
+  lassign [$b getLocation] bx by
+  expr {abs($ax - $bx) + abs($ay - $by)}
+}
+
+# The nets whose pins changed and the repeaters that moved are returned
+proc feed_leaves_nearby {} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set parents [dict create]
+  set movers {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match clkbuf_leaf_* $name]} {
+      set leaf $inst
+    } elseif {[regexp {^clk_leaf_split_\d+_feed$} $name]} {
+      set leaf [input_driver $inst]
+      if {$leaf eq "NULL" || ![string match clkbuf_leaf_* [$leaf getName]]} continue
+    } else {
+      continue
+    }
+    set parent [input_driver $leaf]
+    if {$parent eq "NULL" || ![string match sg13g2_buf* [[$parent getMaster] getName]]} continue
+    # A tree's leaves are fed only from buffers of one level, as the
+    # builder's names give it, so that no leaf skips or gains a stage
+    set level [expr {[regexp {^clkbuf_(\d+)_} [$parent getName] -> number] ? $number : "none"}]
+    set tree "[leaf_tree $leaf] $level"
+    dict set parents $tree [$parent getName] $parent
+    lappend movers [list $inst $tree]
+  }
+
+  # A repeater is judged from its run's buffer, where it will stand, and by
+  # the way from the leaf's buffer through the leaf to the run. The farthest
+  # choose first, before the near ones fill a buffer.
+  set ranked {}
+  foreach entry $movers {
+    lassign $entry inst tree
+    if {[string match *_feed [$inst getName]]} {
+      set leaf [input_driver $inst]
+      set place [lindex [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+        expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+      }] 0]
+      set way [expr {[distance [input_driver $leaf] $leaf] + [distance $leaf $place]}]
+    } else {
+      set place $inst
+      set way [distance [input_driver $inst] $inst]
+    }
+    lappend ranked [list $way $inst $tree $place]
+  }
+  set moved 0
+  set nets {}
+  set relocated {}
+  set slack [expr {50 * $dbu}]
+  foreach entry [lsort -integer -decreasing -index 0 $ranked] {
+    lassign $entry current_distance inst tree place
+    set best NULL
+    set best_distance 0
+    foreach parent [dict values [dict get $parents $tree]] {
+      set output [[$parent findITerm X] getNet]
+      if {[llength [$output getITerms]] > 8} continue
+      set found [distance $place $parent]
+      if {$best eq "NULL" || $found < $best_distance} {
+        set best $parent
+        set best_distance $found
+      }
+    }
+    if {$best eq "NULL" || $best_distance + $slack >= $current_distance} continue
+    set input [$inst findITerm A]
+    lappend nets [[$input getNet] getName] [[[$best findITerm X] getNet] getName]
+    $input disconnect
+    $input connect [[$best findITerm X] getNet]
+    if {$place ne $inst} {
+      lassign [$place getLocation] x y
+      $inst setLocation [expr {$x - [[$inst getMaster] getWidth]}] $y
+      $inst setPlacementStatus PLACED
+      lappend nets [[[$inst findITerm X] getNet] getName]
+      lappend relocated [$inst getName]
+    }
+    incr moved
+    puts [format "%s moved from %.0f um to %.0f um of %s" [$inst getName] \
+      [expr {double($current_distance) / $dbu}] [expr {double($best_distance) / $dbu}] [$best getName]]
+  }
+
+  # Remove the buffers left without loads
+  set removed 0
+  foreach tree [dict keys $parents] {
+    foreach parent [dict values [dict get $parents $tree]] {
+      set output [[$parent findITerm X] getNet]
+      if {[llength [$output getITerms]] > 1} continue
+      lappend nets [[[$parent findITerm A] getNet] getName]
+      set nets [lsearch -all -inline -not -exact $nets [$output getName]]
+      odb::dbInst_destroy $parent
+      odb::dbNet_destroy $output
+      incr removed
+    }
+  }
+  puts "$moved leaves and far-run repeaters moved, $removed buffers without loads removed"
+  list [lsort -unique $nets] $relocated
+}
+feed_leaves_nearby
 detailed_placement
 global_connect
 
