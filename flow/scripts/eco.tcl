@@ -209,28 +209,6 @@ dict for {cell leaf} $split_moves {
   puts "clocked $cell beside [$leaf getName] from [$input getName] through $name"
 }
 
-# Remove the wires of the nets whose pins changed
-# The incremental global route builds its routes from the wires, and a wire
-# that misses a pin now on its net stops it with GRT-0703 (record r21, where
-# a probe moved clock leaves on the routed top_g). The nets are touched and
-# routed again with the rest.
-proc remove_wires {names} {
-  set removed 0
-  foreach name [lsort -unique $names] {
-    set net [$::block findNet $name]
-    if {$net eq "NULL"} {
-      error "eco: no net $name"
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr removed
-    }
-  }
-  return $removed
-}
-puts "[remove_wires $split_nets] wires removed from split run nets"
-
 # Time the routed database
 # The placement estimate is set first, so that the nets that repair changes
 # are estimated. The SPEF then replaces it on every routed net.
