@@ -96,8 +96,12 @@ proc protect_partition_loads {} {
         set cell [$load getInst]
         if {![$load isInputSignal] || [[$cell getMaster] isBlock] ||
             [[$cell getMaster] getName] eq "sg13g2_antennanp"} continue
+        # A sample wire is held from repair, and joins its diode all the same
+        set held [$net isDoNotTouch]
+        $net setDoNotTouch 0
         set diode [odb::dbInst_create $block $master partition_load_diode_[incr count]]
         [$diode findITerm A] connect $net
+        $net setDoNotTouch $held
         $diode setLocation {*}[$cell getLocation]
         $diode setPlacementStatus PLACED
       }
