@@ -373,8 +373,8 @@ run.
        arrive more than 0.65 ns before the latest partition register. Skew
        0.717 ns at slow and 0.363 ns at fast on the top of record r19. On a
        rebuilt top, registers on split leaves' far runs came 0.5 ns after
-       the partitions, which the step cannot lower; open for those.
-     - ``make check-flat`` (record r20)
+       the partitions, which the step cannot lower; IR-25 brings them in.
+     - ``make check-flat`` (records r20, r21)
    * - IR-21
      - A port register on a split leaf's far run sat 0.50003 ns after the
        port registers' mean. Moved onto the repeater's net, which ends
@@ -393,9 +393,11 @@ run.
        over the ratio of 200, up to 382.8, which neither the flow's check
        nor sign-off sees.
      - serious
-     - Open. A diode beside each top gate that a partition output drives
-       is to be placed before global routing.
-     - The kit's antenna deck with diodes only (record r20)
+     - The global route stage puts a ``sg13g2_antennanp`` beside each of
+       the 360 top gates that a partition output drives, before its last
+       legalization, sample wires included.
+     - The kit's antenna deck with diodes only (record r20); the flow's
+       diodes from record r21
    * - IR-23
      - The extra VDD straps of the top's strip were placed a third and two
        thirds of a pitch from the VSS straps, where pdngen draws the first
@@ -408,3 +410,27 @@ run.
        top's rail bound fell to 1.010, its balanced chains to 1.011, on the
        routed top before its ECO.
      - ``check_em.py`` on sign-off's IR files of the routed top (record r20)
+   * - IR-24
+     - The partition's views took their clock tree paths from the
+       registers alone, as ``write_timing_model`` does. The falling edge
+       reaches a memory's ``B_BIST_CLK`` 0.08 ns after the latest register,
+       so the slow view's falling max clock tree path was 103.1 ps short
+       of flat timing, and the typical one 61.7 ps (record r20).
+     - serious
+     - The view generator measures every sink of the tree in the view's
+       own session, checks that the registers' figures equal the model's
+       within 1 ps, and writes the figures over registers and memories.
+       The slow falling max path goes from 2.411 to 2.490 ns.
+     - ``make check-flat`` (record r21)
+   * - IR-25
+     - On the strip, 6.6 mm by 0.1 mm, the tree builder hung leaves on
+       buffers up to 2 mm away over Metal5 at minimum width. On the
+       extracted wires of ``top_g`` their registers arrived up to 0.5 ns
+       after the partitions' latest, out of the ECO's reach, since it only
+       delays early subtrees (record r20).
+     - serious
+     - The tree stage moves every leaf and every far run's repeater to the
+       nearest buffer of its tree's leaf level with room under the fanout
+       limit. The ECO's window now begins 0.65 ns before the latest
+       register of either level.
+     - ``make check-flat`` (record r21)

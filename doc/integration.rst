@@ -109,9 +109,16 @@ level, because the reference pins are register pins of that netlist.
 
 The partition's Liberty is written with no driver on its inputs, so its
 setup and hold figures hold for sharp input edges. The top's flow keeps
-the transition at every partition input under 0.15 ns, and if you place
+the transition at every partition input under 0.12 ns, and if you place
 the partition yourself you should do the same, since a slow edge moves the
 partition's sample point by about a quarter of its transition.
+
+The Liberty's clock tree paths cover every sink of the partition's tree,
+its registers and the memories' clock pins. ``write_timing_model`` takes
+them from the registers alone, and the falling edge reaches a memory's
+``B_BIST_CLK`` about 0.08 ns after the latest register at the slow
+corner, so the view generator measures every sink in the view's own
+session and writes the wider figures (Design review, IR-24).
 
 Setup is judged at the slow corner with 5% OCV, and hold at the slow and
 fast corners. After ``make views``, run ``make check-flat``. It times
@@ -690,8 +697,12 @@ Known limits
   for their exceptions (the crossing bounds and the hold false paths). The
   reasons stay in ``constraints/``, and the sign-off command needs them
   there.
-- The partition's abstract carries no antenna data, so nets that cross its
-  edge are not protected by diodes at either level.
+- The partition's abstract carries no antenna data, so the flow's antenna
+  check cannot judge the nets that cross its edge. The partition has a
+  diode beside each input's buffer, and the top one beside each of its
+  gates that a partition output drives. If you drive a partition input
+  from your own logic, or load one of its outputs, place a diode the same
+  way.
 - The SRAM's bitcell kit cells (``RM_IHPSG13_2P_BITKIT_16x2_*``) are empty
   in the kit's GDS, and ``gds.py`` lets only these through without layout.
   The top's DRC was run without the kit's extra rules.

@@ -297,3 +297,30 @@ column.
      - 0
      - 0 router markers, 0 DRC
      - 629,970
+   * - ``r21_leaf_feeds_and_partition_straps``
+     - ``pae_part``
+     - clean rebuild (commit ed0f5d2) with extra straps, ECO, sign-off slack
+     - -0.139 (sign-off)
+     - -0.1
+     - +0.023
+     - 0
+     - 0 router markers
+     - 
+   * - ``r21_leaf_feeds_and_partition_straps``
+     - ``pae_part``
+     - second ECO round on it, sign-off, SIGNOFF PASS
+     - +0.107 (sign-off)
+     - 0.0
+     - +0.032
+     - 0
+     - 0 router markers, 0 DRC
+     - 535,520
+   * - ``r21_leaf_feeds_and_partition_straps``
+     - ``pae_top``
+     - ``top_h``: tree of commit 71c7b0b, routed, ECO, sign-off FAIL (slack, electrical)
+     - -0.057 (sign-off)
+     - -0.1
+     - +0.023
+     - 0
+     - 0 router markers, 0 DRC
+     - 631,100

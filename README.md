@@ -22,23 +22,28 @@ The partition `pae_part` is signed off: `signoff run signoff/pae_part.toml`
 gives SIGNOFF PASS, and with `--release` as well, on the database of
 record r15. Records r17, r19 and r20 rebuilt it from an empty build folder and
 got the same databases and the same sign-off figures, which are in
-`runs/signoff.csv`. The top `pae_top` passes every sign-off check in
-record r19 (SIGNOFF PASS, recorded with `--record`), and again in record
-r20 after an ECO that balances its clock sinks against the partitions on
-the extracted wires. `make signoff` from a clean clone of commit 967aa43
-(record r20, before that ECO change) gave SIGNOFF PASS at both levels,
-with the top's hold margin at only +0.002 ns. The design is still not
-signed off, because three of
-the project's own checks miss: the flat timing check (the skew across the
-hierarchy now passes, at 0.717 ns, but the partition's views differ from
-flat timing by more than 50 ps on their falling clock tree paths and on
-one input arc), supply electromigration on the Metal1 rails, and the trunk
-width at pin access.
-IR drop, scan shift, four-state reset and the crossing proofs pass. Every
-open item, with its figure and cause, is listed in `signoff/pending`.
-The supply EM check judges the top's rail pieces whose currents in
-sign-off's table do not balance by a bound of its own (see
-`doc/design_review.rst`, IR-19). There is no release yet.
+`runs/signoff.csv`. The top `pae_top` passed every sign-off check in
+records r19 and r20, and `make signoff` from a clean clone of commit
+967aa43 (record r20) gave SIGNOFF PASS at both levels.
+
+Record r21 changed the top's clock tree and the partition's views. The
+tree stage feeds every clock leaf from the nearest buffer of the level
+above, and the views' clock tree paths now cover the memories' clock
+pins. On `top_h`, a top built with these scripts, the skew across the
+hierarchy is 0.632 ns at slow and every arc of the views lies within
+50 ps of flat timing. `top_h` itself misses sign-off by one path
+(setup -0.057 ns) and one net's slew, both left by its ECO's reroute.
+No clean `make signoff` has run at the scripts of record r21, so the
+sign-off of record r20 is the last one of a rebuilt design.
+
+The design is not signed off. Three of the project's own checks miss:
+flat timing (on `top_h`, only by the setup path above), supply
+electromigration on the Metal1 rails, and the trunk width at pin
+access. IR drop, scan shift, four-state reset and the crossing proofs
+pass. Every open item, with its figure and cause, is listed in
+`signoff/pending`. The supply EM check judges the top's rail pieces
+whose currents in sign-off's table do not balance by a bound of its own
+(see `doc/design_review.rst`, IR-19). There is no release yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -58,13 +63,18 @@ sign-off's table do not balance by a bound of its own (see
 | Starting utilization | 52% partition, 50% top strip | 52.4%, 50.7% | `check-floorplan`, `check-floorplan-top` |
 | Channels between partitions | 30 um at most | 30 um | `floorplan-top` |
 | Cells | about 16,000 per partition and 10,000 at the top as planned | 35,266 and 27,068 after synthesis, 38,924 and 32,986 placed | r11, r12 |
-| Static IR drop, both levels added | 2% at 1.25 x peak | VDD 8.50 mV (0.708%), VSS 7.69 mV (0.641%) | r20, `check-ir` |
-| Clock insertion and skew across the hierarchy | 5.1 ns, 0.8 ns | 3.772 ns; skew 0.717 ns at slow and 0.363 ns at fast; views' falling clock tree paths 103 ps short of flat timing, missed | r20, `check-flat` |
-| Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | partition 1.100 (VSS rail bound, r19); top 1.010 (VSS rail bound) and 1.011 (balanced VDD rail chain) on the routed top with the new strip straps, before its ECO; every strap and via passes; missed | r20, `check_em.py` |
-| Clock trunk width | twice minimum | 32.38 um in 26 segments at minimum width, 19 of them in pin access (clean rebuild; 39.38 um on `top_f`), missed | r20, `check-trunk` |
+| Static IR drop, both levels added | 2% at 1.25 x peak | VDD 8.44 mV (0.703%), VSS 6.16 mV (0.513%) | r21 (`top_h`), `check-ir` |
+| Clock insertion and skew across the hierarchy | 5.1 ns, 0.8 ns | 3.813 ns; skew 0.632 ns at slow and 0.323 ns at fast; every view arc within 50 ps of flat timing; flat setup -0.057 ns on one path, missed | r21 (`top_h`), `check-flat` |
+| Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | partition 1.100 (VSS rail bound, r17 partition; 0.870 on a partition with extra straps, r21); top 1.113 (rail bound) and 1.188 (balanced rail chain) on `top_h`, under two abutting leaf-level clock buffers; every strap and via passes; missed | r21, `check_em.py` |
+| Clock trunk width | twice minimum | 32.61 um in 27 segments at minimum width, 26 of them in pin access (`top_h`; 32.38 um in the clean rebuild of r20), missed | r21, `check-trunk` |
 | Scan shift | every chain | every chain shifts: 4 of 714 in the partition, 20 at the top | r16, `check-scan` |
 | Four-state reset | no unknown control output | pass | `check-xstate` |
 
+Figures of run r21 come from `top_h`: `top_g`'s repaired database of
+record r20 taken through the tree stage of commit 71c7b0b and the later
+stages of commit ed0f5d2 at 3 and 6 threads, signed off and checked at
+commit ad75eea, on the partition of record r17 with its Liberty written
+again by the view generator of commit 71c7b0b.
 Figures of run r20 come from the routed top of record r19 with the ECO
 of commit f82bcf2 (`top_f`), signed off and checked at commit f82bcf2
 with the pending list of record r19; the partition is that of record r17.
@@ -208,20 +218,22 @@ default when you compare with a record.
   does not hold for the routed top.
 - The Metal1 rails miss the electromigration allowance at 1.25 x peak: the
   rail bound reaches 1.100 on the partition's VSS rails, whose feeds are
-  75 um apart, and 1.010 on the top's, whose VDD rails also carry current
-  pushed along them between straps at up to 1.011 (record r20, routed
-  top before its ECO).
+  75 um apart, and 1.113 on the top's, where two leaf-level clock buffers
+  stand side by side in one 25 um span; rail chains whose currents
+  balance reach 1.188 (record r21, `top_h`). Extra partition straps bring
+  the partition to 0.870 (record r21), but no top is built on them yet.
 - The partition's timing views carry no derate, and their arcs are
-  characterized for a sharp edge at every input. `make check-flat` finds
-  their falling clock tree paths 103 ps shorter than flat timing at slow,
-  and one input arc 50.4 ps off where the top's edge is 0.153 ns
-  (record r20).
+  characterized for a sharp edge at every input. Their clock tree paths
+  are widened to the memories' clock pins, which `write_timing_model`
+  leaves out. `make check-flat` finds every arc within 50 ps of flat
+  timing, the worst 43.5 ps (record r21).
 - The partition's abstract carries no antenna data. Each partition input
   has a diode at its pin inside the partition, which the top's antenna
   check does not see. On the partitions' outputs the kit's antenna deck,
-  crediting only real diodes, finds 24 top gates over the ratio of 200
+  crediting only real diodes, found 24 top gates over the ratio of 200
   (up to 382.8, record r20), mostly dump gather registers, which neither
-  the flow's check nor sign-off sees.
+  the flow's check nor sign-off sees; from record r21 the top puts a
+  diode beside each of the 360 gates that a partition output drives.
 - The router reaches the trunk buffers' and the partitions' clock pins at
   minimum width (32.38 to 39.38 um in the builds of record r20). The top ECO's reroute also
   rips up trunk nets that it did not touch and routes them again; in
