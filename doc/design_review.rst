@@ -396,8 +396,8 @@ run.
      - The global route stage puts a ``sg13g2_antennanp`` beside each of
        the 360 top gates that a partition output drives, before its last
        legalization, sample wires included.
-     - The kit's antenna deck with diodes only (record r20); the flow's
-       diodes from record r21
+     - The kit's antenna deck with diodes only: 24 gates up to 382.8
+       (record r20), one gate at 200.17 with the diodes (record r21)
    * - IR-23
      - The extra VDD straps of the top's strip were placed a third and two
        thirds of a pitch from the VSS straps, where pdngen draws the first

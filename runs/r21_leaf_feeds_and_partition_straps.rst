@@ -211,6 +211,16 @@ Hold +0.023 ns, power 337.55 mW, cell area 631,100 um2, wire
 2,888,100 um. DRC, LVS, antennas, routing, clocks and crossings pass.
 ``record`` fails because the setup slack differs from the recorded one.
 
+Antennas behind the partitions' outputs
+---------------------------------------
+
+The kit's antenna deck, changed as in record r20 so that only real
+diodes count, on ``top_h``'s GDS (41 minutes on one core): one top gate,
+at 1,387.6 um, y 212 to 215, over the ratio of 200, at 200.17 on Metal4
+(the same net reported for each layer above it), against 24 gates up to
+382.8 on ``top_f``. The 360 diodes that the global route stage now puts
+beside the gates that the partitions drive take the rest.
+
 Supply on ``top_h``
 -------------------
 

@@ -51,7 +51,7 @@ whose currents in sign-off's table do not balance by a bound of its own
 | Core clock, top | 8.695 ns | setup +0.577 ns at slow, all modes | r20, SIGNOFF PASS |
 | Hold, slow and fast corners | 0 ns | +0.030 ns (`pae_part`, r15, r17, r19); +0.025 ns (`pae_top`, r20) | r15, r17, r20 |
 | Routing, DRC, LVS | no marker | partition 0 markers, DRC 0, LVS clean (r15, r17, r19); top 0 router markers, DRC 0, LVS clean (top DRC without the kit's extra rules, r20) | r15, r17, r20 |
-| Antennas | ratio 200 | partition 0 nets (r15, r17); top 0 nets in the flow's check and sign-off (r20); the kit's deck crediting only real diodes finds 24 top gates behind partition outputs up to 382.8, open | r15, r17, r20 |
+| Antennas | ratio 200 | partition 0 nets (r15, r17); top 0 nets in the flow's check and sign-off (r21); the kit's deck crediting only real diodes finds one top gate at 200.17 on `top_h` (24 up to 382.8 on `top_f` before the diodes of r21) | r15, r17, r21 |
 | Throughput | one sample pair per cycle per partition | 0 input stall cycles in the workload run | testbench `workload` |
 | Peak span | 34,780 ns at least | 44,228 ns (5,086 cycles of four full streams) | testbench `workload`, r11 |
 | Power over the peak span | | 81.79 mW a partition (36.35 mW in its macros in r11, r15), 338.1 mW the top (r19) | r15, r19 |
@@ -233,7 +233,8 @@ default when you compare with a record.
   crediting only real diodes, found 24 top gates over the ratio of 200
   (up to 382.8, record r20), mostly dump gather registers, which neither
   the flow's check nor sign-off sees; from record r21 the top puts a
-  diode beside each of the 360 gates that a partition output drives.
+  diode beside each of the 360 gates that a partition output drives, and
+  the deck finds one gate at 200.17 on `top_h`.
 - The router reaches the trunk buffers' and the partitions' clock pins at
   minimum width (32.38 to 39.38 um in the builds of record r20). The top ECO's reroute also
   rips up trunk nets that it did not touch and routes them again; in
