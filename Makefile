@@ -66,7 +66,16 @@ $(eval $(call stage_rules,repair,part,place-part,PART_BUILD,5_repair,4_place,pae
 $(eval $(call stage_rules,cts,part,repair-part,PART_BUILD,6_cts,5_repair,pae_part))
 $(eval $(call stage_rules,groute,part,cts-part,PART_BUILD,7_groute,6_cts,pae_part))
 $(eval $(call stage_rules,droute,part,groute-part,PART_BUILD,8_route,7_groute,pae_part))
-$(eval $(call stage_rules,eco,part,droute-part,PART_BUILD,9_eco,8_route,pae_part))
+# The ECO runs in rounds until its own extraction meets setup and hold,
+# three at most (flow/scripts/eco_rounds.sh).
+define eco_rules
+eco-$(1): droute-$(1)
+	$$(STAGE) $$($(2))/9_eco.stamp $$($(2))/8_route.odb flow/scripts/load.tcl flow/scripts/outline.tcl flow/scripts/repair_setup.tcl \
+	  flow/scripts/eco.tcl flow/scripts/eco_rounds.sh $(wildcard flow/$(3)/*.tcl) constraints/$(3)/flow.sdc constraints/$(3)/ports.sdc $(4) -- \
+	  env DESIGN=$(3) BUILD=$$($(2)) OPENROAD="$$(OPENROAD)" flow/scripts/eco_rounds.sh
+endef
+
+$(eval $(call eco_rules,part,PART_BUILD,pae_part))
 $(eval $(call stage_rules,final,part,eco-part,PART_BUILD,final,9_eco,pae_part,flow/scripts/gds.py))
 # The top's stages also read the partition's views.
 PART_VIEWS = $(PART_BUILD)/pae_part.lef $(PART_BUILD)/pae_part_slow.lib $(PART_BUILD)/pae_part_fast.lib
@@ -77,7 +86,7 @@ $(eval $(call stage_rules,repair,top,place-top,TOP_BUILD,5_repair,4_place,pae_to
 $(eval $(call stage_rules,trunk,top,repair-top,TOP_BUILD,6_cts,5_repair,pae_top,$(PART_VIEWS)))
 $(eval $(call stage_rules,groute,top,trunk-top,TOP_BUILD,7_groute,6_cts,pae_top,$(PART_VIEWS)))
 $(eval $(call stage_rules,droute,top,groute-top,TOP_BUILD,8_route,7_groute,pae_top,$(PART_VIEWS)))
-$(eval $(call stage_rules,eco,top,droute-top,TOP_BUILD,9_eco,8_route,pae_top,$(PART_VIEWS)))
+$(eval $(call eco_rules,top,TOP_BUILD,pae_top,$(PART_VIEWS)))
 $(eval $(call stage_rules,final,top,eco-top,TOP_BUILD,final,9_eco,pae_top,$(PART_VIEWS) \
   $(PART_BUILD)/final.gds flow/scripts/gds.py))
 

@@ -19,6 +19,18 @@ define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
   -offset $strap_offset -extend_to_boundary
+
+# Extra straps between the main ones
+# At the peak span the partition's VSS rails carried 1.10 times their
+# current limit between straps 75 um apart (record r19). Two narrower
+# straps of each supply between its main ones cut every rail span to a
+# third, as in the top's strip. pdngen draws VSS at the offset and VDD half
+# a pitch on.
+set extra_width 4.0
+foreach {net_name sixths} {VSS 2 VSS 4 VDD 1 VDD 5} {
+  add_pdn_stripe -grid core -layer TopMetal1 -width $extra_width -pitch $strap_pitch \
+    -offset [expr {$strap_offset + $sixths * $strap_pitch / 6.0}] -nets $net_name -extend_to_boundary
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Metal5 straps across the memories

@@ -171,14 +171,16 @@ foreach strap [dict keys $straps] {
       continue
     }
     lappend ends [expr {$core_y + $sense * $stub}]
-    outer_jumper $wire $x1 $x2 $core_y $sense $jumper_half
+    outer_jumper $wire $x1 $x2 $core_y $sense [expr {$x2 - $x1 < [um $strap_width] ? [um 5.0] : $jumper_half}]
   }
   odb::dbSBox_create $wire $top_layer $x1 [lindex $ends 0] $x2 [lindex $ends 1] STRIPE
 
-  # Widen the strap in the bands
+  # Widen the main straps in the bands
   # The straps next to a tap carry most of its current, up to 29 mA into a
-  # partition, so each strap is twice as wide from the partition's edge or
-  # the core's edge to where it ends in the band.
+  # partition, so each main strap is twice as wide from the partition's
+  # edge or the core's edge to where it ends in the band. The partition's
+  # extra straps lie too close to their neighbours for it.
+  if {$x2 - $x1 < [um $strap_width]} continue
   set middle [expr {($x1 + $x2) / 2}]
   set w1 [expr {$middle - $band_half}]
   set w2 [expr {$middle + $band_half}]
@@ -195,14 +197,23 @@ set near_bottom [expr {[$core yMin] + [um 5.0]}]
 foreach net_name {VDD VSS} {
   set joined 0
   set boxes {}
+  set crossing {}
   foreach swire [[$block findNet $net_name] getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [$box getTechLayer] ne $top_layer || [$box getDX] != [um $extra_width]} continue
       if {[$box yMin] > $near_bottom || [$box getDY] < [$box getDX]} continue
+      if {[$box yMin] < [$core yMin] - [um 5.0]} {
+        dict set crossing [$box xMin] 1
+        continue
+      }
       lappend boxes $swire [$box xMin] [$box xMax] [$box yMin]
     }
   }
+
+  # Leave out the extras that a partition's own extra strap, drawn from band
+  # to band above, already joins
   foreach {swire x1 x2 y} $boxes {
+    if {[dict exists $crossing $x1]} continue
     if {$net_name eq "VDD"} {
       odb::dbSBox_create $swire $top_layer $x1 [expr {[$core yMin] - $inner_far}] $x2 $y STRIPE
     } else {
