@@ -411,18 +411,21 @@ internal insertion in the partition's slow Liberty. That match is made on
 placement estimates, which put the top's registers 0.19 to 1.02 ns later
 than extraction does. The ECO therefore measures every top register on
 the extracted wires and delays the subtrees that arrive more than 0.65 ns
-before the latest partition register (``clk_balance_*`` cells). ``hclk``
+before the latest register of either level (``clk_balance_*`` cells).
+The tree stage feeds each leaf from the nearest buffer of the level
+above, since the builder hung some leaves on buffers up to 2 mm away
+along the strip (Design review, IR-25). ``hclk``
 reaches only the top's fabric logic, through a tree that the same stage
 builds.
 
 The specification's limits are 5.1 ns of clock insertion and 0.8 ns of
 skew across the hierarchy, judged by ``make check-flat`` on flat timing of
-both levels. In record r20 the insertion delay is 3.772 ns at slow, and
-the skew across the hierarchy is 0.717 ns at slow and 0.363 ns at fast.
-The top's own registers reach the clock at 3.055 to 3.772 ns at slow and
-the partitions' sinks at 3.349 to 3.765 ns. If you time the top with the
-partitions' views, expect the views' falling clock tree paths to be up to
-103 ps shorter than flat timing.
+both levels. In record r21 (``top_h2``) the insertion delay is 3.808 ns
+at slow, and the skew across the hierarchy is 0.627 ns at slow and
+0.322 ns at fast. The ECO's own extraction puts the top's registers at
+3.181 to 3.797 ns at slow and the partitions' at 3.309 to 3.776 ns. Every
+arc of the partition's views lies within 50 ps of flat timing, the clock
+tree paths within 30.2 ps.
 
 Port budgets
 ------------
@@ -644,9 +647,10 @@ Sign-off state
 
 Both levels have SIGNOFF PASS: ``pae_part`` on the database of record r15,
 rebuilt unchanged in records r17 and r19, and ``pae_top`` on the database
-of record r19 and again on that of record r20, whose ECO balances the
-clock. The figures of records r15 and r19 are written to
-``runs/signoff.csv``; the table gives those of record r20 for the top.
+of records r19 and r20 and on ``top_h2`` of record r21, the first top
+with the nearest-leaf tree. The figures of records r15 and r19 are
+written to ``runs/signoff.csv``; the table gives those of record r21 for
+the top.
 
 .. list-table::
    :header-rows: 1
@@ -659,24 +663,23 @@ clock. The figures of records r15 and r19 are written to
      - 0, 0, clean
    * - Setup WNS at slow, ``func`` and ``mbist``
      - +0.082 ns
-     - +0.577 ns
+     - +0.342 ns
    * - Hold WNS
      - +0.030 ns
-     - +0.025 ns
+     - +0.031 ns
    * - Power over the peak span
      - 81.79 mW
-     - 338.15 mW, partitions included
+     - 337.55 mW, partitions included
    * - IR drop at 1.25 x, both levels added
-     - VDD 8.50 mV (0.708%), VSS 7.69 mV (0.641%)
+     - VDD 8.44 mV (0.703%), VSS 6.16 mV (0.513%)
      -
 
-The design as a whole is not signed off. Three of the project's checks
-miss in record r20: flat timing, where the skew across the hierarchy now
-passes but the partition's views differ from flat timing by more than
-50 ps on their falling clock tree paths and on one input arc, supply
-electromigration on the Metal1 rails, and the trunk width where the
-router reaches the trunk buffers' pins. Each is
-listed in ``signoff/pending`` with its figure and cause.
+The design as a whole is not signed off. Two of the project's checks
+miss in record r21: supply electromigration on the Metal1 rails, and the
+trunk width where the router reaches the trunk buffers' pins. Flat
+timing passes on ``top_h2``. Each miss is listed in ``signoff/pending``
+with its figure and cause. No clean rebuild has yet run at the scripts
+of record r21, which also give the partition extra supply straps.
 
 Known limits
 ------------

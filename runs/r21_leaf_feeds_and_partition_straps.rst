@@ -211,6 +211,63 @@ Hold +0.023 ns, power 337.55 mW, cell area 631,100 um2, wire
 2,888,100 um. DRC, LVS, antennas, routing, clocks and crossings pass.
 ``record`` fails because the setup slack differs from the recorded one.
 
+``top_h2``: a second ECO round
+------------------------------
+
+``top_h2`` ran the ECO stage once more on ``top_h``'s ECO database (6
+threads, scripts of commit ad75eea), then its final database:
+
+.. code-block:: text
+
+   before repair: setup -0.201 ns, hold 0.023 ns, 127 slew, capacitance or fanout violators
+   18 cells added, resized or moved, 0 removed, 34 nets touched
+   router markers: 0 before, 0 after
+   setup WNS 0.342 ns, TNS 0.0 ns (slow); hold WNS 0.031 ns (fast)
+   clk at the partitions 3.309 to 3.776 ns, at the top 3.181 to 3.797 ns
+
+Its views, written as for ``top_h``, and ``make check-flat``:
+
+.. code-block:: text
+
+   slow.insertion_ns 3.808
+   slow.skew_ns 0.627
+   fast.skew_ns 0.322
+   slow.func.setup_slack_ns 0.082
+   fast.func.hold_slack_ns 0.030
+   slow.view.clock_to_output.worst_ps -44.2
+   slow.view.max_clock_tree_path.worst_ps -30.2
+   flat: FLAT TIMING PASS after 705 s, build/flat_h2/flat_timing.txt
+
+The damaged SPEF, the stale view and the damaged SDC failed first, as
+they must. This is the first top on which the whole flat timing check
+passes: insertion 3.808 ns against 5.1 ns, skew across the hierarchy
+0.627 ns at slow and 0.322 ns at fast against 0.8 ns, flat setup
++0.082 ns and hold +0.030 ns, every arc of every view within 50 ps of
+flat timing, and every hand-off SDC as the flow's.
+
+.. image:: img/r21_top_h2_eco.png
+   :width: 100%
+
+``signoff run signoff/pae_top.toml`` on ``top_h2``, at commit 43f0c1c:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 546 s
+   PASS  slack        63 of 63 items passed, 551 s
+   PASS  lvs          10 of 10 items passed, 1293 s
+   PASS  drc          3 of 3 items passed, 1644 s
+   PASS  record       27 of 27 items passed, 0 s
+   SIGNOFF PASS pae_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Setup +0.342 ns, hold +0.031 ns, power 337.55 mW, cell area 631,300 um2,
+wire 2,887,000 um. ``check_ir.py``: VDD 8.44 mV (0.703%), VSS 6.16 mV
+(0.513%). ``check_em.py`` gives the figures of ``top_h`` (rail bound
+1.113, balanced chains 1.188). ``make check-trunk``: 22.58 um in 18
+segments at minimum width, 14 of them pin access.
+
+The second round is now part of the flow: the ECO stage repeats where a
+round ends short (commit 1ff21b2).
+
 Antennas behind the partitions' outputs
 ---------------------------------------
 
@@ -256,11 +313,11 @@ end.
 Where this leaves the design
 ----------------------------
 
-- The views' clock tree paths and the leaf feeds work: every view arc
-  within 50 ps and skew 0.632 ns on ``top_h``. Its one setup path and
-  one slow net come from the ECO's reroute.
+- The views' clock tree paths and the leaf feeds work: on ``top_h2``
+  flat timing passes whole, and the top signs off.
 - The partition's extra straps cure its rails once its ECO runs a
-  second round; the top must then be built on the partition's new pins.
+  second round. Commit 1ff21b2 puts both into the flow; the top must now
+  be built on the partition's new pins, in a clean rebuild.
 - The top's rails need the leaf-level clock buffers kept apart.
 - ``duplicates --change`` finds the view generator's clock arrival
   search alike in shape to the flat timing check's; they are kept apart,

@@ -324,3 +324,12 @@ column.
      - 0
      - 0 router markers, 0 DRC
      - 631,100
+   * - ``r21_leaf_feeds_and_partition_straps``
+     - ``pae_top``
+     - ``top_h2``: second ECO round on ``top_h``, sign-off, SIGNOFF PASS, flat timing PASS
+     - +0.342 (sign-off)
+     - 0.0
+     - +0.031
+     - 0
+     - 0 router markers, 0 DRC
+     - 631,300

@@ -29,27 +29,34 @@ records r19 and r20, and `make signoff` from a clean clone of commit
 Record r21 changed the top's clock tree and the partition's views. The
 tree stage feeds every clock leaf from the nearest buffer of the level
 above, and the views' clock tree paths now cover the memories' clock
-pins. On `top_h`, a top built with these scripts, the skew across the
-hierarchy is 0.632 ns at slow and every arc of the views lies within
-50 ps of flat timing. `top_h` itself misses sign-off by one path
-(setup -0.057 ns) and one net's slew, both left by its ECO's reroute.
-No clean `make signoff` has run at the scripts of record r21, so the
-sign-off of record r20 is the last one of a rebuilt design.
+pins. `top_h2`, a top built with these scripts on the partition of
+record r17 and taken through a second ECO round, gives SIGNOFF PASS
+(setup +0.342 ns, hold +0.031 ns), and the project's flat timing check
+passes on it for the first time: skew across the hierarchy 0.627 ns at
+slow, insertion 3.808 ns, every view arc within 50 ps of flat timing.
 
-The design is not signed off. Three of the project's own checks miss:
-flat timing (on `top_h`, only by the setup path above), supply
-electromigration on the Metal1 rails, and the trunk width at pin
-access. IR drop, scan shift, four-state reset and the crossing proofs
-pass. Every open item, with its figure and cause, is listed in
-`signoff/pending`. The supply EM check judges the top's rail pieces
-whose currents in sign-off's table do not balance by a bound of its own
-(see `doc/design_review.rst`, IR-19). There is no release yet.
+The scripts have moved on since: the ECO now repeats its round where one
+ends short, and the partition has two extra straps of each supply
+between its main ones, which brought its rails to 0.870 of their
+allowance on a partition that signed off after a second ECO round
+(record r21). No clean `make signoff` has run at these scripts, so no
+build of both levels from them is signed off yet.
+
+The design is not signed off. Two of the project's own checks miss:
+supply electromigration on the top's Metal1 rails (1.113 under two
+abutting clock buffers) and on the partition of record r17 (1.100), and
+the trunk width at pin access. IR drop, flat timing, scan shift,
+four-state reset and the crossing proofs pass. Every open item, with its
+figure and cause, is listed in `signoff/pending`. The supply EM check
+judges the top's rail pieces whose currents in sign-off's table do not
+balance by a bound of its own (see `doc/design_review.rst`, IR-19).
+There is no release yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 8.695 ns (115 MHz) | setup +0.082 ns at slow, all modes | r15, r17, SIGNOFF PASS |
-| Core clock, top | 8.695 ns | setup +0.577 ns at slow, all modes | r20, SIGNOFF PASS |
-| Hold, slow and fast corners | 0 ns | +0.030 ns (`pae_part`, r15, r17, r19); +0.025 ns (`pae_top`, r20) | r15, r17, r20 |
+| Core clock, top | 8.695 ns | setup +0.342 ns at slow, all modes | r21 (`top_h2`), SIGNOFF PASS |
+| Hold, slow and fast corners | 0 ns | +0.030 ns (`pae_part`, r15, r17, r19); +0.031 ns (`pae_top`, r21 `top_h2`) | r15, r17, r21 |
 | Routing, DRC, LVS | no marker | partition 0 markers, DRC 0, LVS clean (r15, r17, r19); top 0 router markers, DRC 0, LVS clean (top DRC without the kit's extra rules, r20) | r15, r17, r20 |
 | Antennas | ratio 200 | partition 0 nets (r15, r17); top 0 nets in the flow's check and sign-off (r21); the kit's deck crediting only real diodes finds one top gate at 200.17 on `top_h` (24 up to 382.8 on `top_f` before the diodes of r21) | r15, r17, r21 |
 | Throughput | one sample pair per cycle per partition | 0 input stall cycles in the workload run | testbench `workload` |
@@ -63,18 +70,19 @@ whose currents in sign-off's table do not balance by a bound of its own
 | Starting utilization | 52% partition, 50% top strip | 52.4%, 50.7% | `check-floorplan`, `check-floorplan-top` |
 | Channels between partitions | 30 um at most | 30 um | `floorplan-top` |
 | Cells | about 16,000 per partition and 10,000 at the top as planned | 35,266 and 27,068 after synthesis, 38,924 and 32,986 placed | r11, r12 |
-| Static IR drop, both levels added | 2% at 1.25 x peak | VDD 8.44 mV (0.703%), VSS 6.16 mV (0.513%) | r21 (`top_h`), `check-ir` |
-| Clock insertion and skew across the hierarchy | 5.1 ns, 0.8 ns | 3.813 ns; skew 0.632 ns at slow and 0.323 ns at fast; every view arc within 50 ps of flat timing; flat setup -0.057 ns on one path, missed | r21 (`top_h`), `check-flat` |
-| Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | partition 1.100 (VSS rail bound, r17 partition; 0.870 on a partition with extra straps, r21); top 1.113 (rail bound) and 1.188 (balanced rail chain) on `top_h`, under two abutting leaf-level clock buffers; every strap and via passes; missed | r21, `check_em.py` |
-| Clock trunk width | twice minimum | 32.61 um in 27 segments at minimum width, 26 of them in pin access (`top_h`; 32.38 um in the clean rebuild of r20), missed | r21, `check-trunk` |
+| Static IR drop, both levels added | 2% at 1.25 x peak | VDD 8.44 mV (0.703%), VSS 6.16 mV (0.513%) | r21 (`top_h2`), `check-ir` |
+| Clock insertion and skew across the hierarchy | 5.1 ns, 0.8 ns | 3.808 ns; skew 0.627 ns at slow and 0.322 ns at fast; every view arc within 50 ps of flat timing; flat setup +0.082 ns, hold +0.030 ns; FLAT TIMING PASS | r21 (`top_h2`), `check-flat` |
+| Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | partition 1.100 (VSS rail bound, r17 partition; 0.870 on a partition with extra straps, r21); top 1.113 (rail bound) and 1.188 (balanced rail chain) on `top_h2`, under two abutting leaf-level clock buffers; every strap and via passes; missed | r21, `check_em.py` |
+| Clock trunk width | twice minimum | 22.58 um in 18 segments at minimum width, 14 of them in pin access (`top_h2`; 32.61 um on `top_h`), missed | r21, `check-trunk` |
 | Scan shift | every chain | every chain shifts: 4 of 714 in the partition, 20 at the top | r16, `check-scan` |
 | Four-state reset | no unknown control output | pass | `check-xstate` |
 
-Figures of run r21 come from `top_h`: `top_g`'s repaired database of
+Figures of run r21 come from `top_h2`: `top_g`'s repaired database of
 record r20 taken through the tree stage of commit 71c7b0b and the later
-stages of commit ed0f5d2 at 3 and 6 threads, signed off and checked at
-commit ad75eea, on the partition of record r17 with its Liberty written
-again by the view generator of commit 71c7b0b.
+stages of commit ed0f5d2 at 3 and 6 threads, then a second ECO round at
+commit ad75eea, signed off and checked at commit 43f0c1c, on the
+partition of record r17 with its Liberty written again by the view
+generator of commit 71c7b0b.
 Figures of run r20 come from the routed top of record r19 with the ECO
 of commit f82bcf2 (`top_f`), signed off and checked at commit f82bcf2
 with the pending list of record r19; the partition is that of record r17.
@@ -220,13 +228,13 @@ default when you compare with a record.
   rail bound reaches 1.100 on the partition's VSS rails, whose feeds are
   75 um apart, and 1.113 on the top's, where two leaf-level clock buffers
   stand side by side in one 25 um span; rail chains whose currents
-  balance reach 1.188 (record r21, `top_h`). Extra partition straps bring
+  balance reach 1.188 (record r21, `top_h2`). Extra partition straps bring
   the partition to 0.870 (record r21), but no top is built on them yet.
 - The partition's timing views carry no derate, and their arcs are
   characterized for a sharp edge at every input. Their clock tree paths
   are widened to the memories' clock pins, which `write_timing_model`
   leaves out. `make check-flat` finds every arc within 50 ps of flat
-  timing, the worst 43.5 ps (record r21).
+  timing, the worst 44.2 ps (record r21, `top_h2`).
 - The partition's abstract carries no antenna data. Each partition input
   has a diode at its pin inside the partition, which the top's antenna
   check does not see. On the partitions' outputs the kit's antenna deck,
@@ -236,7 +244,7 @@ default when you compare with a record.
   diode beside each of the 360 gates that a partition output drives, and
   the deck finds one gate at 200.17 on `top_h`.
 - The router reaches the trunk buffers' and the partitions' clock pins at
-  minimum width (32.38 to 39.38 um in the builds of record r20). The top ECO's reroute also
+  minimum width (22.58 to 32.61 um in the tops of record r21). The top ECO's reroute also
   rips up trunk nets that it did not touch and routes them again; in
   record r19 that moved two partitions' clock pins 0.15 ns later.
 - The electromigration check judges the rail resistors that end inside a
