@@ -432,5 +432,16 @@ run.
      - The tree stage moves every leaf and every far run's repeater to the
        nearest buffer of its tree's leaf level with room under the fanout
        limit. The ECO's window now begins 0.65 ns before the latest
-       register of either level.
+       register of either level. Skew 0.627 ns at slow on ``top_h2``.
      - ``make check-flat`` (record r21)
+   * - IR-26
+     - One ECO round left setup short on its own extraction: -0.139 ns on
+       the partition with extra straps, behind ``sg13g2_buf_1`` fanout
+       buffers, and -0.063 ns on ``top_h``, where the reroute left a
+       ``sg13g2_nand4_1`` driving 0.203 pF at a 3.589 ns edge (record
+       r21).
+     - serious
+     - The ECO stage repeats its round from the last result while setup
+       or hold is short, three rounds at most. A second round met both:
+       +0.107 ns and +0.342 ns.
+     - ``signoff run`` on both levels (record r21)
