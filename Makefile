@@ -327,12 +327,24 @@ check-cdc:
 # Both levels are built to GDS with their views, then judged by the sign-off
 # command and by the project's own checks. A sign-off verdict of FAIL stops
 # nothing, so that every check still runs, but make signoff fails at the end.
+# The two levels' sign-off runs and the checks that need only the views run
+# side by side. The supply checks follow, since they read sign-off's IR files.
 .PHONY: signoff
 signoff: views
+	mkdir -p build/checks
 	status=0; \
-	signoff run signoff/pae_part.toml --out build/signoff/pae_part || status=1; \
-	signoff run signoff/pae_top.toml --out build/signoff/pae_top || status=1; \
-	tests/own_checks.sh || status=1; \
+	for level in pae_part pae_top; do \
+	  signoff run signoff/$$level.toml --out build/signoff/$$level >build/checks/signoff_$$level.log 2>&1 & \
+	done; \
+	tests/own_checks.sh layout || status=1; \
+	for job in $$(jobs -p); do \
+	  wait $$job || status=1; \
+	done; \
+	for level in pae_part pae_top; do \
+	  echo "== signoff $$level"; \
+	  tail -n 4 build/checks/signoff_$$level.log; \
+	done; \
+	tests/own_checks.sh supply || status=1; \
 	exit $$status
 
 # Supply electromigration and the IR drop of both levels

@@ -5,17 +5,28 @@ cd "$(dirname "$0")/.."
 mkdir -p build/checks
 
 # Each check is a make target and the pending key that holds its miss
-checks=(
+# The supply checks read sign-off's IR files, so they run as a group of
+# their own once sign-off has ended. The layout group needs only the views.
+group=${1:-all}
+layout_checks=(
   "scan_shift check-scan"
   "xstate check-xstate"
   "cdc_held check-cdc"
   "flat_timing check-flat"
-  "supply_em check-em"
-  "ir_total check-ir"
   "trunk_width check-trunk"
   "utilization_part check-floorplan"
   "utilization_top check-floorplan-top"
 )
+supply_checks=(
+  "supply_em check-em"
+  "ir_total check-ir"
+)
+case $group in
+  layout) checks=("${layout_checks[@]}") ;;
+  supply) checks=("${supply_checks[@]}") ;;
+  all) checks=("${layout_checks[@]}" "${supply_checks[@]}") ;;
+  *) echo "own_checks: unknown group $group"; exit 2 ;;
+esac
 
 passed=0
 open=0
@@ -35,5 +46,5 @@ for entry in "${checks[@]}"; do
     tail -n 20 "build/checks/$key.log" | sed 's/^/   | /'
   fi
 done
-echo "project checks: $passed passed, $open open, $failed failed"
+echo "project checks ($group): $passed passed, $open open, $failed failed"
 [ "$failed" -eq 0 ]
