@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import re
 import shutil
 import sys
 from collections import defaultdict
@@ -16,6 +17,8 @@ CURRENT_SCALE = 1.25
 LIMIT_SHARE = 0.35
 WIDTH_CAP_UM = 200.0
 BAD_RATIO = 1.5
+TAP_BALANCE = 0.02
+TAP_LISTED = 12
 
 
 class Item:
@@ -201,7 +204,7 @@ def judge_level(output, technology, only_net=None, rail_layout=None):
     power = report.get("figures", {}).get("power_mw")
     if power is not None:
         say(f"{output.design}: the analysis ran at {power:.4g} mW")
-    judged, chains = {}, {}
+    judged, chains, taps = {}, {}, {}
     for net in files.NETS if only_net is None else (only_net,):
         supply = supplies[net]
         counts = ", ".join(f"{count} {kind}" for kind, count in sorted(supply.counts.items()))
@@ -212,7 +215,8 @@ def judge_level(output, technology, only_net=None, rail_layout=None):
         judged[net] = judge_net(supply, rows, technology, where)
         if rail_layout is not None:
             chains[net] = balance_rails(output.design, net, rows, judged[net], rail_layout, technology)
-    return judged, chains
+            taps[net] = tap_currents(output, net, rows, supply.units)
+    return judged, chains, taps
 
 
 def describe_end(end):
@@ -303,6 +307,77 @@ def record(design, judged, chains, technology, results):
                 worst = max(worst, max(item.ratio for item in kept))
     results.add(f"{design}.resistor_worst_ratio", worst)
     return worst
+
+
+def source_boxes(output, net, units):
+    """(layer, x0, y0, x1, y1) in um of every source of the analysis."""
+    path = output.file(f"ir/{net}.tcl")
+    where = files.relative(path)
+    found = re.findall(r"^set ::so::sources \[list (.*)\]$", path.read_text(), re.M)
+    if len(found) != 1:
+        raise CannotRun(f"{where} sets ::so::sources {len(found)} times")
+    # The script gives its sources in the database units of the layout,
+    # which the DEF's UNITS line states.
+    boxes = [(layer, *(int(value) / units for value in corners))
+             for layer, *corners in re.findall(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]',
+                                               found[0])]
+    if not boxes or found[0].count("[list") != 2 * len(boxes):
+        raise CannotRun(f"{where}: the sources are unreadable")
+    return boxes
+
+
+def tap_currents(output, net, rows, units):
+    """The current that enters or leaves the grid at each source of the analysis."""
+    boxes = source_boxes(output, net, units)
+    currents = [0.0] * len(boxes)
+    joined = [0] * len(boxes)
+
+    def inside(box, layer, x, y):
+        return layer == box[0] and box[1] <= x <= box[3] and box[2] <= y <= box[4]
+
+    for _, layer0, x0, y0, layer1, x1, y1, amperes in rows:
+        for index, box in enumerate(boxes):
+            if inside(box, layer0, x0, y0) != inside(box, layer1, x1, y1):
+                currents[index] += amperes
+                joined[index] += 1
+    unjoined = [index for index, count in enumerate(joined) if count == 0]
+    if unjoined:
+        box = boxes[unjoined[0]]
+        raise CannotRun(f"{output.design} {net}: no resistor of the current table crosses the edge of the source "
+                        f"at ({box[1]:.2f}, {box[2]:.2f}) on {box[0]}, one of {len(unjoined)}")
+    return [(box, amperes) for box, amperes in zip(boxes, currents)]
+
+
+def record_taps(output, judged_taps, results):
+    """Each tap's current at 1.25 x, and the taps' sum against the analysis' power."""
+    design = output.design
+    power = output.report().get("figures", {}).get("power_mw")
+    if power is None:
+        raise CannotRun(f"the sign-off report of {design} has no power_mw figure")
+    volts = output.supply_volts()
+    expected = power * 1e-3 / volts
+    balanced = True
+    say(f"\n{design} taps: the current of each source of the analysis, at {CURRENT_SCALE} x")
+    for net, taps in judged_taps.items():
+        total = sum(amperes for _, amperes in taps)
+        error = total / expected - 1
+        key = f"{design}.{net}.taps"
+        results.add(f"{key}.count", len(taps))
+        results.add(f"{key}.total_ma", CURRENT_SCALE * total * 1e3)
+        results.add(f"{key}.expected_ma", CURRENT_SCALE * expected * 1e3)
+        listed = taps if len(taps) <= TAP_LISTED else sorted(taps, key=lambda tap: -tap[1])[:1]
+        for box, amperes in listed:
+            centre = ((box[1] + box[3]) / 2, (box[2] + box[4]) / 2)
+            name = f"{key}.at_{centre[0]:.2f}_{centre[1]:.2f}_ma"
+            results.add(name, CURRENT_SCALE * amperes * 1e3)
+            say(f"  {net} {box[0]:10} ({centre[0]:9.2f}, {centre[1]:8.2f}) {CURRENT_SCALE * amperes * 1e3:9.3f} mA")
+        if len(listed) < len(taps):
+            say(f"  {net}: {len(taps)} sources, the busiest listed")
+        say(f"  {net}: {len(taps)} sources carry {CURRENT_SCALE * total * 1e3:.3f} mA, the analysis' "
+            f"{power:.4g} mW at {volts} V gives {CURRENT_SCALE * expected * 1e3:.3f} mA ({error:+.2%})")
+        if abs(error) > TAP_BALANCE:
+            balanced = False
+    return balanced
 
 
 def record_rails(design, layout, technology, results):
@@ -423,6 +498,40 @@ def damage_power(level, technology, target):
         f"{amperes * 1e3:.4f} mA of the span's {span.amperes * 1e3:.4f} mA, its power raised {factor:.4g} times")
 
 
+def damage_tap(level, target):
+    design, folder = level
+    output = files.SignoffOutput(folder, design)
+    units = files.def_sections(output.file("layout/final.def"))[0]
+    boxes = source_boxes(output, "VSS", units)
+
+    # Pick the busiest resistor that crosses a source's edge
+    crossing = []
+    for row in output.currents("VSS"):
+        _, layer0, x0, y0, layer1, x1, y1, amperes = row
+        for box in boxes:
+            ends = [layer == box[0] and box[1] <= x <= box[3] and box[2] <= y <= box[4]
+                    for layer, x, y in ((layer0, x0, y0), (layer1, x1, y1))]
+            if ends[0] != ends[1]:
+                crossing.append(row)
+    if not crossing:
+        raise CannotRun(f"no resistor of {design} VSS crosses a source's edge")
+    busiest = max(crossing, key=lambda row: row[-1])
+    line, amperes = busiest[0], busiest[-1]
+
+    # Write the damaged table in place of its link
+    path = target / "ir" / "VSS.current.csv"
+    source = os.path.realpath(path)
+    path.unlink()
+    with open(source) as reader, open(path, "w") as writer:
+        for number, text in enumerate(reader, 1):
+            if number == line:
+                fields = text.rstrip("\n").split(",")
+                fields[-1] = f"{2 * amperes:.3e}"
+                text = ",".join(fields) + "\n"
+            writer.write(text)
+    say(f"bad input: {design} VSS resistor at a source's edge (line {line}) carries {amperes * 1e3:.4f} mA, doubled")
+
+
 def bad_copies(levels, technology):
     base = files.fresh_folder(files.OUTPUT / "bad_input" / "em")
     copies = []
@@ -442,6 +551,7 @@ def bad_copies(levels, technology):
         copies.append((design, target))
     damage(levels[0], technology, copies[0][1])
     damage_power(levels[0], technology, copies[0][1])
+    damage_tap(levels[-1], copies[-1][1])
     return copies
 
 
@@ -475,11 +585,13 @@ def main():
         # Judge each level
         judged_levels = bad_copies(levels, technology) if options.bad_input else levels
         resistor_worst, rail_worst, faults, handed = 0.0, 0.0, 0, 0
+        taps_balanced = True
         for design, folder in judged_levels:
             output = files.SignoffOutput(folder, design)
             layout = rails.RailLayout(output, technology)
-            judged, chains = judge_level(output, technology, rail_layout=layout)
+            judged, chains, taps = judge_level(output, technology, rail_layout=layout)
             level_resistors = record(design, judged, chains, technology, results)
+            taps_balanced = record_taps(output, taps, results) and taps_balanced
             level_rails, level_faults = record_rails(design, layout, technology, results)
             results.add(f"{design}.worst_ratio", max(level_resistors, level_rails))
             resistor_worst = max(resistor_worst, level_resistors)
@@ -496,9 +608,13 @@ def main():
             + (f", without {handed} unbalanced rail chains, which the rail bound judges instead" if handed else ""))
         say(f"rail bound: worst ratio {rail_worst:.3f} (at most 1)"
             + (f", {faults} cells or rails it cannot cover" if faults else ""))
-        for name, passed in (("resistors", resistor_worst <= 1.0), ("rail bound", rail_worst <= 1.0 and not faults)):
+        say(f"taps: the sources' sum {'agrees' if taps_balanced else 'does not agree'} with the analysis' power "
+            f"within {TAP_BALANCE:.0%}")
+        verdicts = (("resistors", resistor_worst <= 1.0), ("rail bound", rail_worst <= 1.0 and not faults),
+                    ("taps", taps_balanced))
+        for name, passed in verdicts:
             say(f"{name}: {'PASS' if passed else 'FAIL'}")
-        return resistor_worst <= 1.0 and rail_worst <= 1.0 and not faults
+        return all(passed for _, passed in verdicts)
 
     sys.exit(files.finish(judge, results))
 
