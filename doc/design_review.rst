@@ -445,3 +445,20 @@ run.
        or hold is short, three rounds at most. A second round met both:
        +0.107 ns and +0.342 ns.
      - ``signoff run`` on both levels (record r21)
+   * - IR-27
+     - The rail bound of IR-19 assumes that no current passes a feed via.
+       On ``top_h2`` a rail piece at x 3,534 um, y 120.96 um, beside the
+       feed via of a main VDD strap, carries 0.146 mA in a chain that
+       balances (1.188 of its allowance), while no span between feed vias
+       draws more than 0.137 mA. Along that rail the cells' supply voltage
+       falls from 1.19808 V at x 3,380 um to 1.19608 V at 3,715 um with no
+       rise at any of its 13 feed vias, so current also runs from strap
+       to strap on the rails. The bound is therefore not an upper bound there, and the
+       unbalanced chains that it judges are not settled by it.
+     - serious
+     - None yet. Breaking the rails midway between feed vias would leave
+       pieces of 12.06 um between the straps of the two supplies, narrower
+       than a scan flop (16.8 um). Keeping the tree's leaf-level buffers
+       apart would lower the bound's 1.113, where two abutting
+       ``sg13g2_buf_16`` share a span, but not this chain.
+     - None. The supply EM check stays open in ``signoff/pending``.
