@@ -2,23 +2,19 @@
 # Continuous-integration checks
 set -u
 cd "$(dirname "$0")/.."
-mkdir -p build/ci
+rm -rf build/ci
+mkdir -p build/ci/status
 
-passed=0
-failed=0
-failures=""
-
-# run one step and count it
+# Run one step and note its result
 step() {
   local name=$1
   shift
   echo "== $name: $*"
   if "$@" >"build/ci/$name.log" 2>&1; then
-    passed=$((passed + 1))
+    echo passed >"build/ci/status/$name"
     echo "   passed ($name)"
   else
-    failed=$((failed + 1))
-    failures="$failures $name"
+    echo failed >"build/ci/status/$name"
     echo "   FAILED ($name), last lines of build/ci/$name.log:"
     tail -n 30 "build/ci/$name.log" | sed 's/^/   | /'
   fi
@@ -34,24 +30,45 @@ cases_equal() {
 }
 step cases cases_equal
 
-# specification checks of both levels
-step signoff_top signoff run signoff/pae_top.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
-step signoff_part signoff run signoff/pae_part.toml -j 8 --only lock,design,bench,coverage,mutants --out build/ci/signoff_part
+# Run three independent groups side by side
+# The specification checks, the proofs and the layout steps share no
+# files, and together they take about a third of the time in a row.
 
-# four-state reset check
-step xstate make check-xstate
+# Specification checks of both levels
+(
+  step signoff_top signoff run signoff/pae_top.toml -j 5 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
+  step signoff_part signoff run signoff/pae_part.toml -j 5 --only lock,design,bench,coverage,mutants --out build/ci/signoff_part
+) &
 
-# held words of the clock-domain crossing
-step cdc make check-cdc
+# Four-state reset and the held words of the clock-domain crossing
+(
+  step xstate make check-xstate
+  step cdc make check-cdc
+) &
 
-# partition through global placement
-step place_part make ci-place
-step floorplan_part make check-floorplan
-step early_part signoff run signoff/pae_part.toml -j 8 --early build/pae_part/5_repair.odb --out build/ci/early_part
+# Partition through global placement, then the top from its netlist
+(
+  step place_part make ci-place THREADS=6
+  step floorplan_part make check-floorplan THREADS=6
+  step early_part signoff run signoff/pae_part.toml -j 6 --early build/pae_part/5_repair.odb --out build/ci/early_part
+  step synth_top make synth-top ABSTRACT_STAGE=5_repair THREADS=6
+  step early_top signoff run signoff/pae_top.toml -j 6 --early build/pae_top/1_synth.v --out build/ci/early_top
+) &
+wait
 
-# top from its synthesized netlist
-step synth_top make synth-top ABSTRACT_STAGE=5_repair
-step early_top signoff run signoff/pae_top.toml -j 8 --early build/pae_top/1_synth.v --out build/ci/early_top
+# Count the results
+expected="model cases signoff_top signoff_part xstate cdc place_part floorplan_part early_part synth_top early_top"
+passed=0
+failed=0
+failures=""
+for name in $expected; do
+  if [ "$(cat "build/ci/status/$name" 2>/dev/null)" = passed ]; then
+    passed=$((passed + 1))
+  else
+    failed=$((failed + 1))
+    failures="$failures $name"
+  fi
+done
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
