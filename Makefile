@@ -329,12 +329,15 @@ check-cdc:
 # nothing, so that every check still runs, but make signoff fails at the end.
 # The two levels' sign-off runs and the checks that need only the views run
 # side by side. The supply checks follow, since they read sign-off's IR files.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv from a run that moved its
+# figures.
+SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: views
 	mkdir -p build/checks
 	status=0; \
 	for level in pae_part pae_top; do \
-	  signoff run signoff/$$level.toml --out build/signoff/$$level >build/checks/signoff_$$level.log 2>&1 & \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out build/signoff/$$level >build/checks/signoff_$$level.log 2>&1 & \
 	done; \
 	tests/own_checks.sh layout || status=1; \
 	for job in $$(jobs -p); do \
