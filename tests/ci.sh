@@ -32,16 +32,17 @@ step cases cases_equal
 
 # Run three independent groups side by side
 # The specification checks, the proofs and the layout steps share no
-# files, and together they take about a third of the time in a row.
+# files. In a row they take about 35 minutes, side by side about 15.
 
-# Specification checks of both levels
+# Specification checks of the top
 (
   step signoff_top signoff run signoff/pae_top.toml -j 5 --only lock,design,bench,coverage,mutants --out build/ci/signoff_top
-  step signoff_part signoff run signoff/pae_part.toml -j 5 --only lock,design,bench,coverage,mutants --out build/ci/signoff_part
 ) &
 
-# Four-state reset and the held words of the clock-domain crossing
+# Specification checks of the partition, four-state reset and the held
+# words of the clock-domain crossing
 (
+  step signoff_part signoff run signoff/pae_part.toml -j 4 --only lock,design,bench,coverage,mutants --out build/ci/signoff_part
   step xstate make check-xstate
   step cdc make check-cdc
 ) &
