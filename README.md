@@ -49,7 +49,7 @@ the trunk width at pin access. IR drop, flat timing, scan shift,
 four-state reset and the crossing proofs pass. Every open item, with its
 figure and cause, is listed in `signoff/pending`. The supply EM check
 judges the top's rail pieces whose currents in sign-off's table do not
-balance by a bound of its own (see `doc/design_review.rst`, IR-19).
+balance by a bound of its own (Design review, IR-19).
 There is no release yet.
 
 | Target | Limit | Measured | Run |
@@ -107,15 +107,15 @@ The cell counts are about twice the plan's at both levels, because the
 multipliers and the pipeline registers map to more IHP cells than planned.
 One arctangent lane is built (`ATAN_UNITS` = 1) as the nearest to the
 planned total, and the partition's channel is widened to keep the 5:1
-outline (see `doc/floorplan.rst`).
+outline (Phase averaging engine floorplan).
 
 ## RTL freeze
 
 The RTL is frozen at the tag `rtl-freeze`. Its last change made the four
 partitions leave Idle in the same cycle after a disable, which the
-testbench run `disable` had found. The outline in the floorplan section of
-`doc/spec.rst` is frozen with it. A later change to the RTL or the outline
-needs a reason from a report, a review or a failing test, named in its
+testbench run `disable` had found. The outline in the floorplan section
+of the Phase averaging engine specification is frozen with it. A later
+change to the RTL or the outline needs a reason from a report, a review or a failing test, named in its
 commit.
 
 ## Layout of the repository
@@ -154,12 +154,14 @@ content of its inputs changes.
 bash tests/ci.sh
 ```
 
-It runs the model tests, regenerates the directed cases and compares them,
-runs `signoff run --only lock,design,bench,coverage,mutants` on both levels, runs the
-four-state reset check, takes the partition through placement, holds its
-floorplan and scan chains to their targets, synthesizes the top against
-the placed partition's LEF, and runs
-`signoff run --early` on both levels. It prints `N passed, N failed` last.
+It runs the model tests and regenerates the directed cases and compares
+them. Three groups then run side by side: `signoff run --only
+lock,design,bench,coverage,mutants` on the top; the same on the
+partition, the four-state reset check and the crossing proofs; and the
+partition through placement, with its floorplan and scan chains held to
+their targets, the top synthesized against the placed partition's LEF,
+and `signoff run --early` on both levels. It prints `N passed, N failed`
+last, and took 17 minutes 46 seconds on this machine beside a flow run.
 `.ci/run` installs what it needs and calls it.
 
 ## Make targets
@@ -177,7 +179,7 @@ the placed partition's LEF, and runs
 | `make trunk-top` | Clock trunk to the partitions and the top's own trees |
 | `make groute-top`, `make droute-top`, `make final-top` | Top routed, database, netlist and GDS |
 | `make views` | Hand-off views of both levels in `build/views` |
-| `make signoff` | Both levels to GDS, `signoff run` on each, then the project's checks |
+| `make signoff` | Both levels to GDS, `signoff run` on each beside the project's checks, then the supply checks; `SIGNOFF_ARGS="--release --record"` for a release |
 | `make ci-place` | Partition through global placement, with its hard checks |
 | `make check-floorplan` | Floorplan, utilization and scan target check |
 | `make check-floorplan-top` | The same check at the top |
@@ -251,7 +253,12 @@ default when you compare with a record.
   cell's pin finger at the rail's width (0.44 um), because the current
   stays in the rail. Judged at the finger's width, the top's VDD Metal1
   ratio would be higher still. Via arrays are judged by their total
-  current, not per cut. The six taps' currents are not reported.
+  current, not per cut.
+- The rail bound assumes that no current passes a feed via. Near the
+  taps the strip's rails also carry current from strap to strap, and on
+  `top_h2` a balanced rail chain carries more than any span's cells
+  draw, so the bound does not settle the unbalanced chains there
+  (Design review, IR-27).
 - `write_sdc` drops the comments that give each exception's reason, so
   the hand-off SDCs in `build/views` carry none; the reasons stay in
   `constraints/`.
