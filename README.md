@@ -115,8 +115,8 @@ The RTL is frozen at the tag `rtl-freeze`. Its last change made the four
 partitions leave Idle in the same cycle after a disable, which the
 testbench run `disable` had found. The outline in the floorplan section
 of the Phase averaging engine specification is frozen with it. A later
-change to the RTL or the outline needs a reason from a report, a review or a failing test, named in its
-commit.
+change to the RTL or the outline needs a reason from a report, a review
+or a failing test, named in its commit.
 
 ## Layout of the repository
 
