@@ -231,8 +231,10 @@ proc corner_spef {spef corner scale} {
 
 read_constraints func
 estimate_parasitics -placement
-read_spef -corner slow [corner_spef $spef slow 1.12]
-read_spef -corner fast [corner_spef $spef fast 0.88]
+set corner_spefs [dict create slow [corner_spef $spef slow 1.12] fast [corner_spef $spef fast 0.88]]
+dict for {corner file} $corner_spefs {
+  read_spef -corner $corner $file
+}
 report_parasitic_annotation
 report_timing ${to}_before
 
@@ -622,6 +624,16 @@ if {$design eq "pae_top"} {
   source flow/pae_top/inputs.tcl
   hold_sample_wires
   sharpen_partition_inputs
+}
+
+# Read the extraction again
+# repair_design estimates every net again and so drops the extraction. A
+# net that the last reroute took 906 um round a gap of 155 um
+# (u_ahb_regs/_1040_, record r22) then timed as short, and setup repair
+# found nothing where the extraction gave -1.480 ns. The nets that the
+# repairs made keep their estimates.
+dict for {corner file} $corner_spefs {
+  read_spef -corner $corner $file
 }
 
 step "repairing setup"
