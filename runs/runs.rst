@@ -333,3 +333,21 @@ column.
      - 0
      - 0 router markers, 0 DRC
      - 631,300
+   * - ``r22_clean_build_and_eco_extraction``
+     - ``pae_part``
+     - ``make signoff`` from a clean clone, two ECO rounds, sign-off ``--release``, SIGNOFF PASS
+     - +0.107 (sign-off)
+     - 0.0
+     - +0.032
+     - 0
+     - 0 router markers, 0 DRC
+     - 535,522
+   * - ``r22_clean_build_and_eco_extraction``
+     - ``pae_top``
+     - ``make signoff`` from a clean clone, routed, first ECO round; stopped in the second
+     - -1.408 (ECO's extraction)
+     - -1.4
+     - +0.029
+     - 0 (57 in the ECO's incremental route)
+     - 0 router markers
+     - 

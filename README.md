@@ -18,11 +18,12 @@ unwrapping, the result stream and the memory BIST controller.
 
 ## Status
 
-The partition `pae_part` is signed off: `signoff run signoff/pae_part.toml`
-gives SIGNOFF PASS, and with `--release` as well, on the database of
-record r15. Records r17, r19 and r20 rebuilt it from an empty build folder and
-got the same databases and the same sign-off figures, which are in
-`runs/signoff.csv`. The top `pae_top` passed every sign-off check in
+The partition `pae_part` is signed off: `signoff run signoff/pae_part.toml
+--release` gives SIGNOFF PASS on the database that `make signoff` built
+from a clean clone in record r22, as it did on that of record r15.
+Records r17, r19 and r20 rebuilt the partition of record r15 from an
+empty build folder and got the same databases and the same sign-off
+figures, which are in `runs/signoff.csv`. The top `pae_top` passed every sign-off check in
 records r19 and r20, and `make signoff` from a clean clone of commit
 967aa43 (record r20) gave SIGNOFF PASS at both levels.
 
@@ -35,33 +36,37 @@ record r17 and taken through a second ECO round, gives SIGNOFF PASS
 passes on it for the first time: skew across the hierarchy 0.627 ns at
 slow, insertion 3.808 ns, every view arc within 50 ps of flat timing.
 
-The scripts have moved on since: the ECO now repeats its round where one
-ends short, and the partition has two extra straps of each supply
-between its main ones, which brought its rails to 0.870 of their
-allowance on a partition that signed off after a second ECO round
-(record r21). No clean `make signoff` has run at these scripts, so no
-build of both levels from them is signed off yet.
+Record r22 ran `make signoff` from a clean clone at the scripts of record
+r21 (12 threads). Its partition, the first built by the flow with two
+extra straps of each supply and a repeated ECO round, gives SIGNOFF PASS
+with `--release` (setup +0.107 ns, hold +0.032 ns), and its supply EM
+passes at 0.870 of the allowance. Its top routed clean, but the ECO's
+first round left -1.408 ns on a net that the reroute took 906 um round a
+155 um gap, which the next round could not see: `repair_design` had
+dropped the extraction. Commit b987cd0 reads the extraction again before
+setup repair. No clean `make signoff` has run since, so no build of both
+levels from the current scripts is signed off yet.
 
 The design is not signed off. Two of the project's own checks miss:
 supply electromigration on the top's Metal1 rails (1.113 under two
-abutting clock buffers) and on the partition of record r17 (1.100), and
+abutting clock buffers, 1.188 on a balanced rail chain, `top_h2`), and
 the trunk width at pin access. IR drop, flat timing, scan shift,
 four-state reset and the crossing proofs pass. Every open item, with its
 figure and cause, is listed in `signoff/pending`. The supply EM check
 judges the top's rail pieces whose currents in sign-off's table do not
-balance by a bound of its own (Design review, IR-19).
-There is no release yet.
+balance by a bound of its own (Design review, IR-19), which does not
+hold near the taps (IR-27). There is no release yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8.695 ns (115 MHz) | setup +0.082 ns at slow, all modes | r15, r17, SIGNOFF PASS |
+| Core clock, partition | 8.695 ns (115 MHz) | setup +0.107 ns at slow, all modes (+0.082 ns in r15 and r17, before the extra straps) | r22, SIGNOFF PASS with `--release` |
 | Core clock, top | 8.695 ns | setup +0.342 ns at slow, all modes | r21 (`top_h2`), SIGNOFF PASS |
-| Hold, slow and fast corners | 0 ns | +0.030 ns (`pae_part`, r15, r17, r19); +0.031 ns (`pae_top`, r21 `top_h2`) | r15, r17, r21 |
+| Hold, slow and fast corners | 0 ns | +0.032 ns (`pae_part`, r22); +0.031 ns (`pae_top`, r21 `top_h2`) | r22, r21 |
 | Routing, DRC, LVS | no marker | partition 0 markers, DRC 0, LVS clean (r15, r17, r19); top 0 router markers, DRC 0, LVS clean (top DRC without the kit's extra rules, r20) | r15, r17, r20 |
 | Antennas | ratio 200 | partition 0 nets (r15, r17); top 0 nets in the flow's check and sign-off (r21); the kit's deck crediting only real diodes finds one top gate at 200.17 on `top_h` (24 up to 382.8 on `top_f` before the diodes of r21) | r15, r17, r21 |
 | Throughput | one sample pair per cycle per partition | 0 input stall cycles in the workload run | testbench `workload` |
 | Peak span | 34,780 ns at least | 44,228 ns (5,086 cycles of four full streams) | testbench `workload`, r11 |
-| Power over the peak span | | 81.79 mW a partition (36.35 mW in its macros in r11, r15), 338.1 mW the top (r19) | r15, r19 |
+| Power over the peak span | | 81.91 mW a partition (36.35 mW in its macros, r22), 337.55 mW the top (r21 `top_h2`) | r22, r21 |
 | Dump time | 4,096 / `ATAN_UNITS` cycles | 4,096 cycles with one lane | testbench `workload` |
 | MBIST | under 30,000 cycles, all 16 macros | 22,059 cycles; six MBIST runs with faults show the exact fail flags on the RTL and on both levels' synthesized and final netlists | testbench `mbist`, `registers`, r11, r12 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | r11, r12 |
@@ -72,11 +77,15 @@ There is no release yet.
 | Cells | about 16,000 per partition and 10,000 at the top as planned | 35,266 and 27,068 after synthesis, 38,924 and 32,986 placed | r11, r12 |
 | Static IR drop, both levels added | 2% at 1.25 x peak | VDD 8.44 mV (0.703%), VSS 6.16 mV (0.513%) | r21 (`top_h2`), `check-ir` |
 | Clock insertion and skew across the hierarchy | 5.1 ns, 0.8 ns | 3.808 ns; skew 0.627 ns at slow and 0.322 ns at fast; every view arc within 50 ps of flat timing; flat setup +0.082 ns, hold +0.030 ns; FLAT TIMING PASS | r21 (`top_h2`), `check-flat` |
-| Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | partition 1.100 (VSS rail bound, r17 partition; 0.870 on a partition with extra straps, r21); top 1.113 (rail bound) and 1.188 (balanced rail chain) on `top_h2`, under two abutting leaf-level clock buffers; every strap and via passes; missed | r21, `check_em.py` |
+| Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | partition 0.870 (VSS rail bound, clean build of r22), resistors 0.404; top 1.113 (rail bound) and 1.188 (balanced rail chain) on `top_h2`, under two abutting leaf-level clock buffers and near a tap; every strap and via passes; missed at the top | r22, r21, `check_em.py` |
 | Clock trunk width | twice minimum | 22.58 um in 18 segments at minimum width, 14 of them in pin access (`top_h2`; 32.61 um on `top_h`), missed | r21, `check-trunk` |
 | Scan shift | every chain | every chain shifts: 4 of 714 in the partition, 20 at the top | r16, `check-scan` |
 | Four-state reset | no unknown control output | pass | `check-xstate` |
 
+Figures of run r22 come from the partition that `make signoff
+THREADS=12` built from a clean clone, moved from commit 637c597 to
+5807b9a before the partition's ECO, and signed off with `--release` at
+commit 5807b9a.
 Figures of run r21 come from `top_h2`: `top_g`'s repaired database of
 record r20 taken through the tree stage of commit 71c7b0b and the later
 stages of commit ed0f5d2 at 3 and 6 threads, then a second ECO round at
@@ -226,12 +235,12 @@ default when you compare with a record.
   which put them 0.19 to 1.02 ns later than extraction. The ECO corrects
   the skew on the extracted wires, so the tree stage's own skew report
   does not hold for the routed top.
-- The Metal1 rails miss the electromigration allowance at 1.25 x peak: the
-  rail bound reaches 1.100 on the partition's VSS rails, whose feeds are
-  75 um apart, and 1.113 on the top's, where two leaf-level clock buffers
-  stand side by side in one 25 um span; rail chains whose currents
-  balance reach 1.188 (record r21, `top_h2`). Extra partition straps bring
-  the partition to 0.870 (record r21), but no top is built on them yet.
+- The top's Metal1 rails miss the electromigration allowance at 1.25 x
+  peak: the rail bound reaches 1.113 where two leaf-level clock buffers
+  stand side by side in one 25 um span, and a rail chain whose currents
+  balance reaches 1.188 near a tap (record r21, `top_h2`). The
+  partition's extra straps bring its rails to 0.870 (record r22), but no
+  top has been built on them yet.
 - The partition's timing views carry no derate, and their arcs are
   characterized for a sharp edge at every input. Their clock tree paths
   are widened to the memories' clock pins, which `write_timing_model`
