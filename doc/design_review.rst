@@ -462,3 +462,16 @@ run.
        apart would lower the bound's 1.113, where two abutting
        ``sg13g2_buf_16`` share a span, but not this chain.
      - None. The supply EM check stays open in ``signoff/pending``.
+   * - IR-28
+     - The ECO's setup repair timed every net on placement estimates.
+       ``repair_design`` estimates every net again and so drops the
+       extraction that the round had read. On the clean top of record
+       r22 the first round's reroute took ``u_ahb_regs/_1040_`` 906 um
+       round a gap of 155 um, its extraction gave -1.408 ns on the
+       ``hclk`` read path, and the second round's setup repair found no
+       violation.
+     - serious
+     - The ECO reads each corner's extraction again after the electrical
+       repairs and before setup repair. The nets that the repairs made
+       keep their estimates.
+     - The top's second ECO round on the clean build of record r22
