@@ -176,7 +176,14 @@ switch $::env(VIEW) {
     step "writing ${design}_$corner.lib"
     write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design \
       $build/${design}_$corner.lib
-    widen_clock_tree_paths $build/${design}_$corner.lib
+
+    # Widen the partition's clock tree paths to its memories
+    # The top holds no memory of its own, and the partitions' views carry
+    # their internal clock tree paths, so the top's view keeps the paths of
+    # its own registers.
+    if {$design eq "pae_part"} {
+      widen_clock_tree_paths $build/${design}_$corner.lib
+    }
   }
   spef {
     write_corner_spef $::env(CORNER) $build/${design}_$::env(CORNER).spef
