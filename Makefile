@@ -329,8 +329,9 @@ check-cdc:
 # nothing, so that every check still runs, but make signoff fails at the end.
 # The two levels' sign-off runs and the checks that need only the views run
 # side by side. The supply checks follow, since they read sign-off's IR files.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv from a run that moved its
-# figures.
+# SIGNOFF_ARGS=--release runs the release bars, and SIGNOFF_ARGS=--record
+# renews runs/signoff.csv from a run that moved its figures. The two cannot
+# be combined, since a release compares its figures with the record.
 SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: views

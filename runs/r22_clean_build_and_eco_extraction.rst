@@ -113,13 +113,83 @@ repair. The change is in the ECO stage of both levels, so a build at
 that commit also redoes the partition's ECO; the partition of this
 record was built before it.
 
+The top's ECO with the extraction read again
+--------------------------------------------
+
+The ECO stage of commit b987cd0 ran by hand on the clean build's routed
+top (``flow/scripts/eco_rounds.sh``, 12 threads), since ``make`` would
+have rebuilt the partition's ECO too. Its first round repeated the old
+one exactly; the second found the violation and mended it by swapping
+pins:
+
+.. code-block:: text
+
+   before repair: setup -1.480 ns, hold 0.029 ns, 141 slew, capacitance or fanout violators
+   [INFO RSZ-0094] Found 1 endpoints with setup violations.
+   [INFO RSZ-0043] Swapped pins on 2 instances.
+   26 cells added, resized or moved, 0 removed, 55 nets touched
+   router markers: 0 before, 0 after
+   setup WNS 0.451 ns, TNS 0.0 ns (slow); hold WNS 0.034 ns (fast)
+   clk at the partitions 3.204 to 3.788 ns, at the top 3.202 to 3.764 ns
+
+.. image:: img/r22_pae_top_eco.png
+   :width: 100%
+
+The top's Liberty then stopped with ``abstract: no memory clock pin
+found``: the widening of record r21 ran at the top, which holds no
+memory. Commit be56948 widens the partition's views only. The rest of
+``make signoff``'s recipe ran by hand at that commit, with make told to
+leave the partition's ECO, final database and views and the top's ECO as
+built (``-o``): the top's final database and views, and the project's
+layout checks. ``signoff run`` refuses ``--release`` together with
+``--record`` ("CI and releases compare figures with the record; write it
+in a run of your own"), so both levels' ``signoff run --release`` were
+started again on their own, 27 minutes later; the Makefile's note now
+names the two arguments apart.
+
+The project's checks
+--------------------
+
+On the clean build's final databases and the views of commit be56948:
+
+.. code-block:: text
+
+   == scan_shift: make check-scan      passed
+   == xstate: make check-xstate        passed
+   == cdc_held: make check-cdc         passed
+   == flat_timing: make check-flat     passed
+   == trunk_width: make check-trunk    open
+   slow.insertion_ns 3.814
+   slow.skew_ns 0.612
+   fast.skew_ns 0.325
+   slow.func.setup_slack_ns 0.131
+   fast.func.hold_slack_ns 0.032
+   slow.view.max_clock_tree_path.worst_ps -25.0
+   slow.view.clock_to_output.worst_ps -47.6
+   result PASS
+
+Flat timing passes on a build from a clean checkout for the first time,
+with the partition's extra straps: insertion 3.814 ns against 5.1 ns,
+skew across the hierarchy 0.612 ns at slow and 0.325 ns at fast against
+0.8 ns, and every arc of every view within 50 ps of flat timing. The
+damaged SPEF, the stale view and the damaged SDC failed first, as they
+must. Every scan chain shifts (4 of 714 in the partition, 20 at the top).
+
+The trunk check finds 42.72 um in 36 segments at minimum width, 28 of them pin
+access, on every trunk net. Two of them are the router's access to
+diodes (``ANTENNA_41`` and ``ANTENNA_43``) that the antenna repair put
+on ``clk_branch_east``.
+
 Where this leaves the design
 ----------------------------
 
 - The partition built by the flow from a clean checkout signs off with
   ``--release``, and its supply EM passes (0.870).
-- The top's ECO could not see a routed detour, which no earlier top had
-  met. ``make signoff`` was stopped in the top's second ECO round, which
-  would have ended as the first.
-- ``make signoff`` at commit b987cd0 or later, from a clean checkout, has
-  not run.
+- The top's ECO could not see a routed detour until commit b987cd0. With
+  it, the clean build's top met setup and hold on the ECO's own
+  extraction (+0.451 ns, +0.034 ns), and flat timing across the
+  hierarchy passes on it.
+- The trunk width misses at 42.72 um, all of it at the router's pin
+  access or on two diodes' pins.
+- ``make signoff`` at commit be56948 or later, from a clean checkout,
+  has not run: this build's tail ran by hand, as described above.

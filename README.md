@@ -188,7 +188,7 @@ last, and took 17 minutes 46 seconds on this machine beside a flow run.
 | `make trunk-top` | Clock trunk to the partitions and the top's own trees |
 | `make groute-top`, `make droute-top`, `make final-top` | Top routed, database, netlist and GDS |
 | `make views` | Hand-off views of both levels in `build/views` |
-| `make signoff` | Both levels to GDS, `signoff run` on each beside the project's checks, then the supply checks; `SIGNOFF_ARGS="--release --record"` for a release |
+| `make signoff` | Both levels to GDS, `signoff run` on each beside the project's checks, then the supply checks; `SIGNOFF_ARGS=--release` for a release |
 | `make ci-place` | Partition through global placement, with its hard checks |
 | `make check-floorplan` | Floorplan, utilization and scan target check |
 | `make check-floorplan-top` | The same check at the top |
