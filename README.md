@@ -76,10 +76,10 @@ hold near the taps (IR-27). There is no release yet.
 | Channels between partitions | 30 um at most | 30 um | `floorplan-top` |
 | Cells | about 16,000 per partition and 10,000 at the top as planned | 35,266 and 27,068 after synthesis, 38,924 and 32,986 placed | r11, r12 |
 | Static IR drop, both levels added | 2% at 1.25 x peak | VDD 8.44 mV (0.703%), VSS 6.16 mV (0.513%) | r21 (`top_h2`), `check-ir` |
-| Clock insertion and skew across the hierarchy | 5.1 ns, 0.8 ns | 3.808 ns; skew 0.627 ns at slow and 0.322 ns at fast; every view arc within 50 ps of flat timing; flat setup +0.082 ns, hold +0.030 ns; FLAT TIMING PASS | r21 (`top_h2`), `check-flat` |
+| Clock insertion and skew across the hierarchy | 5.1 ns, 0.8 ns | 3.814 ns; skew 0.612 ns at slow and 0.325 ns at fast; every view arc within 50 ps of flat timing (worst 47.6 ps); flat setup +0.131 ns, hold +0.032 ns; FLAT TIMING PASS on the clean build | r22, `check-flat` |
 | Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | partition 0.870 (VSS rail bound, clean build of r22), resistors 0.404; top 1.113 (rail bound) and 1.188 (balanced rail chain) on `top_h2`, under two abutting leaf-level clock buffers and near a tap; every strap and via passes; missed at the top | r22, r21, `check_em.py` |
-| Clock trunk width | twice minimum | 22.58 um in 18 segments at minimum width, 14 of them in pin access (`top_h2`; 32.61 um on `top_h`), missed | r21, `check-trunk` |
-| Scan shift | every chain | every chain shifts: 4 of 714 in the partition, 20 at the top | r16, `check-scan` |
+| Clock trunk width | twice minimum | 42.72 um in 36 segments at minimum width on the clean build, 28 of them pin access (best 22.58 um on `top_h2`, r21), missed | r22, r21, `check-trunk` |
+| Scan shift | every chain | every chain shifts: 4 of 714 in the partition, 20 at the top | r22, `check-scan` |
 | Four-state reset | no unknown control output | pass | `check-xstate` |
 
 Figures of run r22 come from the partition that `make signoff
