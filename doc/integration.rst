@@ -268,13 +268,14 @@ The block's only supply pins are twelve TopMetal1 landing pads of 30 x 30
 um, six per rail, three along each long edge at one sixth, one half and
 five sixths of the width. Each pad sits on its rail's 30 um bar in a supply
 band (Phase averaging engine floorplan, section Power grid). The positions
-below are pad centers from ``make pdn-top`` and match
-``flow/pae_top/pdn.tcl``. You land each pad from TopMetal2 through a
-TopVia2 array. ``make check-em`` judges every strap and via of both
-levels at 1.25 times the peak power, but does not yet sum the current of
-each tap, so the current column is empty. The worst strap and via of each
-layer and rail are in ``build/supply/em.txt`` after the check and in
-record r12.
+below are pad centers, as ``flow/pae_top/pdn.tcl`` draws them. You land
+each pad from TopMetal2 through a TopVia2 array. ``make check-em`` judges
+every strap and via of both levels at 1.25 times the peak power and sums
+the current that enters the grid at each pad. The currents below are at
+1.25 times the peak power, from the clean build of record r22; the six
+pads of each rail add up to the analysis' power within 0.01%. The worst
+strap and via of each layer and rail are in ``build/supply/em.txt`` after
+the check.
 
 .. list-table::
    :header-rows: 1
@@ -283,67 +284,67 @@ record r12.
      - Edge, bar
      - x (um)
      - y (um)
-     - Current
+     - Current (mA)
    * - VDD
      - South, inner
      - 1,102.14
      - 69.06
-     - not reported
+     - 47.6
    * - VDD
      - South, inner
      - 3,305.76
      - 69.06
-     - not reported
+     - 67.6
    * - VDD
      - South, inner
      - 5,509.38
      - 69.06
-     - not reported
+     - 48.2
    * - VDD
      - North, outer
      - 1,102.14
-     - 1,286.16
-     - not reported
+     - 1,297.50
+     - 55.5
    * - VDD
      - North, outer
      - 3,305.76
-     - 1,286.16
-     - not reported
+     - 1,297.50
+     - 77.5
    * - VDD
      - North, outer
      - 5,509.38
-     - 1,286.16
-     - not reported
+     - 1,297.50
+     - 55.7
    * - VSS
      - South, outer
      - 1,102.14
      - 33.06
-     - not reported
+     - 17.6
    * - VSS
      - South, outer
      - 3,305.76
      - 33.06
-     - not reported
+     - 32.8
    * - VSS
      - South, outer
      - 5,509.38
      - 33.06
-     - not reported
+     - 20.1
    * - VSS
      - North, inner
      - 1,102.14
-     - 1,250.16
-     - not reported
+     - 1,261.50
+     - 83.3
    * - VSS
      - North, inner
      - 3,305.76
-     - 1,250.16
-     - not reported
+     - 1,261.50
+     - 114.1
    * - VSS
      - North, inner
      - 5,509.38
-     - 1,250.16
-     - not reported
+     - 1,261.50
+     - 84.1
 
 Layers
 ------
@@ -645,12 +646,11 @@ final netlists.
 Sign-off state
 --------------
 
-Both levels have SIGNOFF PASS: ``pae_part`` on the database of record r15,
-rebuilt unchanged in records r17 and r19, and ``pae_top`` on the database
-of records r19 and r20 and on ``top_h2`` of record r21, the first top
-with the nearest-leaf tree. The figures of records r15 and r19 are
-written to ``runs/signoff.csv``; the table gives those of record r21 for
-the top.
+Record r22 built both levels from a clean checkout. ``pae_part`` gives
+SIGNOFF PASS with ``--release``. ``pae_top`` passes every sign-off check
+with ``--release`` but ``record``, since its wire is 2.3% longer than the
+figure of record r19; a run with ``--record`` renews that figure. The top
+of that build took its ECO of commit b987cd0 by hand (see the record).
 
 .. list-table::
    :header-rows: 1
@@ -662,24 +662,27 @@ the top.
      - 0, 0, clean
      - 0, 0, clean
    * - Setup WNS at slow, ``func`` and ``mbist``
-     - +0.082 ns
-     - +0.342 ns
+     - +0.107 ns
+     - +0.451 ns
    * - Hold WNS
-     - +0.030 ns
-     - +0.031 ns
+     - +0.032 ns
+     - +0.034 ns
    * - Power over the peak span
-     - 81.79 mW
-     - 337.55 mW, partitions included
+     - 81.91 mW
+     - 337.94 mW, partitions included
    * - IR drop at 1.25 x, both levels added
-     - VDD 8.44 mV (0.703%), VSS 6.16 mV (0.513%)
+     - VDD 5.77 mV (0.481%), VSS 4.13 mV (0.344%)
+     -
+   * - Clock insertion and skew across the hierarchy
+     - 3.814 ns, skew 0.612 ns at slow and 0.325 ns at fast
      -
 
 The design as a whole is not signed off. Two of the project's checks
-miss in record r21: supply electromigration on the Metal1 rails, and the
-trunk width where the router reaches the trunk buffers' pins. Flat
-timing passes on ``top_h2``. Each miss is listed in ``signoff/pending``
-with its figure and cause. No clean rebuild has yet run at the scripts
-of record r21, which also give the partition extra supply straps.
+miss in record r22: supply electromigration on one Metal1 rail chain of
+the top near the middle tap (1.052), and the trunk width where the
+router reaches the trunk buffers' and the partitions' clock pins
+(42.72 um). Flat timing passes. Each miss is listed in
+``signoff/pending`` with its figure and cause.
 
 Known limits
 ------------

@@ -147,6 +147,59 @@ in a run of your own"), so both levels' ``signoff run --release`` were
 started again on their own, 27 minutes later; the Makefile's note now
 names the two arguments apart.
 
+Sign-off of the clean build
+---------------------------
+
+``signoff run --release`` on both levels, side by side, at commit
+be56948:
+
+.. code-block:: text
+
+   PASS  electrical   28 of 28 items passed, 296 s
+   PASS  slack        63 of 63 items passed, 310 s
+   PASS  lvs          10 of 10 items passed, 1188 s
+   PASS  drc          3 of 3 items passed, 1261 s
+   FAIL  record       26 of 27 items passed, 0 s
+           fail wire_length_um: 2.9064e+06, recorded as 2.8416e+06 (within 5.68e+04)
+   SIGNOFF FAIL pae_top (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, faults
+   SIGNOFF PASS pae_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every check of the top passes but ``record``: its wire is 2.3% longer
+than the figure recorded in record r19. Setup +0.451 ns, hold +0.034 ns,
+power 337.94 mW, cell area 634,782 um2, wire 2,906,361 um, IR drop
+3.81 mV. A run of its own with ``--record`` renews the top's figures in
+``runs/signoff.csv``; a release run after it did not fit in this record.
+
+Supply of the clean build
+-------------------------
+
+``check_em.py`` and ``check_ir.py`` on the IR files of both release runs:
+
+.. code-block:: text
+
+     net     rails  spans  cells   worst      I mA  limit mA  cells  at
+     VDD        22   4750  69407   0.887    0.1093    0.1540      6  1279.620-1304.700,204.120
+     VSS        27   5085  69407   0.682    0.0840    0.1540     16  4452.240-4477.320,185.220
+   balanced worst 1.052 at 3086.210,136.080-3086.470,136.080 (line 108439), 1 resistors
+   resistors: worst ratio 1.052 (at most 1), without 138 unbalanced rail chains, which the rail bound judges instead
+   VDD      0.8100    3.8070    5.7712   0.481  PASS
+   VSS      0.8340    2.4720    4.1325   0.344  PASS
+
+The top's rail bound passes at 0.887 (1.113 on ``top_h2``): its leaf
+buffers no longer share a span. One VDD rail chain whose currents
+balance, 220 um west of the middle tap, carries 0.1296 mA, 1.052 of its
+allowance, as in IR-27. Every strap and via passes, and the IR drop of
+both levels added is 0.481% (VDD) and 0.344% (VSS) at 1.25 x peak. The
+six taps of each rail:
+
+.. code-block:: text
+
+   tap at x (um)    1,102.14   3,305.76   5,509.38
+   VDD north (mA)     55.487     77.500     55.659
+   VDD south (mA)     47.611     67.593     48.174
+   VSS north (mA)     83.309    114.087     84.135
+   VSS south (mA)     17.581     32.763     20.144
+
 The project's checks
 --------------------
 

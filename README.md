@@ -14,7 +14,7 @@ placed four times, with four two-port 512x32 SRAM macros each, and the top
 crossing, the dump gather, the arctangent and coherence lane, range
 unwrapping, the result stream and the memory BIST controller.
 
-![Routed top, four partitions in a row above the top's strip](runs/img/r20_pae_top_routed.png)
+![Routed top, four partitions in a row above the top's strip](runs/img/r22_pae_top_eco.png)
 
 ## Status
 
@@ -36,21 +36,25 @@ record r17 and taken through a second ECO round, gives SIGNOFF PASS
 passes on it for the first time: skew across the hierarchy 0.627 ns at
 slow, insertion 3.808 ns, every view arc within 50 ps of flat timing.
 
-Record r22 ran `make signoff` from a clean clone at the scripts of record
-r21 (12 threads). Its partition, the first built by the flow with two
-extra straps of each supply and a repeated ECO round, gives SIGNOFF PASS
-with `--release` (setup +0.107 ns, hold +0.032 ns), and its supply EM
-passes at 0.870 of the allowance. Its top routed clean, but the ECO's
-first round left -1.408 ns on a net that the reroute took 906 um round a
-155 um gap, which the next round could not see: `repair_design` had
-dropped the extraction. Commit b987cd0 reads the extraction again before
-setup repair. No clean `make signoff` has run since, so no build of both
-levels from the current scripts is signed off yet.
+Record r22 ran `make signoff` from a clean clone (12 threads). Its
+partition, the first built by the flow with two extra straps of each
+supply and a repeated ECO round, gives SIGNOFF PASS with `--release`
+(setup +0.107 ns, hold +0.032 ns), and its supply EM passes at 0.870 of
+the allowance. Its top routed clean, but the ECO's first round left
+-1.408 ns on a net that the reroute took 906 um round a 155 um gap,
+which the next round could not see, since `repair_design` had dropped
+the extraction. With the extraction read again (commit b987cd0), a
+second round met setup (+0.451 ns) and hold (+0.034 ns), and every
+sign-off check of the top passes except `record`, whose wire length is
+2.3% over the figure of record r19. Flat timing passes on this clean
+build. The top's ECO and the rest of the run were run by hand at commit
+be56948 (see the record), so no `make signoff` has yet run end to end
+at the current scripts.
 
 The design is not signed off. Two of the project's own checks miss:
-supply electromigration on the top's Metal1 rails (1.113 under two
-abutting clock buffers, 1.188 on a balanced rail chain, `top_h2`), and
-the trunk width at pin access. IR drop, flat timing, scan shift,
+supply electromigration on one of the top's Metal1 rail chains near the
+middle tap (1.052 on the clean build of record r22), and the trunk width
+at pin access. IR drop, flat timing, scan shift,
 four-state reset and the crossing proofs pass. Every open item, with its
 figure and cause, is listed in `signoff/pending`. The supply EM check
 judges the top's rail pieces whose currents in sign-off's table do not
@@ -60,13 +64,13 @@ hold near the taps (IR-27). There is no release yet.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 8.695 ns (115 MHz) | setup +0.107 ns at slow, all modes (+0.082 ns in r15 and r17, before the extra straps) | r22, SIGNOFF PASS with `--release` |
-| Core clock, top | 8.695 ns | setup +0.342 ns at slow, all modes | r21 (`top_h2`), SIGNOFF PASS |
-| Hold, slow and fast corners | 0 ns | +0.032 ns (`pae_part`, r22); +0.031 ns (`pae_top`, r21 `top_h2`) | r22, r21 |
-| Routing, DRC, LVS | no marker | partition 0 markers, DRC 0, LVS clean (r15, r17, r19); top 0 router markers, DRC 0, LVS clean (top DRC without the kit's extra rules, r20) | r15, r17, r20 |
+| Core clock, top | 8.695 ns | setup +0.451 ns at slow, all modes; every sign-off check passes but `record` (wire 2.3% over the recorded figure) | r22, `--release` |
+| Hold, slow and fast corners | 0 ns | +0.032 ns (`pae_part`), +0.034 ns (`pae_top`) | r22 |
+| Routing, DRC, LVS | no marker | 0 router markers, DRC 0 and LVS clean at both levels (top DRC without the kit's extra rules, as a release runs it above 10,000 cells) | r22 |
 | Antennas | ratio 200 | partition 0 nets (r15, r17); top 0 nets in the flow's check and sign-off (r21); the kit's deck crediting only real diodes finds one top gate at 200.17 on `top_h` (24 up to 382.8 on `top_f` before the diodes of r21) | r15, r17, r21 |
 | Throughput | one sample pair per cycle per partition | 0 input stall cycles in the workload run | testbench `workload` |
 | Peak span | 34,780 ns at least | 44,228 ns (5,086 cycles of four full streams) | testbench `workload`, r11 |
-| Power over the peak span | | 81.91 mW a partition (36.35 mW in its macros, r22), 337.55 mW the top (r21 `top_h2`) | r22, r21 |
+| Power over the peak span | | 81.91 mW a partition (36.35 mW in its macros), 337.94 mW the top | r22 |
 | Dump time | 4,096 / `ATAN_UNITS` cycles | 4,096 cycles with one lane | testbench `workload` |
 | MBIST | under 30,000 cycles, all 16 macros | 22,059 cycles; six MBIST runs with faults show the exact fail flags on the RTL and on both levels' synthesized and final netlists | testbench `mbist`, `registers`, r11, r12 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | r11, r12 |
@@ -75,17 +79,18 @@ hold near the taps (IR-27). There is no release yet.
 | Starting utilization | 52% partition, 50% top strip | 52.4%, 50.7% | `check-floorplan`, `check-floorplan-top` |
 | Channels between partitions | 30 um at most | 30 um | `floorplan-top` |
 | Cells | about 16,000 per partition and 10,000 at the top as planned | 35,266 and 27,068 after synthesis, 38,924 and 32,986 placed | r11, r12 |
-| Static IR drop, both levels added | 2% at 1.25 x peak | VDD 8.44 mV (0.703%), VSS 6.16 mV (0.513%) | r21 (`top_h2`), `check-ir` |
+| Static IR drop, both levels added | 2% at 1.25 x peak | VDD 5.77 mV (0.481%), VSS 4.13 mV (0.344%) | r22, `check-ir` |
 | Clock insertion and skew across the hierarchy | 5.1 ns, 0.8 ns | 3.814 ns; skew 0.612 ns at slow and 0.325 ns at fast; every view arc within 50 ps of flat timing (worst 47.6 ps); flat setup +0.131 ns, hold +0.032 ns; FLAT TIMING PASS on the clean build | r22, `check-flat` |
-| Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | partition 0.870 (VSS rail bound, clean build of r22), resistors 0.404; top 1.113 (rail bound) and 1.188 (balanced rail chain) on `top_h2`, under two abutting leaf-level clock buffers and near a tap; every strap and via passes; missed at the top | r22, r21, `check_em.py` |
+| Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | partition 0.870 (VSS rail bound), resistors 0.404; top rail bound 0.887, but a rail chain whose currents balance reaches 1.052 at x 3,086 um near the middle tap; every strap and via passes; missed at the top | r22, `check_em.py` |
 | Clock trunk width | twice minimum | 42.72 um in 36 segments at minimum width on the clean build, 28 of them pin access (best 22.58 um on `top_h2`, r21), missed | r22, r21, `check-trunk` |
 | Scan shift | every chain | every chain shifts: 4 of 714 in the partition, 20 at the top | r22, `check-scan` |
 | Four-state reset | no unknown control output | pass | `check-xstate` |
 
-Figures of run r22 come from the partition that `make signoff
-THREADS=12` built from a clean clone, moved from commit 637c597 to
-5807b9a before the partition's ECO, and signed off with `--release` at
-commit 5807b9a.
+Figures of run r22 come from the clean build that `make signoff
+THREADS=12` made in a clone moved from commit 637c597 to 5807b9a before
+the partition's ECO; the top's ECO of commit b987cd0 ran by hand on that
+build, and both levels were signed off with `--release` and checked at
+commit be56948.
 Figures of run r21 come from `top_h2`: `top_g`'s repaired database of
 record r20 taken through the tree stage of commit 71c7b0b and the later
 stages of commit ed0f5d2 at 3 and 6 threads, then a second ECO round at
@@ -236,11 +241,10 @@ default when you compare with a record.
   the skew on the extracted wires, so the tree stage's own skew report
   does not hold for the routed top.
 - The top's Metal1 rails miss the electromigration allowance at 1.25 x
-  peak: the rail bound reaches 1.113 where two leaf-level clock buffers
-  stand side by side in one 25 um span, and a rail chain whose currents
-  balance reaches 1.188 near a tap (record r21, `top_h2`). The
-  partition's extra straps bring its rails to 0.870 (record r22), but no
-  top has been built on them yet.
+  peak near the middle tap: a rail chain whose currents balance reaches
+  1.052 at x 3,086 um on the clean build of record r22 (1.188 on
+  `top_h2`), while the rail bound passes at 0.887. The partition's rails
+  pass at 0.870.
 - The partition's timing views carry no derate, and their arcs are
   characterized for a sharp edge at every input. Their clock tree paths
   are widened to the memories' clock pins, which `write_timing_model`
