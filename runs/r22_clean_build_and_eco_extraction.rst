@@ -238,11 +238,13 @@ Where this leaves the design
 
 - The partition built by the flow from a clean checkout signs off with
   ``--release``, and its supply EM passes (0.870).
-- The top's ECO could not see a routed detour until commit b987cd0. With
-  it, the clean build's top met setup and hold on the ECO's own
-  extraction (+0.451 ns, +0.034 ns), and flat timing across the
-  hierarchy passes on it.
+- With the extraction read again (commit b987cd0), the clean build's top
+  meets setup and hold (+0.451 ns, +0.034 ns) and passes every sign-off
+  check but ``record``. Flat timing across the hierarchy passes on it.
+- The top's rail bound now passes (0.887); one balanced rail chain near
+  the middle tap misses at 1.052. IR drop passes at 0.481%.
 - The trunk width misses at 42.72 um, all of it at the router's pin
   access or on two diodes' pins.
 - ``make signoff`` at commit be56948 or later, from a clean checkout,
-  has not run: this build's tail ran by hand, as described above.
+  has not run end to end: this build's tail ran by hand, as described
+  above.

@@ -351,3 +351,12 @@ column.
      - 0 (57 in the ECO's incremental route)
      - 0 router markers
      - 
+   * - ``r22_clean_build_and_eco_extraction``
+     - ``pae_top``
+     - the same build, ECO of commit b987cd0 (two rounds), sign-off ``--release``: every check passes but ``record``
+     - +0.451 (sign-off)
+     - 0.0
+     - +0.034
+     - 0
+     - 0 router markers, 0 DRC
+     - 634,782
