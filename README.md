@@ -23,9 +23,10 @@ The partition `pae_part` is signed off: `signoff run signoff/pae_part.toml
 from a clean clone in record r22, as it did on that of record r15.
 Records r17, r19 and r20 rebuilt the partition of record r15 from an
 empty build folder and got the same databases and the same sign-off
-figures, which are in `runs/signoff.csv`. The top `pae_top` passed every sign-off check in
-records r19 and r20, and `make signoff` from a clean clone of commit
-967aa43 (record r20) gave SIGNOFF PASS at both levels.
+figures, which are in `runs/signoff.csv`. The top `pae_top` passed
+every sign-off check in records r19 and r20, and `make signoff` from a
+clean clone of commit 967aa43 (record r20) gave SIGNOFF PASS at both
+levels.
 
 Record r21 changed the top's clock tree and the partition's views. The
 tree stage feeds every clock leaf from the nearest buffer of the level
@@ -54,8 +55,8 @@ at the current scripts.
 The design is not signed off. Two of the project's own checks miss:
 supply electromigration on one of the top's Metal1 rail chains near the
 middle tap (1.052 on the clean build of record r22), and the trunk width
-at pin access. IR drop, flat timing, scan shift,
-four-state reset and the crossing proofs pass. Every open item, with its
+at pin access. IR drop, flat timing, scan shift, four-state reset and
+the crossing proofs pass. Every open item, with its
 figure and cause, is listed in `signoff/pending`. The supply EM check
 judges the top's rail pieces whose currents in sign-off's table do not
 balance by a bound of its own (Design review, IR-19), which does not
