@@ -647,9 +647,10 @@ Sign-off state
 --------------
 
 Record r22 built both levels from a clean checkout. ``pae_part`` gives
-SIGNOFF PASS with ``--release``. ``pae_top`` passes every sign-off check
-with ``--release`` but ``record``, since its wire is 2.3% longer than the
-figure of record r19; a run with ``--record`` renews that figure. The top
+SIGNOFF PASS with ``--release``. ``pae_top`` gives SIGNOFF PASS in the
+run that recorded its figures; its ``--release`` run before that failed
+only ``record``, since its wire was 2.3% longer than the figure of
+record r19. The top
 of that build took its ECO of commit b987cd0 by hand (see the record).
 
 .. list-table::

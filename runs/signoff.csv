@@ -30,19 +30,19 @@ pae_top,bench_input_stall_cycles,0
 pae_top,bench_mbist_cycles,22059
 pae_top,bench_peak_end_ns,60450.2
 pae_top,bench_peak_start_ns,16222.4
-pae_top,cell_area_um2,630121
+pae_top,cell_area_um2,634782
 pae_top,core_area_um2,7.42477e+06
 pae_top,die_area_um2,8.74245e+06
 pae_top,die_aspect,5
 pae_top,dump_lane_cycles,4096
 pae_top,excepted_endpoints,1614
 pae_top,exceptions,11
-pae_top,hold_slack_ns,0.023819
+pae_top,hold_slack_ns,0.034109
 pae_top,max_delays_ns,8.695
 pae_top,peak_span_ns,44227.9
 pae_top,period_ns,8.695
-pae_top,power_mw,338.14
-pae_top,setup_slack_ns,0.442909
+pae_top,power_mw,337.94
+pae_top,setup_slack_ns,0.450976
 pae_top,synth_cells,27068
 pae_top,timed_endpoints,39950
-pae_top,wire_length_um,2.84158e+06
+pae_top,wire_length_um,2.90636e+06
