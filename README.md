@@ -90,8 +90,8 @@ hold near the taps (IR-27). There is no release yet.
 Figures of run r22 come from the clean build that `make signoff
 THREADS=12` made in a clone moved from commit 637c597 to 5807b9a before
 the partition's ECO; the top's ECO of commit b987cd0 ran by hand on that
-build, and both levels were signed off with `--release` and checked at
-commit be56948.
+build, and both levels were signed off with `--release`, the top again
+with `--record`, and checked at commit be56948.
 Figures of run r21 come from `top_h2`: `top_g`'s repaired database of
 record r20 taken through the tree stage of commit 71c7b0b and the later
 stages of commit ed0f5d2 at 3 and 6 threads, then a second ECO round at
