@@ -177,9 +177,13 @@ power 337.94 mW, cell area 634,782 um2, wire 2,906,361 um, IR drop
    PASS  drc          3 of 3 items passed, 1103 s
    SIGNOFF PASS pae_top: 29 passed; not applicable: lock, frozen, rebuilt, faults, record
 
-Both levels of the clean build therefore pass every sign-off check; the
-top's ``--release`` run against the renewed record was not finished in
-this record.
+The top's ``--release`` run against the renewed record then passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS pae_top: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+Both levels of the clean build give SIGNOFF PASS with ``--release``.
 
 Supply of the clean build
 -------------------------
@@ -250,9 +254,8 @@ Where this leaves the design
 - The partition built by the flow from a clean checkout signs off with
   ``--release``, and its supply EM passes (0.870).
 - With the extraction read again (commit b987cd0), the clean build's top
-  meets setup and hold (+0.451 ns, +0.034 ns) and gives SIGNOFF PASS in
-  a run that records its figures (its ``--release`` run failed only on
-  the old record). Flat timing across the hierarchy passes on it.
+  meets setup and hold (+0.451 ns, +0.034 ns) and gives SIGNOFF PASS with
+  ``--release`` once its figures are recorded. Flat timing across the hierarchy passes on it.
 - The top's rail bound now passes (0.887); one balanced rail chain near
   the middle tap misses at 1.052. IR drop passes at 0.481%.
 - The trunk width misses at 42.72 um, all of it at the router's pin

@@ -353,7 +353,7 @@ column.
      - 
    * - ``r22_clean_build_and_eco_extraction``
      - ``pae_top``
-     - the same build, ECO of commit b987cd0 (two rounds), sign-off ``--release``: every check passes but ``record``; SIGNOFF PASS with ``--record``
+     - the same build, ECO of commit b987cd0 (two rounds), sign-off ``--release``: every check passes but ``record``; SIGNOFF PASS with ``--record``, then with ``--release``
      - +0.451 (sign-off)
      - 0.0
      - +0.034
