@@ -591,8 +591,19 @@ def main():
             layout = rails.RailLayout(output, technology)
             judged, chains, taps = judge_level(output, technology, rail_layout=layout)
             level_resistors = record(design, judged, chains, technology, results)
-            taps_balanced = record_taps(output, taps, results) and taps_balanced
+            level_taps = record_taps(output, taps, results)
+            taps_balanced = level_taps and taps_balanced
             level_rails, level_faults = record_rails(design, layout, technology, results)
+
+            # List this level's misses by item
+            if level_resistors > 1.0:
+                results.miss(f"{design}.resistor_worst_ratio", level_resistors)
+            if level_rails > 1.0:
+                results.miss(f"{design}.rail_worst_ratio", level_rails)
+            if level_faults:
+                results.miss(f"{design}.rail_faults", level_faults)
+            if not level_taps:
+                results.miss(f"{design}.taps_unbalanced", 1)
             results.add(f"{design}.worst_ratio", max(level_resistors, level_rails))
             resistor_worst = max(resistor_worst, level_resistors)
             rail_worst = max(rail_worst, level_rails)

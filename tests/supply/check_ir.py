@@ -107,6 +107,8 @@ def judge(part, top, results):
         results.add(f"{net}.sum_mv", total_mv)
         results.add(f"{net}.sum_pct", share)
         results.add(f"{net}.verdict", verdict)
+        if verdict == "FAIL":
+            results.miss(f"{net}.sum_pct", share)
     return passed
 
 

@@ -60,6 +60,10 @@ class Results:
             raise ValueError(f"result {key} has no single-word value: {value!r}")
         self.lines.append(f"{key} {value}")
 
+    def miss(self, key, value):
+        """One missed item, in a form that the pending rows can name."""
+        self.add(f"miss {key}", value)
+
     def write(self, verdict):
         self.path.parent.mkdir(parents=True, exist_ok=True)
         self.path.write_text("".join(line + "\n" for line in self.lines + [f"result {verdict}"]))

@@ -273,6 +273,7 @@ proc pin_at {net x1 y1 x2 y2} {
 # Judge every net on the path
 set failures {}
 set lines {}
+set narrow_total 0
 foreach net_name [lsort [dict keys $path_nets]] {
   set net [$block findNet $net_name]
   set wire [$net getWire]
@@ -368,6 +369,7 @@ foreach net_name [lsort [dict keys $path_nets]] {
     foreach segment $narrow {
       incr short_length [lindex $segment 2]
     }
+    incr narrow_total $short_length
     lappend failures [format "%s: %d segments (%.2f um) under %.0fx the minimum width, %d of them pin access" \
       $net_name [llength $narrow] [um $short_length] $factor $at_pins]
   }
@@ -387,6 +389,15 @@ foreach line $lines {
 }
 foreach failure $failures {
   puts $out "failure $failure"
+}
+
+# List the misses by item, the narrow length apart from every other fault
+set other_faults [expr {[llength $failures] - [llength [lsearch -all $failures "*under *the minimum width*"]]}]
+if {$narrow_total > 0} {
+  puts $out [format "miss %s.narrow_um %.2f" $level [um $narrow_total]]
+}
+if {$other_faults > 0} {
+  puts $out "miss $level.rule_faults $other_faults"
 }
 puts $out "result [expr {[llength $failures] ? "FAIL" : "PASS"}]"
 close $out

@@ -208,6 +208,15 @@ last, and took 17 minutes 46 seconds on this machine beside a flow run.
 | `make check-cdc` | Formal proofs of the held words of the clock-domain crossing |
 | `make modes-part`, `make modes-top` | Placed timing in each mode |
 
+`make signoff` runs the project's checks through `tests/own_checks.sh`. A
+check that misses fails the target unless its key in `signoff/pending`
+names, in brackets, every item that the check's result file lists as
+missed, with a figure no better than the measured one (for example
+`[pae_top.resistor_worst_ratio <= 1.052]`). A check that cannot run, ends
+with an error or lists an item that its row does not name fails whether or
+not its key is pending. `tests/pending_excuse.py --self-test` checks this
+rule on the cases in `tests/cases/pending`.
+
 Every record in `runs/` was made at the default `THREADS=7`. The global
 router's repair rounds came out differently at 8 threads, so keep the
 default when you compare with a record.
