@@ -106,6 +106,7 @@ module pae_part_ctrl (
   logic       pending;
   logic [6:1] pipe_valid;
   logic       bist_guard;
+  logic       aligning;
   logic       busy;
 
   // sample decisions
@@ -118,7 +119,7 @@ module pae_part_ctrl (
   logic       dump_last;
 
   assign run = state == RUN && win_en_q;
-  assign take = buf_valid && state != HELD && state != DRAIN && state != DONE;
+  assign take = buf_valid && state != DRAIN && state != DONE;
   assign accept = run && buf_valid && (buf_first || ping_open);
   assign ping_start = run && buf_valid && buf_first;
   assign discard = take && !accept;
@@ -150,16 +151,16 @@ module pae_part_ctrl (
         if (!win_en_q) begin
           state_next = FLUSH;
         end else if (buf_valid && buf_last) begin
-          state_next = HELD;
+          state_next = aligning ? RUN : HELD;
         end
       end
       HELD: begin
+        // Held keeps discarding, so that the engine never moves the four
+        // streams apart. After win_arm the partition discards the rest of
+        // its ping in Sync and opens the window at the next ping.
         if (!win_en_q) begin
           state_next = FLUSH;
-        end else if (win_arm_q) begin
-          state_next = RUN;
-        end else if (win_skip_q) begin
-          // discard one more ping
+        end else if (win_arm_q || win_skip_q) begin
           state_next = SYNC;
         end
       end
@@ -193,7 +194,7 @@ module pae_part_ctrl (
   end
 
   assign window_open = state_next == RUN && state != RUN;
-  assign ready_next = state_next == SYNC || state_next == RUN;
+  assign ready_next = state_next == SYNC || state_next == HELD || state_next == RUN;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -205,9 +206,11 @@ module pae_part_ctrl (
       pings <= 5'd1;
       scale <= '0;
       bist_guard <= 1'b0;
+      aligning <= 1'b0;
     end else begin
       state <= state_next;
       bist_guard <= macro_bist;
+      aligning <= state_next == SYNC && (aligning || (state == HELD && win_arm_q));
 
       // clear and dump addresses
       clr_count <= state == CLEAR ? clr_count + 9'd1 : 9'd0;

@@ -18,21 +18,23 @@ module pae_window_ctrl (
   output logic [3:0] win_scale
 );
 
-  // hold timing, from the first win_held to rise
+  // rises of win_held that count as one boundary, from the first
   localparam int EARLY_CYCLES = 64;
 
   logic       enable_next;
   logic [1:0] low_count_q;
   logic       start_ok;
   logic       armed_q;
+  logic [3:0] held_past_q;
   logic       timing_q;
   logic       skipped_q;
   logic [6:0] count_q;
   logic [3:0] early_q;
+  logic [3:0] rise;
   logic       early_open;
   logic [3:0] early;
+  logic       closing;
   logic       decide;
-  logic       skip_any;
   logic       arm;
   logic [3:0] skip;
 
@@ -53,19 +55,20 @@ module pae_window_ctrl (
     end
   end
 
-  // mark partitions held within the first 64 cycles
-  assign early_open = count_q < 7'(EARLY_CYCLES);
-  assign early = early_open ? early_q | win_held : early_q;
+  // collect the rises fewer than 64 cycles after the first one
+  assign rise = win_held & ~held_past_q;
+  assign early_open = !timing_q || count_q < 7'(EARLY_CYCLES);
+  assign early = early_open ? early_q | rise : early_q;
+  assign closing = timing_q && !early_open;
 
-  // arm all four once every stream waits in Held and all held early, or
-  // skip the early ones, which are one ping behind when another held late
-  assign decide = win_en && enable_next && &win_held && !armed_q;
-  assign skip_any = decide && !skipped_q && !(&early);
-  assign skip = skip_any ? early : 4'b0000;
-
-  // After a skip the count runs again and outlasts the round trip until the
-  // skipped win_held falls, which is far shorter than the ping they discard.
-  assign arm = decide && (skipped_q ? !early_open : &early);
+  // Arm all four once they have passed one boundary together. When the
+  // count runs out first, the partitions that rose are a ping ahead of the
+  // rest and go back to Sync for the next boundary. A second round that
+  // runs out arms once all four are held, since the streams then lie
+  // further apart than the rule allows.
+  assign decide = win_en && enable_next && !armed_q;
+  assign arm = decide && (&early || (skipped_q && closing && &win_held));
+  assign skip = decide && closing && !skipped_q ? early_q : 4'b0000;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -85,28 +88,34 @@ module pae_window_ctrl (
     end
   end
 
-  // count from the first hold, restarting whenever win_en falls
+  // time each round from its first rise, restarting whenever win_en falls
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      held_past_q <= '0;
       timing_q <= 1'b0;
       skipped_q <= 1'b0;
       count_q <= '0;
       early_q <= '0;
-    end else if (!win_en) begin
-      timing_q <= 1'b0;
-      skipped_q <= 1'b0;
-      count_q <= '0;
-      early_q <= '0;
-    end else if (skip_any) begin
-      skipped_q <= 1'b1;
-      count_q <= '0;
-    end else if (timing_q || |win_held) begin
-      timing_q <= 1'b1;
-      early_q <= early;
+    end else begin
+      held_past_q <= win_held;
+      if (!win_en) begin
+        timing_q <= 1'b0;
+        skipped_q <= 1'b0;
+        count_q <= '0;
+        early_q <= '0;
+      end else if (|skip) begin
+        skipped_q <= 1'b1;
+        timing_q <= |rise;
+        count_q <= 7'(|rise);
+        early_q <= rise;
+      end else if (timing_q || |rise) begin
+        timing_q <= 1'b1;
+        early_q <= early;
 
-      // stop at 64 cycles
-      if (early_open) begin
-        count_q <= count_q + 7'd1;
+        // stop at 64 cycles
+        if (early_open) begin
+          count_q <= count_q + 7'd1;
+        end
       end
     end
   end

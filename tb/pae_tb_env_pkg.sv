@@ -19,9 +19,10 @@ package pae_tb_env_pkg;
   localparam realtime SETTLE_NS = 500.0;
   // Cycles from an accepted ping start to the partition loading its set
   localparam int TAKE_CYCLES = 20;
-  // Cycles from the last stream's sync to the window arm
-  localparam int ARM_CYCLES = 100;
-  // Cycles after the first hold within which a hold is one ping behind a later one
+  // Cycles from the last sample an arm or a skip depends on until the partitions act on it. A
+  // last sample inside this span leaves open which ping it ends, so the bench refuses it
+  localparam int ARM_CYCLES = 16;
+  // Cycles after the first rise of win_held within which a rise counts as the same ping boundary
   localparam int SKIP_CYCLES = 64;
   // Cycles either side of SKIP_CYCLES where the bench cannot tell the two cases apart
   localparam int SKIP_MARGIN = 2;
@@ -59,7 +60,7 @@ package pae_tb_env_pkg;
     int          idle;
   } drive_item_t;
 
-  typedef enum int {S_OFF, S_DROP, S_SYNC, S_WAIT, S_PING} stream_state_t;
+  typedef enum int {S_OFF, S_DROP, S_SYNC, S_HELD, S_WAIT, S_PING} stream_state_t;
 
   typedef struct {
     int      id;
@@ -312,10 +313,15 @@ package pae_tb_env_pkg;
         blocked[p] = 0;
         block_cycle[p] = -10;
         spare[p] = 0;
-        reopen_spare[p] = 0;
-        synced[p] = 0;
-        sync_time[p] = 0.0;
+        rose[p] = 0;
+        rise_cyc[p] = -1;
+        skip_cyc[p] = -1;
         held_ping[p] = -1;
+        window_start[p] = -1;
+        sync_open[p] = 0;
+        sync_stalls[p] = 0;
+        last_seen[p] = -1;
+        end_seen[p] = -1;
         open_take[p] = null;
         discards[p] = 0;
         dropped[p] = 0;
@@ -376,15 +382,33 @@ package pae_tb_env_pkg;
     bit          blocked [PAIRS];
     longint      block_cycle [PAIRS];
     bit          spare [PAIRS];
-    bit          reopen_spare [PAIRS];
-    bit          synced [PAIRS];
-    realtime     sync_time [PAIRS];
-    int          held_ping [PAIRS];
-    bit          skip_sent = 0;
-    bit          sync_phase = 0;
     pae_segment  open_take [PAIRS];
     int          discards [PAIRS];
     int          dropped [PAIRS];
+
+    // Sync rounds of the top, each timed from its first rise of win_held
+    bit          sync_on = 0;
+    int          sync_round = 1;
+    longint      round_first = -1;
+    longint      expired_first = -1;
+    longint      arm_cyc = -1;
+    int          arm_opening = -1;
+    bit          rose [PAIRS];
+    longint      rise_cyc [PAIRS];
+    longint      skip_cyc [PAIRS];
+    int          held_ping [PAIRS];
+    int          window_start [PAIRS];
+    bit          sync_open [PAIRS];
+    int          sync_stalls [PAIRS];
+
+    // First windows after a stop, as the ports show them
+    bit          first_watch = 0;
+    int          watch_pings = 1;
+    string       watch_what = "";
+    int          last_seen [PAIRS];
+    int          end_seen [PAIRS];
+    longint      resume_cyc = -1;
+    longint      last_take_cyc = -1;
 
     // Coefficient histories
     coef_state_t branch [PAIRS][$];
@@ -696,74 +720,101 @@ package pae_tb_env_pkg;
         end
     endfunction
 
-    // Decide at the fourth hold whether the early pairs skip a ping or all four are armed
-    function void settle_sync();
-      realtime first = sync_time[0];
-      bit early [PAIRS];
-      bit late = 0;
-      string text = "";
-      for (int p = 1; p < PAIRS; p++) if (sync_time[p] < first) first = sync_time[p];
-
-      // Split the holds at SKIP_CYCLES after the first one
+    // Start the sync rounds again at an enable or a core release
+    function void sync_restart(bit on);
+      sync_on = on;
+      sync_round = 1;
+      round_first = -1;
+      expired_first = -1;
+      arm_cyc = -1;
+      arm_opening = -1;
       for (int p = 0; p < PAIRS; p++) begin
-        int apart = int'((sync_time[p] - first) / period_ns);
-        if (apart >= SKIP_CYCLES - SKIP_MARGIN && apart <= SKIP_CYCLES + SKIP_MARGIN)
-          bench_fail($sformatf("bench timing: pair %0d held %0d cycles after the first hold, too close to %0d",
-                               p, apart, SKIP_CYCLES));
-        early[p] = (apart < SKIP_CYCLES);
-        late |= !early[p];
-        text = {text, $sformatf(" %0d (ping %0d, +%0d)", p, held_ping[p], apart)};
+        rose[p] = 0;
+        skip_cyc[p] = -1;
+        window_start[p] = -1;
+        sync_open[p] = 0;
       end
+    endfunction
 
-      // Arm when all four held together, or once the early pairs have skipped their ping
-      if (!late || skip_sent) begin
-        $display("[%0.1f ns] sync: pairs%s held, all four armed", $realtime, text);
-        arm_all();
+    function string rise_text();
+      string text = "";
+      for (int p = 0; p < PAIRS; p++)
+        if (rose[p]) text = {text, $sformatf(" %0d (ping %0d, +%0d)", p, held_ping[p], rise_cyc[p] - round_first)};
+      return text;
+    endfunction
+
+    // Skip the pairs that rose once the first round runs out without the others
+    function void expire_round();
+      string text;
+      if (!sync_on || arm_cyc >= 0 || sync_round != 1 || round_first < 0) return;
+      if (cyc < round_first + SKIP_CYCLES) return;
+      text = rise_text();
+      for (int p = 0; p < PAIRS; p++) if (rose[p]) begin
+        rose[p] = 0;
+        skip_cyc[p] = cyc;
+      end
+      expired_first = round_first;
+      round_first = -1;
+      sync_round = 2;
+      $display("[%0.1f ns] sync: pairs%s held alone for %0d cycles, skipped to the next boundary", $realtime,
+               text, SKIP_CYCLES);
+    endfunction
+
+    // Follow a last sample taken in Sync or Held: a rise of win_held, or the ping under way at the arm
+    function void sync_last(int p, int ping);
+      longint apart;
+      if (!sync_on) return;
+
+      // After the arm the next last sample opens the window
+      if (arm_cyc >= 0) begin
+        if (cyc <= arm_cyc) return;
+        if (cyc <= arm_cyc + ARM_CYCLES) begin
+          bench_fail($sformatf("bench timing: pair %0d ended ping %0d %0d cycles after the arm, too close to tell which ping opens its window",
+                               p, ping, cyc - arm_cyc));
+          return;
+        end
+        stream_state[p] = S_WAIT;
+        start_window(p, arm_opening);
         return;
       end
-      skip_sent = 1;
-      text = {text, " held, pairs"};
-      for (int p = 0; p < PAIRS; p++) if (early[p]) begin
-        text = {text, $sformatf(" %0d", p)};
-        skip_ping(p);
-      end
-      $display("[%0.1f ns] sync: pairs%s skip one ping", $realtime, text);
-    endfunction
 
-    // Send a held pair back to Sync; the ping start in its input buffer is discarded too
-    function void skip_ping(int p);
-      pae_window w = current_window[p];
-      if (w != null)
-        foreach (w.segments[i]) begin
-          int k = 0;
-          foreach (w.segments[i].data[j]) count_discard(p);
-          while (k < untaken[p].size()) begin
-            if (untaken[p][k] == w.segments[i]) untaken[p].delete(k);
-            else k++;
-          end
+      // A held pair lets last samples pass until its skip has arrived
+      if (stream_state[p] == S_HELD) begin
+        if (skip_cyc[p] < 0 || cyc <= skip_cyc[p]) return;
+        if (cyc <= skip_cyc[p] + ARM_CYCLES) begin
+          bench_fail($sformatf("bench timing: pair %0d ended ping %0d %0d cycles after its skip, too close to tell whether it holds again",
+                               p, ping, cyc - skip_cyc[p]));
+          return;
         end
-      open_take[p] = null;
-      current_window[p] = null;
-      stream_state[p] = S_SYNC;
-      synced[p] = 0;
-      blocked[p] = 0;
-      spare[p] = 0;
+        skip_cyc[p] = -1;
+      end
+
+      // Time the rise from the first one of the round
+      stream_state[p] = S_HELD;
+      rose[p] = 1;
+      rise_cyc[p] = cyc;
+      held_ping[p] = ping;
+      if (round_first < 0) round_first = cyc;
+      apart = cyc - round_first;
+      if (apart >= SKIP_CYCLES - SKIP_MARGIN && apart <= SKIP_CYCLES + SKIP_MARGIN)
+        bench_fail($sformatf("bench timing: pair %0d held %0d cycles after the first hold, too close to %0d",
+                             p, apart, SKIP_CYCLES));
+      if (expired_first >= 0 && cyc - expired_first >= SKIP_CYCLES - SKIP_MARGIN &&
+          cyc - expired_first <= SKIP_CYCLES + SKIP_MARGIN)
+        bench_fail($sformatf("bench timing: pair %0d held %0d cycles after the first hold of the first round, too close to %0d",
+                             p, cyc - expired_first, SKIP_CYCLES));
+      if (rose[0] && rose[1] && rose[2] && rose[3]) arm_all();
     endfunction
 
+    // Arm all four at the last rise; the window configuration is taken here
     function void arm_all();
-      realtime latest = 0.0;
-      int opening;
-      for (int p = 0; p < PAIRS; p++) if (sync_time[p] > latest) latest = sync_time[p];
-      opening = new_opening(latest);
-      sync_phase = 0;
-      for (int p = 0; p < PAIRS; p++) begin
-        if (current_window[p] != null && current_window[p].opening < 0) current_window[p].opening = opening;
-        blocked[p] = 0;
-      end
-      open_buffered(latest + ARM_CYCLES * period_ns);
-
-      // A window whose buffered ping already ended closes at the arm, and one more sample may enter
-      for (int p = 0; p < PAIRS; p++) if (settle_unopened(p, latest)) reopen_spare[p] = 1;
+      string note = "";
+      for (int p = 0; p < PAIRS; p++)
+        if (rise_cyc[p] - round_first >= SKIP_CYCLES) note = " after the second count ran out, so they may start on different pings";
+      arm_cyc = cyc;
+      arm_opening = new_opening(now_edge());
+      open_hi[arm_opening] = now_edge() + ARM_CYCLES * period_ns;
+      $display("[%0.1f ns] sync: pairs%s held, all four armed%s", $realtime, rise_text(), note);
     endfunction
 
     // Close a window after its last ping and hold the stream until the next window opens
@@ -819,9 +870,8 @@ package pae_tb_env_pkg;
       end
 
       // Tell the one sample the input buffer may hold
-      if ((spare[p] && cyc == block_cycle[p] + 1) || reopen_spare[p]) buffered = 1;
+      if (spare[p] && cyc == block_cycle[p] + 1) buffered = 1;
       spare[p] = 0;
-      reopen_spare[p] = 0;
       if (blocked[p] && !buffered) begin
         if (dump_on && dump_beat >= CELLS - INFLIGHT_BEATS) begin
           blocked[p] = 0;
@@ -831,7 +881,6 @@ package pae_tb_env_pkg;
         end else begin
           string when = "between the end of its window and the next window";
           if (dump_on) when = $sformatf("during a dump at beat %0d", dump_beat);
-          else if (sync_phase) when = $sformatf("while held at the end of ping %0d before the arm", held_ping[p]);
           bench_fail($sformatf("pair %0d took a sample (ping %0d) %s (smp%0d_ready should be low)", p, ping,
                                when, p));
           return;
@@ -845,18 +894,10 @@ package pae_tb_env_pkg;
         open_take[p] = null;
       end
 
-      // Discard up to the first last sample after enable or reset
-      if (stream_state[p] == S_SYNC) begin
+      // Discard every sample in Sync and Held
+      if (stream_state[p] == S_SYNC || stream_state[p] == S_HELD) begin
         count_discard(p);
-        if (last) begin
-          stream_state[p] = S_WAIT;
-          synced[p] = 1;
-          sync_time[p] = t;
-          held_ping[p] = ping;
-          block_stream(p, cyc);
-          start_window(p, -1);
-          if (synced[0] && synced[1] && synced[2] && synced[3]) settle_sync();
-        end
+        if (last) sync_last(p, ping);
         return;
       end
 
@@ -873,6 +914,7 @@ package pae_tb_env_pkg;
         s.seqerr = (stream_state[p] == S_PING);
         s.buffered = buffered;
         s.take_lo = t;
+        if (w.segments.size() == 0 && w.opening == arm_opening && arm_opening >= 0) window_start[p] = ping;
         if (buffered) begin
           s.take_hi = -1.0;
           open_take[p] = s;
@@ -910,6 +952,14 @@ package pae_tb_env_pkg;
 
     function void start_dump();
       realtime t = now_edge();
+
+      // No stream stalls between an enable or a reset and its first window
+      for (int p = 0; p < PAIRS; p++)
+        if (sync_stalls[p] != 0) begin
+          bench_fail($sformatf("pair %0d: smp%0d_ready was low for %0d cycles with a sample on offer in Sync or Held",
+                               p, p, sync_stalls[p]));
+          return;
+        end
       dump_opening = new_opening(t);
       for (int p = 0; p < PAIRS; p++) begin
         if (closed_windows[p].size() == 0) begin
@@ -976,6 +1026,26 @@ package pae_tb_env_pkg;
                dump_win[0].samples, dump_win[1].samples, dump_win[2].samples, dump_win[3].samples);
     endfunction
 
+    // Check at the ports that all four pairs start their first window after a stop on the model's ping
+    function void check_first_windows();
+      string seen_text = "";
+      string model_text = "";
+      bit same = 1;
+      first_watch = 0;
+      for (int p = 0; p < PAIRS; p++) begin
+        int seen = end_seen[p] - watch_pings + 1;
+        seen_text = {seen_text, $sformatf(" %0d", seen)};
+        if (window_start[p] < 0) model_text = {model_text, " none"};
+        else model_text = {model_text, $sformatf(" %0d", window_start[p])};
+        if (end_seen[p] < 0 || seen != window_start[p] || window_start[p] != window_start[0]) same = 0;
+      end
+      $display("[%0.1f ns] first windows after %s: pairs 0 to 3 start on pings%s, the model on%s", $realtime,
+               watch_what, seen_text, model_text);
+      if (!same)
+        bench_fail($sformatf("%s: pairs 0 to 3 start their first windows on pings%s, the model on%s",
+                             watch_what, seen_text, model_text));
+    endfunction
+
     function string ping_list(int q [$]);
       string text = "";
       foreach (q[i]) text = {text, (i == 0) ? "" : " ", $sformatf("%0d", q[i])};
@@ -987,6 +1057,7 @@ package pae_tb_env_pkg;
         bench_fail("a result beat came from partitions emptied after a disable that found only some pairs at their window end");
         return;
       end
+      if (first_watch && !dump_on) check_first_windows();
       if (!dump_on) start_dump();
       if (!dump_on) return;
       beat_log.push_back(data);
@@ -1052,8 +1123,6 @@ package pae_tb_env_pkg;
         closed_windows[p].delete();
         blocked[p] = 0;
         spare[p] = 0;
-        reopen_spare[p] = 0;
-        synced[p] = 0;
         open_take[p] = null;
         discards[p] = 0;
         dropped[p] = 0;
@@ -1065,8 +1134,7 @@ package pae_tb_env_pkg;
         branch[p].push_back(s);
         flags_unknown[p] = 0;
       end
-      skip_sent = 0;
-      sync_phase = 0;
+      sync_restart(0);
       if (dump_on) $display("[%0.1f ns] dump %0d lost to the core reset at beat %0d", $realtime, dumps_done, dump_beat);
       dump_on = 0;
       dump_rr_high = 0;
@@ -1077,7 +1145,7 @@ package pae_tb_env_pkg;
 
     function void model_core_release();
       core_release_cyc = cyc;
-      sync_phase = fabric_ctrl[0];
+      sync_restart(fabric_ctrl[0]);
       joint_watch = fabric_ctrl[0];
       joint_first = 0;
       joint_seen = 0;
@@ -1086,8 +1154,7 @@ package pae_tb_env_pkg;
     endfunction
 
     function void model_enable();
-      skip_sent = 0;
-      sync_phase = 1;
+      sync_restart(1);
       joint_watch = 1;
       joint_first = 0;
       joint_seen = 0;
@@ -1095,7 +1162,6 @@ package pae_tb_env_pkg;
         if (stream_state[p] != S_OFF)
           bench_fail($sformatf("bench: enable while pair %0d is not stopped", p));
         stream_state[p] = S_SYNC;
-        synced[p] = 0;
         blocked[p] = 0;
         current_window[p] = null;
       end
@@ -1104,7 +1170,7 @@ package pae_tb_env_pkg;
     function void model_disable();
       int closed = 0;
       for (int p = 0; p < PAIRS; p++) if (closed_windows[p].size() > 0) closed++;
-      sync_phase = 0;
+      sync_restart(0);
 
       // Pairs past their window end are emptied without results when the others have not ended it
       if (closed != 0 && closed != PAIRS) begin
@@ -1126,7 +1192,6 @@ package pae_tb_env_pkg;
           open_take[p] = null;
         end
         current_window[p] = null;
-        synced[p] = 0;
         if (stream_state[p] != S_OFF) stream_state[p] = S_DROP;
       end
     endfunction
@@ -1172,6 +1237,9 @@ package pae_tb_env_pkg;
         if (v.res_valid !== 1'b0) bench_fail("res_valid is high during a core reset");
       end
 
+      // Run out the first sync round before this cycle's samples
+      expire_round();
+
       // Take accepted samples and count stalls inside windows
       peak_pairs = 0;
       for (int p = 0; p < PAIRS; p++) begin
@@ -1180,6 +1248,12 @@ package pae_tb_env_pkg;
             stream_state[p] != S_DROP && stream_state[p] != S_OFF) begin
           current_window[p].stalls++;
           input_stalls++;
+        end
+
+        // Count stalls in Sync and Held once the stream has opened
+        if (stream_state[p] == S_SYNC || stream_state[p] == S_HELD) begin
+          if (smp_ready_q[p]) sync_open[p] = 1;
+          else if (smp_valid[p] && sync_open[p]) sync_stalls[p]++;
         end
 
         // Count peak samples outside the block below, where Verilator 5.046 lost the count
@@ -1193,6 +1267,9 @@ package pae_tb_env_pkg;
           if (item.first) begin
             first_cycle[p][item.ping] = cyc;
           end
+          if (resume_cyc < 0) resume_cyc = cyc;
+          last_take_cyc = cyc;
+          if (item.last) last_seen[p] = item.ping;
           accept_sample(p, item.data, item.first, item.last, item.ping);
           void'(drive_queue[p].pop_front());
         end
@@ -1244,6 +1321,11 @@ package pae_tb_env_pkg;
           joint_first = 0;
         end
       end
+
+      // Keep the last ping each stream ended before its ready fell
+      if (first_watch)
+        for (int p = 0; p < PAIRS; p++)
+          if (smp_ready_q[p] && v.smp_ready[p] !== 1'b1) end_seen[p] = last_seen[p];
 
       for (int p = 0; p < PAIRS; p++) smp_ready_q[p] = (v.smp_ready[p] === 1'b1);
       res_valid_q = (v.res_valid === 1'b1) && v.rst_n === 1'b1;
@@ -1782,13 +1864,13 @@ package pae_tb_env_pkg;
       void'($value$plusargs("windows=%d", windows));
       if (windows < 2) windows = 2;
       pings = 4 * windows;
-      peak_first_ping = 1;
-      peak_last_ping = 4;
+      peak_first_ping = 2;
+      peak_last_ping = 5;
       bench_start();
       ctrl_write(0, 4, 3);
 
       // Plan a random set for every ping of every pair; the first window keeps every cell in range
-      for (int m = 1; m <= pings; m++)
+      for (int m = peak_first_ping; m < peak_first_ping + pings; m++)
         for (int p = 0; p < PAIRS; p++)
           if (m <= peak_last_ping)
             plan[p][m] = random_set(peak_dr[p], 0,
@@ -1802,17 +1884,19 @@ package pae_tb_env_pkg;
             bench_fail($sformatf("workload: sample %0d of peak ping %0d of pair %0d drops an update (%s)",
                                  n, m, p, set_text(plan[p][m])));
         end
-      void'(queue_pings(1, 1024, 1500));
-      for (int m = 1; m <= pings; m++)
+
+      // Sync on ping 0 and discard ping 1, which is under way at the arm
+      void'(queue_pings(2, 1024, 1500));
+      for (int m = peak_first_ping; m < peak_first_ping + pings; m++)
         for (int p = 0; p < PAIRS; p++)
           queue_ping(p, m, m <= peak_last_ping ? PEAK_PING_SAMPLES : 1024, $urandom_range(300, 1400));
-      next_ping = pings + 1;
+      next_ping = peak_first_ping + pings;
       pace = 1;
-      feeder(1, 1, 0);
+      feeder(peak_first_ping, peak_first_ping, 0);
       ctrl_write(1, 4, 3);
       pace_waits = 0;
       fork
-        feeder(2, pings);
+        feeder(peak_first_ping + 1, peak_first_ping + pings - 1);
       join_none
       wait_dumps(windows, 60000 * windows, "workload");
       if (failed) return;
@@ -2475,7 +2559,7 @@ package pae_tb_env_pkg;
       resume_streams();
 
       // Keep race pings off the last place of a window, so the flags settle each one before its dump
-      void'(queue_pings(2, 64, 900, 4));
+      void'(queue_pings(3, 64, 900, 4));
       wait_ping_started(3, next_ping - 1, 60);
       pause_streams(top);
 
@@ -2534,7 +2618,11 @@ package pae_tb_env_pkg;
       ready_mode = 2;
       ready_low_pct = 50;
       ready_stretch = 3000;
+
+      // Sync on a short ping and discard the one under way at the arm
       void'(queue_pings(1, 40, 900));
+      for (int p = 0; p < PAIRS; p++) queue_ping(p, next_ping, 90 + 23 * p, 900, 0, 5);
+      next_ping++;
       for (int k = 0; k < 9; k++) begin
         for (int p = 0; p < PAIRS; p++)
           queue_ping(p, next_ping, 90 + 23 * p, 900, (k % 3 == 1) ? 3 : 0, 5, k == 4);
@@ -2821,14 +2909,15 @@ package pae_tb_env_pkg;
       if (failed) return;
       ctrl_write(0, case_win_pings, case_scale);
 
-      // Sync ping, then the case pings with their planned sets
+      // Sync ping and the ping under way at the arm, then the case pings with their planned sets
       base = next_ping;
       pings = case_windows * case_win_pings;
       for (int s = 0; s < pings && s < case_sets; s++)
-        for (int p = 0; p < PAIRS; p++) plan[p][base + 1 + s] = case_set(s, p);
+        for (int p = 0; p < PAIRS; p++) plan[p][base + 2 + s] = case_set(s, p);
       for (int p = 0; p < PAIRS; p++) begin
-        int ping = base;
+        int ping = base + 1;
         queue_ping(p, base, 8, 900);
+        queue_ping(p, base + 1, 64, 900);
         for (int i = 0; i < case_lines; i++) begin
           drive_item_t item;
           logic [63:0] word = case_smp[p * 8192 + i];
@@ -2837,16 +2926,16 @@ package pae_tb_env_pkg;
           drive_queue[p].push_back(item);
         end
       end
-      next_ping = base + 1 + pings;
+      next_ping = base + 2 + pings;
       pace = 1;
-      coef_ready_ping = base;
-      feeder(base + 1, base + 1, 0);
+      coef_ready_ping = base + 1;
+      feeder(base + 2, base + 2, 0);
       beat_start = beat_log.size();
       dumps_before = dumps_done;
       ctrl_write(1, case_win_pings, case_scale);
       fork
         begin
-          feeder(base + 2, base + ((case_sets < pings) ? case_sets : pings));
+          feeder(base + 3, base + 1 + ((case_sets < pings) ? case_sets : pings));
           coef_ready_ping = 1 << 30;
         end
       join_none
@@ -2934,20 +3023,20 @@ package pae_tb_env_pkg;
         follow[p] = 0;
         skew_cycles[p] = skew[p];
       end
-      for (int m = 0; m < 12; m++) begin
+      for (int m = 0; m < 14; m++) begin
         for (int p = 0; p < PAIRS; p++) queue_ping(p, m, 64, 1000, 0, (p == 0) ? 40 : 0);
       end
-      next_ping = 12;
+      next_ping = 14;
 
-      // Hold ping 7 until the third dump is over, then reset as pair 0 takes its first sample
-      for (int p = 0; p < PAIRS; p++) gate_ping[p] = 6;
+      // Hold ping 8 until the third dump is over, then reset as pair 0 takes its first sample
+      for (int p = 0; p < PAIRS; p++) gate_ping[p] = 7;
       wait_dumps(3, 60000, "skew windows before the reset");
       resume_streams();
-      while (!failed && !first_cycle[0].exists(7)) @(negedge v.clk);
+      while (!failed && !first_cycle[0].exists(8)) @(negedge v.clk);
       core_reset_assert();
-      if (first_cycle[1].exists(7))
-        bench_fail("bench: pair 1 had started ping 7 together with pair 0");
-      $display("[%0.1f ns] core reset with pair 0 in ping 7 and pair 1 before it", $realtime);
+      if (first_cycle[1].exists(8))
+        bench_fail("bench: pair 1 had started ping 8 together with pair 0");
+      $display("[%0.1f ns] core reset with pair 0 in ping 8 and pair 1 before it", $realtime);
       #(1000.0);
       release_core();
       wait_core_ready();
@@ -2978,7 +3067,7 @@ package pae_tb_env_pkg;
       if (samples_left(1, ping - 1) == 0)
         bench_fail($sformatf("bench: pair 1 ended ping %0d before the reset", ping - 1));
       check_places("between the boundaries", 200);
-      skew_release(ping + 1, "the reset between the boundaries");
+      skew_release(ping + 2, "the reset between the boundaries");
       check_discards("skew after the reset between the boundaries");
 
       // Reset with all four inside one ping, after pair 1 has taken its first sample
@@ -2993,7 +3082,7 @@ package pae_tb_env_pkg;
       wait_cycles(1);
       if (samples_left(3, ping) == 0) bench_fail($sformatf("bench: pair 3 ended ping %0d before the reset", ping));
       check_places("inside one ping", 200);
-      skew_release(ping + 1, "the reset inside one ping");
+      skew_release(ping + 2, "the reset inside one ping");
       check_discards("skew end");
     endtask
 
@@ -3003,7 +3092,7 @@ package pae_tb_env_pkg;
       bench_start();
       commit_random(4'hF, 32'h0_8000, 100, 800);
       ctrl_write(1, 16, 5);
-      void'(queue_pings(1 + 16 + 4 + 4 + 8 + 8 + 16, 32, 1100, 4));
+      void'(queue_pings(2 + 16 + 4 + 4 + 8 + 8 + 16, 32, 1100, 4));
 
       // Queue long pings of random power for the window at scale 0. A power term's floor
       // by 2^18 moves with its low bits only now and then, so the window takes about 150,000
@@ -3017,7 +3106,7 @@ package pae_tb_env_pkg;
       void'(queue_pings(5 + 2, 256, 1100, 4));
 
       // During accumulation: 16 to 4 pings
-      wait_ping_started(0, 4, 10);
+      wait_ping_started(0, 5, 10);
       ctrl_write(1, 4, 2);
       wait_dumps(2, 60000, "config_change first windows");
       check_window_config(16, 5, 4, 2);
@@ -3085,15 +3174,17 @@ package pae_tb_env_pkg;
                              ping_list(window_scale_log)));
     endtask
 
-    // Disable during accumulation and during a dump
+    // Stops of the sync, then disables during accumulation, during a dump, in Sync and with the
+    // pairs in Done, Drain and Run
     task test_disable();
       int dumps_before, top, first, last;
       realtime latency;
       bench_start();
       commit_random(4'hF, 32'h1_0000, 0, 900);
+      stop_syncs();
       ctrl_write(1, 2, 2);
       void'(queue_pings(20, 96, 1000, 6));
-      wait_dumps(1, 40000, "disable first window");
+      wait_dumps(dumps_done + 1, 40000, "disable first window");
 
       // Drop the window in accumulation
       wait_ping_started(0, dump_win[0].counted[1] + 1, 30);
@@ -3132,19 +3223,11 @@ package pae_tb_env_pkg;
       check_ready(4'b0000, "after the disable in Sync");
       first = queue_pings(16, HOLD_PING_SAMPLES, 1000);
 
-      // Disable with pairs 0 to 2 held at a ping end and pair 3 in Sync just before it
-      hold_last[3] = first;
-      ctrl_write(1, 2, 2);
-      wait_synced(4'b0111);
-      wait_cycles(100);
-      check_ready(4'b1000, "pairs 0 to 2 held and pair 3 in Sync");
+      // Enable with all four at a ping start, so that the ping after it opens the window
       dumps_before = dumps_done;
-      ctrl_write(0, 2, 2);
-      check_ready(4'b0000, "after the disable in Sync and Held");
-      hold_last[3] = -1;
       ctrl_write(1, 2, 2);
-      wait_dumps(dumps_before + 1, 60000, "disable window after Sync and Held");
-      check_first_ping(first + 2, "the disable in Sync and Held");
+      wait_dumps(dumps_before + 1, 60000, "disable window after the enable at a ping start");
+      check_first_ping(first + 2, "the enable at a ping start");
 
       // Disable with pair 1 done, pair 0 draining and pairs 2 and 3 short of the window's last sample
       last = dump_win[0].counted[1] + 2;
@@ -3163,12 +3246,159 @@ package pae_tb_env_pkg;
       for (int p = 0; p < PAIRS; p++) hold_last[p] = -1;
       ctrl_write(1, 2, 2);
       wait_dumps(dumps_before + 1, 60000, "disable window after Done, Drain and Run");
-      check_first_ping(last + 2, "the disable in Done, Drain and Run");
+      check_first_ping(last + 3, "the disable in Done, Drain and Run");
       pause_streams(top);
       #(SETTLE_NS);
       check_flags("disable end");
       check_discards("disable end");
     endtask
+
+    // Queue pings from ping first to ping last for pair p, without the first skip samples
+    function void queue_from(int p, int first, int last, int len, int skip);
+      for (int m = first; m <= last; m++) queue_ping(p, m, len, 1000);
+      repeat (skip) void'(drive_queue[p].pop_front());
+    endfunction
+
+    // Stop the sync by a core reset and by a disable at each of three places, in random order
+    task stop_syncs();
+      int order [6] = '{0, 1, 2, 3, 4, 5};
+      longint called, fell;
+      int lead;
+
+      // Measure the cycles from a disable's CTRL write to the streams stopping
+      ctrl_write(1, 1, 2);
+      wait_ready(4'hF, 2000, "all four in Sync before the stops");
+      wait_cycles(20);
+      fell = -1;
+      fork
+        begin
+          while (!failed && smp_ready_q[0]) @(negedge v.clk);
+          fell = cyc;
+        end
+      join_none
+      called = cyc;
+      ctrl_write(0, 1, 2);
+      if (fell < 0) bench_fail("disable: smp0_ready did not fall in Sync");
+      lead = int'(fell - called);
+      $display("[%0.1f ns] a disable stops the streams %0d cycles after its CTRL write starts", $realtime, lead);
+      wait_cycles(CLEAR_CYCLES + 64);
+
+      order.shuffle();
+      foreach (order[i]) begin
+        stop_sync(i + 1, order[i] % 2 == 0, order[i] / 2, lead);
+        if (failed) return;
+      end
+    endtask
+
+    // Stop the sync of four streams that stand across one ping boundary, and check that all four
+    // start their first window after the stop on the same ping. Pair x stands short of the
+    // boundary and the others past it, so x holds first and is skipped, and the others hold a ping
+    // later. The stop comes with x held before the first decision, with x just back in Sync after
+    // its skip, or up to 24 cycles after the last of the others held
+    task stop_sync(int number, bit reset, int place, int lead);
+      int x = $urandom_range(0, PAIRS - 1);
+      int len = $urandom_range(160, 280);
+      int pings = $urandom_range(1, 3);
+      int least = (!reset && place == 2) ? 12 : 2;
+      int ahead = $urandom_range(least, 24);
+      int past [PAIRS];
+      int fewest = 24;
+      int first = next_ping;
+      int last = first + pings + (place == 2 ? 3 : 2);
+      int lo, hi, target, taken, held;
+      string where, offsets = "";
+      longint call_cyc;
+
+      // Place the streams with the engine stopped
+      for (int p = 0; p < PAIRS; p++) begin
+        past[p] = $urandom_range(least, 24);
+        if (p == x) continue;
+        if (past[p] < fewest) fewest = past[p];
+        offsets = {offsets, $sformatf(" %0d", past[p])};
+      end
+      for (int p = 0; p < PAIRS; p++)
+        if (p == x) queue_from(p, first, last, len, len - ahead);
+        else queue_from(p, first + 1, last, len, past[p]);
+      next_ping = last + 1;
+
+      // Pick the samples each stream takes before the stop
+      case (place)
+        0: begin
+          where = $sformatf("pair %0d held and the others in Sync, before the first decision", x);
+          lo = ahead;
+          hi = ahead + SKIP_CYCLES - 4;
+        end
+        1: begin
+          where = $sformatf("pair %0d back in Sync just after its skip, the others in Sync", x);
+          lo = ahead + SKIP_CYCLES + ARM_CYCLES;
+          hi = lo + 24;
+        end
+        default: begin
+          where = $sformatf("the others held and pair %0d in Sync", x);
+          lo = len - fewest;
+          hi = len + ahead - 1;
+          if (hi > lo + 24) hi = lo + 24;
+        end
+      endcase
+
+      // A reset waits out the enable's CFG_BUSY poll, which ends a few cycles after the streams resume
+      target = reset ? $urandom_range(lo > 16 ? lo : 16, hi) : (lo + hi) / 2;
+      $display("[%0.1f ns] stop %0d: pings of %0d samples from ping %0d, windows of %0d, pair %0d %0d samples short of a boundary and the others%s past it",
+               $realtime, number, len, first, pings, x, ahead, offsets);
+
+      // Enable, then stop after the target sample
+      resume_cyc = -1;
+      ctrl_write(1, pings, 2);
+      while (!failed && resume_cyc < 0) @(negedge v.clk);
+      call_cyc = resume_cyc + target - (reset ? 2 : lead);
+      if (cyc >= call_cyc) begin
+        bench_fail($sformatf("bench timing: stop %0d after %0d samples cannot be placed, %0d cycles are gone",
+                             number, target, cyc - resume_cyc));
+        return;
+      end
+      while (!failed && cyc < call_cyc) @(negedge v.clk);
+      if (reset) begin
+        held = $urandom_range(2, 20);
+        core_reset_assert();
+        repeat (held) @(posedge v.clk);
+        taken = int'(last_take_cyc - resume_cyc + 1);
+        watch_what = $sformatf("stop %0d, a core reset of %0d cycles after %0d samples with %s", number, held,
+                               taken, where);
+        start_watch(pings);
+        release_core();
+      end else begin
+        ctrl_write(0, pings, 2);
+        check_ready(4'b0000, $sformatf("after the disable of stop %0d", number));
+        taken = int'(last_take_cyc - resume_cyc + 1);
+        watch_what = $sformatf("stop %0d, a disable after %0d samples with %s", number, taken, where);
+        start_watch(pings);
+        wait_cycles(CLEAR_CYCLES + 64);
+        ctrl_write(1, pings, 2);
+      end
+      $display("[%0.1f ns] %s", $realtime, watch_what);
+      if (taken < lo || taken > hi) begin
+        bench_fail($sformatf("bench timing: stop %0d came after %0d samples, outside %0d to %0d", number, taken,
+                             lo, hi));
+        return;
+      end
+
+      // Check the first window, then stop the streams for the next case
+      wait_dumps(dumps_done + 1, 60000, $sformatf("first window after stop %0d", number));
+      if (failed) return;
+      ctrl_write(0, pings, 2);
+      wait_cycles(CLEAR_CYCLES + 64);
+      drop_stimulus();
+    endtask
+
+    // Watch the first windows at the ports from now on
+    function void start_watch(int pings);
+      first_watch = 1;
+      watch_pings = pings;
+      for (int p = 0; p < PAIRS; p++) begin
+        last_seen[p] = -1;
+        end_seen[p] = -1;
+      end
+    endfunction
 
     // Disable the running engine and measure the time from the CTRL write to smp0_ready falling
     task measured_disable(output realtime latency);
@@ -3209,14 +3439,6 @@ package pae_tb_env_pkg;
       hold_last[p] = -1;
       $display("[%0.1f ns] pair %0d offers its last sample %0.1f ns after the CTRL write", $realtime, p,
                $realtime - ctrl_end);
-    endtask
-
-    task wait_synced(logic [3:0] pairs);
-      int waited = 0;
-      while (!failed && ({synced[3], synced[2], synced[1], synced[0]} & pairs) != pairs) begin
-        @(negedge v.clk);
-        if (++waited > 60000) bench_fail($sformatf("bench: pairs %04b never synced", pairs));
-      end
     endtask
 
     // Wait until the given pairs hold back the last sample of a ping with nothing on offer
