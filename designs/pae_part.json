@@ -62,7 +62,7 @@
       "+test=commit_race",
       "+test=mbist_entry",
       "+test=backpressure",
-      "+test=registers +fault1=stuck0,part=2,macro=odd_hi,addr=17,bit=5,mbist=1 +fault2=no_rise,part=0,macro=even_lo,addr=300,bit=0,mbist=2 +fault3=coupling,part=1,macro=even_hi,addr=94,bit=31,mbist=3 +fault4=read_write,part=3,macro=odd_lo,addr=511,bit=16,mbist=4 +fault5=read_write,part=0/2,macro=even_lo/odd_lo,addr=5,bit=3,port=a,mbist=5 +fault6=read_write,part=1/3,macro=even_hi/odd_hi,addr=5,bit=3,port=a,mbist=5 +fault7=read_write,part=0/2,macro=even_hi/odd_hi,addr=258,bit=30,port=b,mbist=6 +fault8=read_write,part=1/3,macro=even_lo/odd_lo,addr=258,bit=30,port=b,mbist=6",
+      "+test=registers +fault1=stuck0,part=2,macro=odd_hi,addr=17,bit=5,mbist=1 +fault2=no_rise,part=0,macro=even_lo,addr=300,bit=0,mbist=2 +fault3=coupling,part=1,macro=even_hi,addr=94,bit=31,mbist=3 +fault4=read_write,part=3,macro=odd_lo,addr=511,bit=16,mbist=4 +fault5=read_write,part=0/2,macro=even_lo/odd_lo,addr=5,bit=3,port=a,mbist=5 +fault6=read_write,part=1/3,macro=even_hi/odd_hi,addr=5,bit=3,port=a,mbist=5 +fault7=read_write,part=0/2,macro=even_hi/odd_hi,addr=258,bit=30,port=b,mbist=6 +fault8=read_write,part=1/3,macro=even_lo/odd_lo,addr=258,bit=30,port=b,mbist=6 +fault9=stuck0,part=1,macro=even_lo,addr=37,bit=3 +watchdog_us=7000",
       "+test=edges",
       "+test=skew",
       "+test=config_change",

@@ -58,6 +58,7 @@ module pae_mbist_ctrl (
   logic       last_step;
   logic       last_element;
   logic       last_op;
+  logic       finish;
 
   assign cross_port = pass_q[2];
   assign two_ops = element_q != 3'd0 && element_q != 3'd5;
@@ -69,6 +70,7 @@ module pae_mbist_ctrl (
   assign last_step = step_q == 9'd511 && (cross_port || !two_ops || second_q);
   assign last_element = cross_port || element_q == 3'd5;
   assign last_op = last_step && last_element && pass_q == 3'd5;
+  assign finish = state_q == SETTLE && wait_q == '0 && &part_idle;
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -80,17 +82,12 @@ module pae_mbist_ctrl (
       step_q <= '0;
       active <= 1'b0;
       done <= 1'b0;
-      fails <= '0;
-      cycles <= '0;
       bist_en <= 1'b0;
       bist_op <= '0;
       bist_addr <= '0;
       bist_data <= '0;
     end else begin
       bist_op <= '0;
-      if (active && cycles != 16'hFFFF) begin
-        cycles <= cycles + 1'b1;
-      end
       case (state_q)
         IDLE: begin
           if (start) begin
@@ -98,7 +95,6 @@ module pae_mbist_ctrl (
             wait_q <= SPINE_WAIT;
             active <= 1'b1;
             done <= 1'b0;
-            cycles <= 16'd1;
           end
         end
         QUIET: begin
@@ -162,10 +158,23 @@ module pae_mbist_ctrl (
             state_q <= IDLE;
             active <= 1'b0;
             done <= 1'b1;
-            fails <= part_fail;
           end
         end
       endcase
+    end
+  end
+
+  // The results are data held for the fabric, so they stay out of the core
+  // reset. A reset as a run ends clears done at once, and the fabric may
+  // still take the words on the synchronized done that lags it.
+  always_ff @(posedge gated_clk) begin
+    if (state_q == IDLE && start) begin
+      cycles <= 16'd1;
+    end else if (active && cycles != 16'hFFFF) begin
+      cycles <= cycles + 1'b1;
+    end
+    if (finish) begin
+      fails <= part_fail;
     end
   end
 

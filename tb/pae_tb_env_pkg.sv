@@ -2127,6 +2127,63 @@ package pae_tb_env_pkg;
         $display("[%0.1f ns] MBIST run %0d checked: MBIST_FAILS %04h", $realtime, r, fails);
         wait_cycles($urandom_range(1, 7));
       end
+
+      // Reset the core as later runs end, where only the faults of every run are found
+      reset_at_mbist_end(bench_cycles, reg_cycles, expected.exists(0) ? expected[0] : 16'h0);
+    endtask
+
+    // Reset the core for one to four cycles near the end of an MBIST run, one core cycle later
+    // in each run, starting 20 cycles before the first STATUS read that showed MBIST_DONE in a
+    // whole run. A run cut short must leave MBIST_DONE at 0, and a run that reports must give
+    // its own faults and the cycle count of a whole run
+    task reset_at_mbist_end(input int end_cycles, input int run_cycles, input logic [15:0] fails);
+      localparam int STEPS = 24;
+      int first_offset = end_cycles - 20;
+      int reported = 0;
+      $display("[%0.1f ns] MBIST end resets: %0d steps from %0d core cycles after START, MBIST_FAILS %04h",
+               $realtime, STEPS, first_offset, fails);
+      for (int step = 0; step < STEPS && !failed; step++) begin
+        ahb_seq s = new();
+        int offset = first_offset + step;
+        int held = 1 + step % 4;
+        logic [31:0] status, fail_word, cycle_word;
+
+        // Start a run and reset the core near its end
+        s.write(A_MBIST, 32'h1);
+        ahb.run(s);
+        if (s.x[0].error) begin
+          bench_fail($sformatf("MBIST end reset %0d: START got ERROR", step));
+          return;
+        end
+        #(s.x[0].t_end + offset * period_ns - $realtime);
+        core_reset_assert();
+        repeat (held) @(posedge v.clk);
+        release_core();
+
+        // Read the outcome once MBIST_BUSY has cleared
+        wait_status(32'h40, 32'h0, 100000.0, "MBIST_BUSY after a core reset at the end of a run");
+        rd(A_STATUS, status);
+        rd(A_FAILS, fail_word);
+        rd(A_CYCLES, cycle_word);
+        $display("[%0.1f ns] MBIST end reset %0d, %0d cycles after START for %0d cycles: STATUS %08h, MBIST_FAILS %04h, MBIST_CYCLES %0d",
+                 $realtime, step, offset, held, status, fail_word[15:0], cycle_word[15:0]);
+        if (status[7]) begin
+          reported++;
+          if (status[8] != (fails != 0) || fail_word != 32'(fails) || cycle_word != 32'(run_cycles))
+            bench_fail($sformatf("core reset %0d cycles after START: MBIST_DONE set with STATUS %08h, MBIST_FAILS %04h and MBIST_CYCLES %0d, expected MBIST_FAIL %0d, MBIST_FAILS %04h and MBIST_CYCLES %0d",
+                                 offset, status, fail_word, cycle_word, fails != 0, fails, run_cycles));
+        end else if (status[8]) begin
+          bench_fail($sformatf("core reset %0d cycles after START: STATUS reads %08h, MBIST_FAIL set without MBIST_DONE",
+                               offset, status));
+        end
+        wait_core_ready();
+      end
+
+      // Check the steps crossed the end of the run
+      if (!failed && (reported == 0 || reported == STEPS))
+        bench_fail($sformatf("bench: MBIST_DONE read %0d after all %0d end resets, so they missed the end of the run",
+                             reported != 0, STEPS));
+      $display("[%0.1f ns] MBIST end resets checked: %0d of %0d runs reported", $realtime, reported, STEPS);
     endtask
 
     // Reset the core while a dump beat is on offer past the given cell. The dump is lost, so

@@ -3,7 +3,6 @@
 bind pae_cfg_cdc cfg_cdc_held u_held (
   .clk        (clk),
   .hclk       (hclk),
-  .rst_n      (rst_n),
   .hresetn    (hresetn),
   .take       (take),
   .header     (header_q),

@@ -7,7 +7,6 @@
 module cfg_cdc_held (
   input wire        clk,
   input wire        hclk,
-  input wire        rst_n,
   input wire        hresetn,
   input wire        take,
   input wire [18:0] header,
@@ -43,8 +42,7 @@ module cfg_cdc_held (
   wire       header_changed = !first && header != header_past;
   wire [3:0] hold_written = hold_clk & ~hold_clk_past;
 
-  // A core reset clears the results at once, which the proof leaves out.
-  wire       results_changed = !first && results != results_past && rst_n;
+  wire       results_changed = !first && results != results_past;
 
 `ifdef UNQUALIFIED
   wire       core_sample = clk_rise;

@@ -97,9 +97,11 @@ endmodule
 // MBIST controller reduced to its contract with the crossing.
 // A start while idle begins a run, which clears done. A run may end at any
 // edge, and sets done as it ends. While the controller is idle without a
-// start, active, done, fails and cycles keep their values. Fails and cycles
-// are free during a run and the bist outputs are free throughout. The mbist
-// task of cfg_cdc.sby proves that the RTL controller keeps this contract.
+// start, active and done keep their values. Fails and cycles may change at an
+// edge where active or start was high and hold otherwise. The core reset
+// clears active and done but leaves fails and cycles alone. The bist outputs
+// are free throughout. The mbist task of cfg_cdc.sby proves that the RTL
+// controller keeps this contract.
 module pae_mbist_ctrl (
   input  wire        clk,
   input  wire        rst_n,
@@ -123,22 +125,22 @@ module pae_mbist_ctrl (
     if (!rst_n) begin
       active <= 1'b0;
       done <= 1'b0;
-      fails <= 16'd0;
-      cycles <= 16'd0;
     end else if (!active) begin
       if (start) begin
         active <= 1'b1;
         done <= 1'b0;
-        fails <= $anyseq;
-        cycles <= $anyseq;
       end
-    end else begin
+    end else if (finish) begin
+      active <= 1'b0;
+      done <= 1'b1;
+    end
+  end
+
+  // keep the results through a core reset
+  always @(posedge clk) begin
+    if (active || start) begin
       fails <= $anyseq;
       cycles <= $anyseq;
-      if (finish) begin
-        active <= 1'b0;
-        done <= 1'b1;
-      end
     end
   end
 

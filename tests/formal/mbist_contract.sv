@@ -41,9 +41,10 @@ module mbist_contract (
   reg        done_past;
   reg [31:0] results_past;
 
-  // an edge that the registers take, out of reset
-  wire edge_taken = clk && !clk_past && rst_n_past;
-  wire unchanged = active == active_past && done == done_past && {fails, cycles} == results_past;
+  // clock edges, and those that the registers take out of reset
+  wire clk_rise = clk && !clk_past;
+  wire edge_taken = clk_rise && rst_n_past;
+  wire unchanged = active == active_past && done == done_past;
 
   always @($global_clock) begin
     first <= 1'b0;
@@ -65,7 +66,10 @@ module mbist_contract (
   // check each step against the model
   always @* begin
     if (!rst_n) begin
-      reset_clears: assert (!active && !done && fails == 16'd0 && cycles == 16'd0);
+      reset_clears: assert (!active && !done);
+    end
+    if (!first && !(clk_rise && (active_past || start_past))) begin
+      results_held: assert ({fails, cycles} == results_past);
     end
     if (!first && rst_n && (!edge_taken || (!active_past && !start_past))) begin
       idle_held: assert (unchanged);

@@ -15,7 +15,8 @@ of the data, so this proof covers it on the RTL of `pae_top`.
 A word counts as stable when it does not change from the previous edge of the
 clock that takes it up to and including the taking edge. For the hold
 registers, every edge of the pair's gated clock counts as a change, whether
-the value changes or not.
+the value changes or not. The MBIST results must also stay stable when a core
+reset lands between the end of a run and the capture.
 
 ## Running the proof
 
@@ -60,7 +61,7 @@ The proof reads the RTL with these models in place of some modules.
 | `pae_sync` with `sync_sample` | `rtl/pae_sync.sv` | A bit that changed in the step just before an edge can be taken one cycle late. A change one step or more earlier lies at least half a `clk` period (4.35 ns) before the edge and is taken cleanly. |
 | `sg13g2_slgcp_1` | kit cell | Latch transparent while `CLK` is low, ANDed with `CLK` |
 | `pae_part` | partition | Every output is free, except that `part_idle` stays low for 16 `clk` cycles after the partition's reset. The RTL partition stays in Clear for 512 cycles. Without this, `held` fails on `header_stable` at step 95, where the core takes a request again after a core reset although the fabric has already seen it acknowledged. |
-| `pae_mbist_ctrl` | MBIST controller | A start while idle begins a run and clears `done`. A run may end at any edge and sets `done`. While idle without a start, `active`, `done`, `fails` and `cycles` keep their values. The `mbist` task proves this contract on the RTL controller. |
+| `pae_mbist_ctrl` | MBIST controller | A start while idle begins a run and clears `done`. A run may end at any edge and sets `done`. While idle without a start, `active` and `done` keep their values. `fails` and `cycles` may change only at an edge where `active` or the start was high. The core reset clears `active` and `done` and leaves `fails` and `cycles` as they were. The `mbist` task proves this contract on the RTL controller. |
 
 ## Results
 
@@ -68,17 +69,13 @@ Run on this machine with one core for each task.
 
 | Task | Result | Time |
 | --- | --- | --- |
-| `unqualified` | fails on `header_stable` at step 26 | 8 s |
-| `reach` | fails on `never_taken` at step 244, after an MBIST result and then a pair set were taken | 68 s |
-| `held` | all five properties proved | 26 s |
-| `mbist` | all four properties proved | under 1 s |
+| `unqualified` | fails on `header_stable` at step 26 | 9 s |
+| `reach` | fails on `never_taken` at step 244, after an MBIST result and then a pair set were taken | 92 s |
+| `held` | all five properties proved | 38 s |
+| `mbist` | all five properties proved | under 1 s |
 
 ## Limits
 
-- A core reset that lands between the end of an MBIST run and the capture
-  clears `fails` and `cycles` while they are taken, so MBIST_FAILS and
-  MBIST_CYCLES can read a mixture of the old and the cleared values. The
-  proof leaves changes made by the core reset out of `results_stable`.
 - The sync model assumes that the path from a source flop to a
   synchronizer's first stage is shorter than half a `clk` period. It is not
   checked here.
