@@ -126,12 +126,13 @@ held for the plan as it stood and are settled in the specification.
        next ping start, so pairs can average different pings from then on
        and the lockstep dump mixes them, or the block hangs.
      - serious
-     - Each partition discards until it has passed a last sample and then
-       holds its stream (Held). A partition that held more than 64 cycles
-       before the last one is one ping behind and discards one more ping.
-       The top then arms all four in one cycle. The streams must lie within
-       64 samples of each other.
-     - ``skew``
+     - Each partition discards every sample until all four have passed the
+       same ping boundary, which the top judges from rises of ``win_held``
+       fewer than 64 cycles after the first. No stream is stalled, so the
+       engine keeps the sources' offsets. The top arms all four in one
+       cycle, and each starts its first window with the next ping. The
+       streams must lie fewer than 64 samples apart (IR-29).
+     - ``skew``, ``disable``
    * - R2-2
      - A read directly after a write to the same register returns the old
        value, a status read after a commit shows the pair free, and a
@@ -246,7 +247,8 @@ run.
        the compare and fail capture survived.
      - serious
      - A testbench model of the macro holds faults set by plusargs, and
-       the ``registers`` run checks six MBIST runs with faults.
+       the ``registers`` run checks six MBIST runs with faults and a core
+       reset swept across the end of a seventh (IR-30).
      - ``registers``, sign-off ``mutants``
    * - IR-9
      - The top's estimates before extraction took 0.086 fF/um on Metal5,
@@ -475,3 +477,31 @@ run.
        repairs and before setup repair. The nets that the repairs made
        keep their estimates.
      - The top's second ECO round on the clean build of record r22
+   * - IR-29
+     - A partition in Held stalled its stream while a skipped partition
+       went on discarding, so during a skip the streams stood up to a ping
+       apart although their sources kept them together. A disable or a
+       core reset then lost the skip. With stream x 2 to 24 samples before
+       a boundary and the others 2 to 24 after it, and a stop within 24
+       cycles after the skip, pair x started its first window one ping
+       before the others in every stop.
+     - serious
+     - Held keeps discarding, and the first window opens with the ping
+       after the one under way at ``win_arm``. The engine then stalls no
+       stream before the first window, and a stop stalls all four in the
+       same cycle.
+     - ``disable`` (six stops a run in Sync and Held, each followed by a
+       check of the first pings)
+   * - IR-30
+     - The MBIST controller cleared its result words with the core reset.
+       A core reset in the few cycles after a run had ended, before the
+       fabric's synchronizer showed ``done``, let the fabric take the
+       cleared words, so MBIST_DONE read 1 with MBIST_FAIL 0 and
+       MBIST_FAILS 0 on a faulty macro.
+     - serious
+     - The result words are held data and stay out of the core reset, so
+       a reset as a run ends leaves MBIST_DONE at 0 or reports the whole
+       run. The proof of the held words covers a core reset between the
+       end of a run and the capture.
+     - ``registers`` (24 resets stepped one cycle apart across the end of
+       a run), ``make check-cdc``

@@ -552,15 +552,17 @@ releases ``hresetn`` first. To bring the block up:
 #. For each pair p, write its five shadow registers (0x100 + 0x20p to
    0x110 + 0x20p) and then COMMIT (0x114 + 0x20p) with LOAD (bit 0) set.
    Wait until the pair's PAIR_BUSY bit clears before its next commit.
-#. Write CTRL with ENABLE set. Each partition discards samples until it
-   has passed the end of a ping and then holds its stream. The top arms
-   all four in one cycle, so the four pairs start their first window on
-   the same ping.
+#. Write CTRL with ENABLE set. Each partition discards samples until all
+   four have passed the same ping boundary. The top then arms all four in
+   one cycle, and each starts its first window with the ping after the one
+   under way, so the four pairs start on the same ping.
 
 The alignment in the last step holds when the four streams are fewer than
 64 samples apart, every ping has at least 128 samples, and every stream
-offers a sample in every cycle while its samples are discarded (PAE
-specification, section Partition states).
+offers a sample in every cycle until the first window opens (PAE
+specification, section Partition states). The engine stalls no stream
+during the sync, and a disable or a core reset stalls all four in the same
+cycle, so the offsets that the sources give are kept.
 
 Memory BIST
 -----------
@@ -577,7 +579,7 @@ through these registers:
      - Fields used
    * - CTRL
      - 0x008
-     - [0] ENABLE, must be 0
+     - [0] ENABLE, 0 when MBIST_CTRL is written
    * - STATUS
      - 0x00C
      - [0] CORE_READY, [6] MBIST_BUSY, [7] MBIST_DONE, [8] MBIST_FAIL
@@ -590,8 +592,9 @@ through these registers:
        odd low, 3 odd high)
    * - MBIST_CYCLES
      - 0x018
-     - [15:0] core cycles from start to done, including the clear of the
-       banks
+     - [15:0] core cycles from the START's arrival in the core to done,
+       any wait for idle partitions and the clear of the banks included,
+       saturating at 65,535
 
 #. With ENABLE at 0 and CORE_READY set, write 1 to MBIST_CTRL. The write
    is refused while the core is not ready, while MBIST_BUSY is set or
@@ -603,8 +606,10 @@ through these registers:
 #. Read MBIST_FAILS and MBIST_CYCLES. CORE_READY returns once the banks
    are cleared.
 
-A core reset during a run ends it, clears MBIST_BUSY and leaves MBIST_DONE
-at 0. The testbench run ``mbist`` takes 22,059 core cycles from START to
+A core reset during a run ends it and leaves MBIST_DONE at 0, and a core
+reset as a run ends leaves MBIST_DONE at 0 or reports the whole run's
+results, so a set MBIST_DONE always comes with the run's own results. The
+testbench run ``mbist`` takes 22,059 core cycles from START to
 MBIST_DONE (``bench_mbist_cycles`` in ``runs/signoff.csv``), about 192 us
 at 115 MHz and under the specification's limit of 30,000. The count holds
 21,504 cycles of operations and the 512-cycle clear.
@@ -726,5 +731,4 @@ Known limits
 - No scan test patterns exist. ``make check-scan`` shows only that every
   chain shifts.
 - The stream alignment after an enable or a core reset holds only under the
-  conditions given under Resets and bring-up. A disable during Sync or just
-  after a skip can leave the streams a ping apart.
+  conditions on the sources given under Resets and bring-up.

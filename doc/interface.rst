@@ -98,15 +98,16 @@ condition that stops the stream.
 
 Each pair takes one sample per cycle while it accumulates, and
 ``smpN_ready`` then stays high. It is low while the partition clears,
-while the engine is disabled, while a stream waits for the others between
-pings, and from the end of a window until its dump has been requested.
+while the engine is disabled, and from the end of a window until its dump
+has been requested.
 
 A dump sends 1,024 beats, one per cell in cell order. With ``res_ready``
 held high the beats come every 4 / ``ATAN_UNITS`` cycles. When
 ``res_ready`` is low, the engine holds the beat and stops asking the
 partitions for more cells once its result buffer is committed. No beat is
-lost or repeated, and the dump resumes at full rate when ``res_ready``
-rises.
+lost or repeated. When ``res_ready`` rises, the held beats leave one per
+cycle, the requests resume at the next slot of their cadence, and the beat
+of each request follows it 25 cycles later (``ATAN_UNITS`` = 1).
 
 Registers
 ---------
@@ -168,8 +169,10 @@ second commit directly after the first is refused.
      - MBIST_CYCLES
      - RO
      - 0x0000_0000
-     - [15:0] core cycles of the last MBIST run, from start to done,
-       including the clear of the banks that follows the test
+     - [15:0] core cycles of the last MBIST run, counted from the START's
+       arrival in the core, any wait for idle partitions included, to done,
+       including the clear of the banks that follows the test, saturating
+       at 65,535
    * - 0x01C
      - DISCARDS
      - RO
@@ -217,8 +220,11 @@ A CTRL write stores WIN_PINGS clamped to 1 to 16 (0 is stored as 1, 17 to
 31 as 16) and starts a configuration transfer to the core. A CTRL write
 while CFG_BUSY is set is refused. CORE_READY is high when the core is out
 of reset, has cleared its banks, is not in MBIST and has finished its
-refresh. It reaches the fabric through a synchronizer, so it falls two or
-three ``hclk`` cycles after ``rst_n`` is asserted.
+refresh. CORE_READY stays high while the banks clear after a disable. It
+reaches the fabric through a synchronizer, so it falls two or three
+``hclk`` cycles after ``rst_n`` is asserted. During the refresh after a
+core reset, CFG_BUSY and the PAIR_BUSY bit of each pair that the refresh
+sends are set.
 
 A COMMIT write is refused while the pair is busy (PAIR_BUSY) or the core is
 not ready. The refusal is decided in the address phase, so it does not
@@ -227,21 +233,33 @@ copied into the pair's hold register, and the set, with any clear bits,
 starts to cross. A write with only clear bits sends only the clear. A write
 of 0 does nothing. PAIR_BUSY stays set until the core has taken the
 transfer. The core applies the clear bits first, then writes the five words
-and pulses ``coef_commit``.
+and pulses ``coef_commit``. FLAGS shows a clear within two ``hclk``
+cycles after PAIR_BUSY clears. A commit accepted before CORE_READY falls
+after a START is applied like any other.
 
 A START write to MBIST_CTRL is refused while the core is not ready, while
-MBIST_BUSY is set, or while CTRL.ENABLE is 1. Otherwise MBIST_BUSY is set
+MBIST_BUSY is set, or while CTRL.ENABLE is 1. The refusal is decided in the
+address phase, so a write of 0 is refused too. Otherwise MBIST_BUSY is set
 at once, MBIST_DONE and MBIST_FAIL clear, and the run starts. At the end
 MBIST_FAILS and MBIST_CYCLES are updated, MBIST_FAIL is set to the OR of
-MBIST_FAILS, MBIST_DONE is set and MBIST_BUSY clears. A core reset during
-a run ends it, clears MBIST_BUSY and leaves MBIST_DONE at 0.
+MBIST_FAILS, MBIST_DONE is set and MBIST_BUSY clears. A CTRL write during a
+run, or while an accepted START waits for the partitions to go idle, is
+served as usual, and ENABLE takes effect when the run has ended.
+
+A core reset during a run ends it and leaves MBIST_DONE at 0. MBIST_BUSY
+then clears when the refresh begins, after the core has cleared its banks.
+A core reset as a run ends leaves MBIST_DONE at 0 or reports the whole
+run's results. A fabric reset during a run loses its results, and
+MBIST_DONE stays 0.
 
 The status bits reach the fabric through synchronizers that ``hresetn``
 resets, so CORE_READY reads 0 for two ``hclk`` cycles after ``hresetn``
 rises, and a commit in those cycles is refused.
 
 A hresetn reset returns every register to its reset value. The core keeps
-what it has received.
+what it has received, so CTRL then reads its reset value while the core
+keeps its own configuration. A START accepted then drops the open windows,
+runs, and the streams reopen after the run.
 
 Partition ports
 ---------------
@@ -289,11 +307,13 @@ pin inside the partition. All are on ``clk``.
    * - ``win_arm``
      - in
      - 1
-     - Open the first window, a one-cycle pulse to all four in Held
+     - Open the first window at the next ping, a one-cycle pulse to all
+       four in Held
    * - ``win_skip``
      - in
      - 1
-     - Return from Held to Sync to discard one more ping, a one-cycle pulse
+     - Return from Held to Sync to wait for the next ping boundary, a
+       one-cycle pulse
    * - ``win_pings``, ``win_scale``
      - in
      - 5, 4
@@ -390,8 +410,9 @@ Where requests meet
    * - An AHB-Lite transfer in the first cycle after ``rst_n`` rises
      - Served. A commit then is refused until CORE_READY is set.
    * - A sample in the first cycle after ``rst_n`` rises
-     - Not taken, because ``smpN_ready`` stays low until the clear, the
-       refresh and the sync are done.
+     - Not taken, because ``smpN_ready`` stays low until the clear and the
+       refresh are done. The samples taken in the sync that follows are
+       discarded and counted.
    * - A ping start without a preceding last sample
      - Starts a new ping. The open ping is not counted, its samples stay
        accumulated, and the sequence error flag is set.
@@ -400,9 +421,10 @@ Where requests meet
    * - Result backpressure during a dump
      - The dump pauses, no beat is lost, and the engine keeps
        ``smpN_ready`` low until the last cell has been requested.
-   * - Streams within 64 samples of each other after a reset or an enable
+   * - Streams fewer than 64 samples apart after a reset or an enable
      - All four pairs start on the same ping, also when the stall point
-       falls between the streams' ping boundaries.
+       falls between the streams' ping boundaries, and also after a disable
+       or a core reset during the sync.
    * - A configuration change while windows are open
      - Takes effect at the next window that opens for all four pairs.
    * - ENABLE cleared during accumulation

@@ -326,10 +326,11 @@ Partition states
      - ``win_en`` is high
    * - Sync
      - high
-     - a sample with ``smp_last`` is accepted; every sample is discarded
+     - a sample with ``smp_last`` is accepted (to Held, or to Run after
+       ``win_arm``)
    * - Held
-     - low
-     - ``win_arm`` is high (to Run) or ``win_skip`` is high (to Sync)
+     - high
+     - ``win_arm`` or ``win_skip`` is high (to Sync)
    * - Run
      - high
      - the window's last ping ends
@@ -341,38 +342,46 @@ Partition states
      - the 1,024th dump request has been served
 
 After a core reset, after MBIST and after ``win_en`` falls, the partition
-enters Clear. From Idle it goes to Sync when ``win_en`` is high. In Sync it
-accepts and discards samples until it accepts a sample that carries
-``smp_last``, and then it holds its stream between pings in Held with
-``win_held`` high. ``part_idle`` is high only in Idle, where every memory
-enable is low.
+enters Clear. From Idle it goes to Sync when ``win_en`` is high. In Sync and
+Held it accepts every sample and discards it. It leaves Sync for Held when it
+accepts a sample that carries ``smp_last``, and raises ``win_held`` there.
+``part_idle`` is high only in Idle, where every memory enable is low.
 
 All four partitions leave Clear or Idle in the same cycle, and their
 streams are stalled until then, so the four streams resume together from
-wherever they stood. A stream that stood just before a ping boundary holds
-at that boundary, while a stream that had just passed the same boundary
-holds one ping later. The top tells the two cases apart by time. It counts
-cycles from the first ``win_held`` to rise. When all four are high, every
-partition whose ``win_held`` rose within the first 64 cycles is one ping
-behind if any other rose later than that. The top then sends ``win_skip``
-to those partitions, which return to Sync, discard one more ping and hold
-again. When all four are held at the same boundary, the top raises
-``win_arm`` to all four in one cycle, so all four streams start their
-first window on the same ping. This holds when the four streams are fewer
-than 64 samples apart at the point where they were stalled, every ping has
-at least 128 samples, and the streams offer a sample in every cycle while
-they are discarded. The top times the registered copies of ``win_held``,
-which lag all four by the same number of cycles. A disable during Sync or
-right after a skip restarts the decision, and the streams may then resume a
-ping apart, which the rule cannot see.
+wherever they stood. No stream is stalled again until a window ends, so the
+engine keeps the offsets that the sources gave. A stream that stood just
+before a ping boundary passes it at once, while a stream that had just
+passed the same boundary passes the next one a ping later. The top tells the
+two cases apart by time. It watches the registered copies of ``win_held``,
+which lag all four by the same number of cycles, and starts a count at the
+first rise. When every ``win_held`` has risen fewer than 64 cycles after the
+first, all four passed the same boundary, and the top raises ``win_arm`` to
+all four in one cycle, two cycles after the last ``win_held`` rose. Each
+partition then returns to Sync, discards the rest of the ping under way and
+enters Run when it takes that ping's last sample, so all four start their
+first window on the next ping. When 64 cycles pass before every
+``win_held`` has risen, the partitions that rose passed a boundary that the
+others had passed before the streams resumed. The top sends them
+``win_skip``, which returns them to Sync for the next boundary, and starts
+a second count at the next rise. If the second count also runs
+out, the top raises ``win_arm`` once all four are in Held, and the pairs may
+then start on different pings.
+
+All four pairs start on the same ping when the four streams are fewer than
+64 samples apart, every ping has at least 128 samples, and the streams offer
+a sample in every cycle until the first window opens. A disable or a core
+reset during Sync or Held stalls all four streams in the same cycle, so the
+next sync starts from the same offsets.
 
 In Run, a sample that arrives before the first ``smp_first`` is discarded.
 Every sample between ``smp_first`` and ``smp_last`` is accumulated. The
 window counts pings by ``smp_last``. After the last sample of the window's
 last ping, ``smp_ready`` falls. Because ``smp_ready`` is registered, one
 more sample can be accepted in the next cycle. It waits in the input buffer
-and is the first sample of the next window. The partition then waits until
-every update of the window is written and raises ``win_done``.
+and is the first sample of the next window. It is handled when the next
+window opens, and its ping takes the set pending then. The partition then
+waits until every update of the window is written and raises ``win_done``.
 
 A sample with ``smp_first`` while a ping is open starts a new ping. The
 open ping is not counted, its samples stay accumulated, and the sticky flag
@@ -381,8 +390,9 @@ open ping is not counted, its samples stay accumulated, and the sticky flag
 reset.
 
 The partition samples ``win_pings`` and ``win_scale`` when a window opens,
-which is at ``win_arm`` or at the end of a dump, and uses them for the
-whole window. The top changes them only while all four partitions are out
+which is at the end of the ping under way at ``win_arm`` or at the end of a
+dump, and uses them for the whole window. The top holds them from
+``win_arm`` on. The top changes them only while all four partitions are out
 of Run and Drain, so a new window length or scale takes effect for all four
 pairs at the first window that opens after the configuration reaches the
 core.
@@ -390,6 +400,8 @@ core.
 When ``win_en`` falls in Sync, Held, Run or Drain, the open window is
 dropped. The partition stops accepting samples, lets its pipeline empty,
 clears both banks and goes to Idle. In Done the dump completes first.
+Samples that a partition takes after ``win_en`` falls (at most 3) are
+discarded and counted, and a ping start among them takes no set.
 
 Dump
 ~~~~
@@ -426,7 +438,10 @@ pending, and no overrun is flagged. The flags are sticky levels. Software
 clears them through the same commit register, which the core turns into a
 ``coef_wr`` with ``coef_addr`` 7 and the clear mask on ``coef_data[3:0]``.
 A flag that is set and cleared in one cycle stays set. Every coefficient
-register is cleared by a core reset.
+register is cleared by a core reset. A commit that was crossing when the
+core was reset can arrive twice, because the core takes the request in
+flight once its partitions are up and the refresh sends the pair again.
+The second arrival sets ``coef_overrun``.
 
 Memory BIST
 ~~~~~~~~~~~
@@ -476,7 +491,7 @@ serves a transfer in the first cycle after its release.
        window and any dump in progress are lost. The partitions clear their
        banks. The core fetches the configuration and the last committed set
        of each pair again before it opens the streams, then syncs as above.
-       The AHB-Lite slave keeps answering.
+       FLAGS and DISCARDS clear. The AHB-Lite slave keeps answering.
    * - Fabric alone
      - The register file returns to its reset values, and pending commits
        and configuration writes that have not crossed are lost. The core
@@ -594,6 +609,8 @@ untimed in every mode, while in operation it changes with the core clock
 running. Left free, its rise and fall are timed at 8.695 ns into every
 collar register and macro pin.
 
+``hclk`` may stop while no transfer crosses, and the core keeps running.
+
 Setup uncertainty is 3% of each period and hold uncertainty 50 ps. Setup
 and hold are met at the slow corner (1.08 V, 125 C) with 5% OCV, and hold
 also at the fast corner.
@@ -612,7 +629,7 @@ Workload run
 
 The ``workload`` run is the sustained run that gives the activity for
 power. It sets windows of four pings at scale 3, syncs the four streams on
-one ping of 1,024 samples and then accumulates three windows. The first,
+two pings of 1,024 samples and then accumulates three windows. The first,
 the peak window, holds four pings of 1,280 samples. The other two hold four
 pings of 1,024 samples with range steps of 1/4 to 2 cells per sample, so
 that part of their updates fall outside the bank and are dropped. Every
@@ -634,10 +651,10 @@ streams accept a sample of the peak window (valid and ready high at the
 same clock edge), without its first 32 cycles, in which the first samples
 travel from the ports to the macros. The run fails when the span is
 shorter than 4,000 cycles (34,780 ns), or when all four streams accept peak
-samples together in more than one cycle outside it. That one cycle is the
-sample that each input buffer may take before the arm. The span opens 32
-cycles after the streams resume at the arm and closes with the last sample
-of the fourth peak ping, which gives about 5,086 cycles. Sign-off takes
+samples together in more than one cycle outside it. The span opens 32
+cycles after the first cycle in which all four accept a sample of the first
+peak ping, and closes with the last sample of the fourth peak ping, which
+gives about 5,087 cycles. Sign-off takes
 power in mode ``func`` over the span.
 
 The run prints these figures:

@@ -75,7 +75,7 @@ hold near the taps (IR-27). There is no release yet.
 | Peak span | 34,780 ns at least | 44,228 ns (5,086 cycles of four full streams) | testbench `workload`, r11 |
 | Power over the peak span | | 81.91 mW a partition (36.35 mW in its macros), 337.94 mW the top | r22 |
 | Dump time | 4,096 / `ATAN_UNITS` cycles | 4,096 cycles with one lane | testbench `workload` |
-| MBIST | under 30,000 cycles, all 16 macros | 22,059 cycles; six MBIST runs with faults show the exact fail flags on the RTL and on both levels' synthesized and final netlists | testbench `mbist`, `registers`, r11, r12 |
+| MBIST | under 30,000 cycles, all 16 macros | 22,059 cycles; six MBIST runs with faults show the exact fail flags on the RTL and on both levels' synthesized and final netlists, and 24 core resets across the end of a seventh run leave MBIST_DONE at 0 or report that run's results | testbench `mbist`, `registers`, r11, r12 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | r11, r12 |
 | Mutants | 85% | 100% (`pae_part`), 93.3% (`pae_top`) | r11, r12 |
 | Outline | 5:1 | 6,611.52 x 1,322.31 um (8.742 mm2, aspect 5.000), frozen | r12 |
@@ -217,9 +217,13 @@ with an error or lists an item that its row does not name fails whether or
 not its key is pending. `tests/pending_excuse.py --self-test` checks this
 rule on the cases in `tests/cases/pending`.
 
-Every record in `runs/` was made at the default `THREADS=7`. The global
-router's repair rounds came out differently at 8 threads, so keep the
-default when you compare with a record.
+The flow repeats a database exactly only at a fixed thread count, and the
+global router's repair rounds come out differently at another one. The
+default is `THREADS=7`. Records r22 and r23 ran at 12 threads, r21 at 3,
+4 and 6 threads for parts of `top_h2`, r14 at 4 threads up to global
+route and 6 after it, and r10 at 4 threads to global route and 8 for the
+routed variant. The other records ran at 7. Use a record's own thread
+count when you rebuild it to compare.
 
 ## Known weaknesses
 
@@ -236,9 +240,7 @@ default when you compare with a record.
 - The proof of the held words (`make check-cdc`) assumes two or three
   `clk` edges per `hclk` period, a partition that stays busy for 16 cycles
   after its reset (the RTL gives 512), and a path into each synchronizer
-  shorter than half a `clk` period, which is not checked. A core reset
-  between the end of an MBIST run and the capture of its results is left
-  out.
+  shorter than half a `clk` period, which is not checked.
 - Mutants that survive at the top on the sign-off draw: a lane register
   without a reset whose value never reaches an output, one partition's
   reset synchronizer releasing a cycle early, and an unwrap start flag
@@ -247,7 +249,8 @@ default when you compare with a record.
   `pae_dump_gather`, `pae_window_ctrl`, `pae_unwrap` and the ready
   synchronizer that no test yet catches.
 - The alignment of the four streams after a sync holds only for streams
-  fewer than 64 samples apart that run at full rate while discarded.
+  fewer than 64 samples apart, with pings of at least 128 samples, that
+  offer a sample in every cycle until the first window opens.
 - The trunk stage matches the top's clock groups on placement estimates,
   which put them 0.19 to 1.02 ns later than extraction. The ECO corrects
   the skew on the extracted wires, so the tree stage's own skew report
