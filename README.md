@@ -77,7 +77,7 @@ hold near the taps (IR-27). There is no release yet.
 | Dump time | 4,096 / `ATAN_UNITS` cycles | 4,096 cycles with one lane | testbench `workload` |
 | MBIST | under 30,000 cycles, all 16 macros | 22,059 cycles; six MBIST runs with faults show the exact fail flags on the RTL and on both levels' synthesized and final netlists, and 24 core resets across the end of a seventh run leave MBIST_DONE at 0 or report that run's results | testbench `mbist`, `registers`, r11, r12 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | r11, r12 |
-| Mutants | 85% | 100% (`pae_part`), 93.3% (`pae_top`) | r11, r12 |
+| Mutants | 85% | 100% (`pae_part`), 90% (`pae_top`, 45 of 50) | r23 |
 | Outline | 5:1 | 6,611.52 x 1,322.31 um (8.742 mm2, aspect 5.000), frozen | r12 |
 | Starting utilization | 52% partition, 50% top strip | 52.4%, 50.7% | `check-floorplan`, `check-floorplan-top` |
 | Channels between partitions | 30 um at most | 30 um | `floorplan-top` |
@@ -171,14 +171,15 @@ content of its inputs changes.
 bash tests/ci.sh
 ```
 
-It runs the model tests and regenerates the directed cases and compares
-them. Three groups then run side by side: `signoff run --only
+It runs the model tests, regenerates the directed cases and compares
+them, and runs the self-test of the pending rule. Three groups then run side by side: `signoff run --only
 lock,design,bench,coverage,mutants` on the top; the same on the
 partition, the four-state reset check and the crossing proofs; and the
 partition through placement, with its floorplan and scan chains held to
 their targets, the top synthesized against the placed partition's LEF,
 and `signoff run --early` on both levels. It prints `N passed, N failed`
-last, and took 17 minutes 46 seconds on this machine beside a flow run.
+last, and took 9 minutes on this machine at commit 1c28330, beside a flow
+run.
 `.ci/run` installs what it needs and calls it.
 
 ## Make targets
@@ -241,13 +242,17 @@ count when you rebuild it to compare.
   `clk` edges per `hclk` period, a partition that stays busy for 16 cycles
   after its reset (the RTL gives 512), and a path into each synchronizer
   shorter than half a `clk` period, which is not checked.
-- Mutants that survive at the top on the sign-off draw: a lane register
-  without a reset whose value never reaches an output, one partition's
-  reset synchronizer releasing a cycle early, and an unwrap start flag
-  that is equivalent to the design. A second draw (`--seed 2`) reached
-  83.3% at the top, with survivors in `pae_cfg_cdc`, `pae_part_ctrl`,
-  `pae_dump_gather`, `pae_window_ctrl`, `pae_unwrap` and the ready
-  synchronizer that no test yet catches.
+- Mutants that survive at the top on the sign-off draw (5 of 50): a lane
+  register without a reset whose value never reaches an output, one
+  partition's reset synchronizer releasing a cycle early, an unwrap start
+  flag that is equivalent to the design, a dump address counter without a
+  reset that every state but Done clears in the first cycle, and the idle
+  condition of the MBIST result capture inverted, which takes the same
+  sticky fail flags while the banks clear. No test can tell the last two
+  from the design. A second draw (`--seed 2`) reached 83.3% at the top
+  before the alignment and MBIST mends, with survivors in `pae_cfg_cdc`,
+  `pae_part_ctrl`, `pae_dump_gather`, `pae_window_ctrl`, `pae_unwrap` and
+  the ready synchronizer that no test yet catches.
 - The alignment of the four streams after a sync holds only for streams
   fewer than 64 samples apart, with pings of at least 128 samples, that
   offer a sample in every cycle until the first window opens.
