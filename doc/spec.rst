@@ -395,7 +395,8 @@ dump, and uses them for the whole window. The top holds them from
 ``win_arm`` on. The top changes them only while all four partitions are out
 of Run and Drain, so a new window length or scale takes effect for all four
 pairs at the first window that opens after the configuration reaches the
-core.
+core. A configuration that reaches the core between ``win_arm`` and the
+first window takes effect at the window after it.
 
 When ``win_en`` falls in Sync, Held, Run or Drain, the open window is
 dropped. The partition stops accepting samples, lets its pipeline empty,
