@@ -3143,12 +3143,15 @@ package pae_tb_env_pkg;
       check_discards("skew end");
     endtask
 
-    // Window length and scale changes while windows run
+    // Window length and scale changes after the arm and while windows run
     task test_config_change();
       int first_long;
       bench_start();
       commit_random(4'hF, 32'h0_8000, 100, 800);
-      ctrl_write(1, 16, 5);
+      ctrl_write(1, 2, 1);
+
+      // Make the ping under way at the arm long enough for a CTRL write to land before it ends
+      void'(queue_pings(2, 400, 1100, 4));
       void'(queue_pings(2 + 16 + 4 + 4 + 8 + 8 + 16, 32, 1100, 4));
 
       // Queue long pings of random power for the window at scale 0. A power term's floor
@@ -3162,22 +3165,33 @@ package pae_tb_env_pkg;
       end
       void'(queue_pings(5 + 2, 256, 1100, 4));
 
+      // Between the arm and the first window: 2 to 16 pings, taken from the second window on
+      while (!failed && arm_cyc < 0) @(negedge v.clk);
+      wait_cycles(ARM_CYCLES + 2);
+      ctrl_write(1, 16, 5);
+      #(SETTLE_NS);
+      for (int p = 0; p < PAIRS; p++)
+        if (stream_state[p] != S_HELD)
+          bench_fail($sformatf("bench timing: pair %0d opened its first window before CTRL was in the core", p));
+
       // During accumulation: 16 to 4 pings
-      wait_ping_started(0, 5, 10);
+      wait_ping_started(0, 7, 10);
       ctrl_write(1, 4, 2);
-      wait_dumps(2, 60000, "config_change first windows");
+      wait_dumps(2, 60000, "config_change windows around the change after the arm");
+      check_window_config(2, 1, 16, 5);
+      wait_dumps(3, 60000, "config_change window after the 16-ping window");
       check_window_config(16, 5, 4, 2);
 
       // During a dump: 4 to 8 pings
       while (!failed && !(dump_on && dump_beat >= 200)) @(negedge v.clk);
       ctrl_write(1, 8, 3);
-      wait_dumps(4, 60000, "config_change windows around the change in a dump");
+      wait_dumps(5, 60000, "config_change windows around the change in a dump");
       check_window_config(4, 2, 8, 3);
 
       // During accumulation again: 8 to 16 pings
       wait_ping_started(0, dump_win[0].counted[7] + 3, 10);
       ctrl_write(1, 16, 1);
-      wait_dumps(5, 60000, "config_change window before the 16-ping window");
+      wait_dumps(6, 60000, "config_change window before the 16-ping window");
 
       // During accumulation: 16 to 3 pings at scale 0
       wait_ping_started(0, dump_win[0].counted[7] + 4, 10);
@@ -3193,15 +3207,15 @@ package pae_tb_env_pkg;
       end
       commit_sets(4'hF);
       resume_streams();
-      wait_dumps(6, 60000, "config_change 16-ping window");
+      wait_dumps(7, 60000, "config_change 16-ping window");
       check_window_config(8, 3, 16, 1);
 
       // During the long pings: 3 to 5 pings
       wait_ping_started(0, first_long + 1, 10);
       ctrl_write(1, 5, 2);
-      wait_dumps(7, 200000, "config_change window at scale 0");
+      wait_dumps(8, 200000, "config_change window at scale 0");
       check_power_window(first_long);
-      wait_dumps(8, 60000, "config_change 5-ping window");
+      wait_dumps(9, 60000, "config_change 5-ping window");
       check_window_config(3, 0, 5, 2);
     endtask
 

@@ -250,12 +250,12 @@ count when you rebuild it to compare.
   condition of the MBIST result capture inverted, which takes the same
   sticky fail flags while the banks clear. No test can tell the last two
   from the design. A second draw (`--seed 2`) on the mended RTL catches
-  23 of 30 at the top (76.7%, below the bar of 85%). Its survivors lie in
-  `pae_cfg_cdc`, `pae_rotate`, `pae_unwrap`, `pae_mbist_ctrl`,
-  `pae_window_ctrl` (the round timing after a skip, which arms when all
-  four are held either way, and the hold of the window length from the
-  arm), `pae_part_ctrl`, `pae_dump_gather`, the ready synchronizer and a
-  macro's BIST read enable, and no test yet catches them.
+  24 of 30 at the top (80%, below the bar of 85%), and 18 of 20 in its
+  control draw. Its survivors lie in `pae_cfg_cdc`, `pae_unwrap`,
+  `pae_mbist_ctrl`, `pae_window_ctrl` (the round timing after a skip,
+  which arms when all four are held either way), `pae_part_ctrl`,
+  `pae_dump_gather`, the ready synchronizer and a macro's BIST read
+  enable, and no test yet catches them.
 - The alignment of the four streams after a sync holds only for streams
   fewer than 64 samples apart, with pings of at least 128 samples, that
   offer a sample in every cycle until the first window opens.
