@@ -651,11 +651,14 @@ final netlists.
 Sign-off state
 --------------
 
-Record r22 built both levels from a clean checkout. ``pae_part`` gives
-SIGNOFF PASS with ``--release``. ``pae_top`` gives SIGNOFF PASS with
-``--release`` too, once a run with ``--record`` had renewed its figures
-(its wire was 2.3% longer than the figure of record r19). The top
-of that build took its ECO of commit b987cd0 by hand (see the record).
+Record r23 built the partition with the current RTL, and it
+gives SIGNOFF PASS with ``--release`` (setup +0.014 ns, hold +0.021 ns,
+82.00 mW, supply EM at 0.815 of the allowance). Its top did not finish
+detailed routing, so the top has not been laid out or signed off with
+this RTL. The figures below are those of record r22, built from a clean
+checkout with the RTL before the alignment and MBIST mends, in which
+both levels give SIGNOFF PASS with ``--release``. The top of that build
+took its ECO of commit b987cd0 by hand (see the record).
 
 .. list-table::
    :header-rows: 1

@@ -360,3 +360,21 @@ column.
      - 0
      - 0 router markers, 0 DRC
      - 634,782
+   * - ``r23_alignment_and_mbist_mends``
+     - ``pae_part``
+     - ``make views`` from a clean clone with the mended RTL, one ECO round, sign-off ``--release`` at commits 1c28330 and 3065498, SIGNOFF PASS
+     - +0.014 (sign-off)
+     - 0.0
+     - +0.021
+     - 0
+     - 0 router markers, 0 DRC
+     - 537,570
+   * - ``r23_alignment_and_mbist_mends``
+     - ``pae_top``
+     - the same build: global route, detailed route, two antenna rounds; stopped in the second round's reroute, not converging
+     - -1.127 (global routes)
+     - -2.5
+     - -0.039
+     - 20 after the repair
+     - 18 after the first antenna round, 95 when stopped
+     - 

@@ -18,9 +18,21 @@ unwrapping, the result stream and the memory BIST controller.
 
 ## Status
 
-The partition `pae_part` is signed off: `signoff run signoff/pae_part.toml
---release` gives SIGNOFF PASS on the database that `make signoff` built
-from a clean clone in record r22, as it did on that of record r15.
+Record r23 mends two RTL defects: the four streams could start a ping
+apart after a disable or a core reset during the sync, and a core reset
+as an MBIST run ended could report a pass on a faulty macro (Design
+review, IR-29 and IR-30). Its partition, laid out again from a clean
+clone at 12 threads, gives SIGNOFF PASS with `--release` at commit
+3065498 (setup +0.014 ns, hold +0.021 ns, 82.00 mW), and its supply EM
+passes (0.815 of the allowance). Its top did not finish: detailed
+routing stopped converging in the second antenna round, with about 95
+router markers left in the strip, and the run was stopped. The top is therefore
+not yet laid out or signed off with the mended RTL. The top's figures
+below are those of record r22, whose RTL is that before the mends.
+
+Before record r23, `signoff run signoff/pae_part.toml --release` gave
+SIGNOFF PASS on the partition that `make signoff` built from a clean
+clone in record r22, as it did on that of record r15.
 Records r17, r19 and r20 rebuilt the partition of record r15 from an
 empty build folder and got the same databases and the same sign-off
 figures, which are in `runs/signoff.csv`. The top `pae_top` passed
@@ -66,14 +78,14 @@ hold near the taps (IR-27). There is no release yet.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8.695 ns (115 MHz) | setup +0.107 ns at slow, all modes (+0.082 ns in r15 and r17, before the extra straps) | r22, SIGNOFF PASS with `--release` |
+| Core clock, partition | 8.695 ns (115 MHz) | setup +0.014 ns at slow, all modes (+0.107 ns in r22, before the RTL mends) | r23, SIGNOFF PASS with `--release` |
 | Core clock, top | 8.695 ns | setup +0.451 ns at slow, all modes | r22, SIGNOFF PASS with `--release` |
-| Hold, slow and fast corners | 0 ns | +0.032 ns (`pae_part`), +0.034 ns (`pae_top`) | r22 |
+| Hold, slow and fast corners | 0 ns | +0.021 ns (`pae_part`, r23), +0.034 ns (`pae_top`, r22) | r23, r22 |
 | Routing, DRC, LVS | no marker | 0 router markers, DRC 0 and LVS clean at both levels (top DRC without the kit's extra rules, as a release runs it above 10,000 cells) | r22 |
 | Antennas | ratio 200 | partition 0 nets (r15, r17); top 0 nets in the flow's check and sign-off (r21); the kit's deck crediting only real diodes finds one top gate at 200.17 on `top_h` (24 up to 382.8 on `top_f` before the diodes of r21) | r15, r17, r21 |
 | Throughput | one sample pair per cycle per partition | 0 input stall cycles in the workload run | testbench `workload` |
-| Peak span | 34,780 ns at least | 44,228 ns (5,086 cycles of four full streams) | testbench `workload`, r11 |
-| Power over the peak span | | 81.91 mW a partition (36.35 mW in its macros), 337.94 mW the top | r22 |
+| Peak span | 34,780 ns at least | 44,237 ns (5,087 cycles of four full streams) | testbench `workload`, r23 |
+| Power over the peak span | | 82.00 mW a partition (r23), 337.94 mW the top (r22) | r23, r22 |
 | Dump time | 4,096 / `ATAN_UNITS` cycles | 4,096 cycles with one lane | testbench `workload` |
 | MBIST | under 30,000 cycles, all 16 macros | 22,059 cycles; six MBIST runs with faults show the exact fail flags on the RTL and on both levels' synthesized and final netlists, and 24 core resets across the end of a seventh run leave MBIST_DONE at 0 or report that run's results | testbench `mbist`, `registers`, r11, r12 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | r11, r12 |
@@ -84,7 +96,7 @@ hold near the taps (IR-27). There is no release yet.
 | Cells | about 16,000 per partition and 10,000 at the top as planned | 35,266 and 27,068 after synthesis, 38,924 and 32,986 placed | r11, r12 |
 | Static IR drop, both levels added | 2% at 1.25 x peak | VDD 5.77 mV (0.481%), VSS 4.13 mV (0.344%) | r22, `check-ir` |
 | Clock insertion and skew across the hierarchy | 5.1 ns, 0.8 ns | 3.814 ns; skew 0.612 ns at slow and 0.325 ns at fast; every view arc within 50 ps of flat timing (worst 47.6 ps); flat setup +0.131 ns, hold +0.032 ns; FLAT TIMING PASS on the clean build | r22, `check-flat` |
-| Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | partition 0.870 (VSS rail bound), resistors 0.404; top rail bound 0.887, but a rail chain whose currents balance reaches 1.052 at x 3,086 um near the middle tap; every strap and via passes; missed at the top | r22, `check_em.py` |
+| Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | partition 0.815 (VSS rail bound), resistors 0.430 (r23); top rail bound 0.887, but a rail chain whose currents balance reaches 1.052 at x 3,086 um near the middle tap (r22); every strap and via passes; missed at the top | r23, r22, `check_em.py` |
 | Clock trunk width | twice minimum | 42.72 um in 36 segments at minimum width on the clean build, 28 of them pin access (best 22.58 um on `top_h2`, r21), missed | r22, r21, `check-trunk` |
 | Scan shift | every chain | every chain shifts: 4 of 714 in the partition, 20 at the top | r22, `check-scan` |
 | Four-state reset | no unknown control output | pass | `check-xstate` |
