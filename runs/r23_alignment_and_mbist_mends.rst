@@ -158,8 +158,32 @@ there, since it was not converging and the remaining rounds and the ECO
 would not have ended within the session. The top of this record
 therefore has no routed database and was not signed off.
 
-A global route with a larger reserve on the lower layers was tried on
-the tree stage's database to judge a fix (see below).
+Two changes were judged at global route on the tree stage's database of
+this build, each in a build folder of its own, with copies of the
+global route stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Result
+   * - Reserve of 0.5 on Metal2, 0.4 on Metal3 and 0.15 above (0.3,
+       0.25 and 0.1 in the flow), to keep the router's pin access clear
+     - The first global route, which had no overflow, overflowed by 126,
+       with setup -2.692 ns on the estimates. Rejected: the strip lacks
+       horizontal capacity rather than room at the pins.
+   * - Antenna repair on the global routes after the repair, as the
+       partition does, so that the diodes are in place before detailed
+       routing
+     - The same route as the build (overflow 20, setup -1.219 ns), 149
+       nets over the rule, 135 diodes, 85 nets still over it, and then
+       ``[ERROR GRT-0232] Routing congestion too high`` in the repair's
+       incremental route. Rejected while the route has overflow.
+
+Neither goes into the flow. The route after the repair has to reach no
+overflow first: its overflow lies where the repair adds buffers and
+antenna cells beside the partitions' dump buses along the strip's north
+edge and beside the result buffer, where the first route had none.
 
 What was not run
 ----------------
