@@ -181,9 +181,22 @@ global route stage:
        incremental route. Rejected while the route has overflow.
 
 Neither goes into the flow. The route after the repair has to reach no
-overflow first: its overflow lies where the repair adds buffers and
-antenna cells beside the partitions' dump buses along the strip's north
-edge and beside the result buffer, where the first route had none.
+overflow first. Its overflow lies along the strip's north edge, beside
+the partitions' dump buses, and beside the result buffer, where the
+first route had none. That route stopped its negotiation after 10
+iterations. With 40 (commit of this record's flow change), the same
+database reached no overflow at both routes, with setup -1.045 ns on
+the estimates and hold -0.012 ns:
+
+.. code-block:: text
+
+   ==== pae_top: global routing after repair
+   [INFO GRT-0101] Running extra iterations to remove overflow.
+   Total          2064318        499041           24.17%             0 /  0 /  0
+   setup WNS -1.045 ns, TNS -2.1 ns (slow); hold WNS -0.012 ns (fast)
+
+Detailed routing of that database was started at 12 threads in a build
+folder of its own when this record was written.
 
 What was not run
 ----------------
