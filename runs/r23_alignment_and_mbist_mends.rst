@@ -184,7 +184,7 @@ Neither goes into the flow. The route after the repair has to reach no
 overflow first. Its overflow lies along the strip's north edge, beside
 the partitions' dump buses, and beside the result buffer, where the
 first route had none. That route stopped its negotiation after 10
-iterations. With 40 (commit of this record's flow change), the same
+iterations. With 40 (commit 1ac6347), the same
 database reached no overflow at both routes, with setup -1.045 ns on
 the estimates and hold -0.012 ns:
 
