@@ -184,7 +184,7 @@ Neither goes into the flow. The route after the repair has to reach no
 overflow first. Its overflow lies along the strip's north edge, beside
 the partitions' dump buses, and beside the result buffer, where the
 first route had none. That route stopped its negotiation after 10
-iterations. With 40 (commit 1ac6347), the same
+iterations. With 40 (commit 1ac6347, reverted below), the same
 database reached no overflow at both routes, with setup -1.045 ns on
 the estimates and hold -0.012 ns:
 
@@ -195,8 +195,13 @@ the estimates and hold -0.012 ns:
    Total          2064318        499041           24.17%             0 /  0 /  0
    setup WNS -1.045 ns, TNS -2.1 ns (slow); hold WNS -0.012 ns (fast)
 
-Detailed routing of that database was started at 12 threads in a build
-folder of its own when this record was written.
+Detailed routing of that database, at 12 threads in a build folder of
+its own, converged more slowly than the build's own first pass: 607
+markers after 55 minutes (the build's: 44), and 88, 83 and 83 at its
+13th to 15th passes, where the build's had reached 11. Its antenna
+rounds were not reached before the session ended. The route change
+therefore did not help the detailed router and was taken out of the
+flow again, and the top's convergence in the strip stays open.
 
 What was not run
 ----------------

@@ -82,12 +82,8 @@ if {$routed && $design eq "pae_top"} {
   sharpen_partition_inputs
   protect_partition_loads
   detailed_placement
-
-  # Route again with a longer negotiation. With 10 iterations this route
-  # kept an overflow of 20 along the strip's north edge and beside the
-  # result buffer (record r23), with 40 it had none.
   step "global routing after repair"
-  global_route -congestion_iterations 40 -allow_congestion -verbose \
+  global_route -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file $build/reports/7_groute_repaired.rpt
   read_constraints func
   estimate_global

@@ -26,9 +26,14 @@ clone at 12 threads, gives SIGNOFF PASS with `--release` at commit
 3065498 (setup +0.014 ns, hold +0.021 ns, 82.00 mW), and its supply EM
 passes (0.815 of the allowance). Its top did not finish: detailed
 routing stopped converging in the second antenna round, with about 95
-router markers left in the strip, and the run was stopped. The top is therefore
-not yet laid out or signed off with the mended RTL. The top's figures
-below are those of record r22, whose RTL is that before the mends.
+router markers left in the strip, and the run was stopped. Its global
+route after the timing repair had kept an overflow of 20. A longer
+negotiation routed the same database with none, but its detailed
+routing converged more slowly still (83 markers after 15 passes), so it
+was not kept. The top is not yet laid out or signed off with the
+mended RTL, and its
+figures below are those of record r22, whose RTL is that before the
+mends.
 
 Before record r23, `signoff run signoff/pae_part.toml --release` gave
 SIGNOFF PASS on the partition that `make signoff` built from a clean
