@@ -29,11 +29,10 @@ routing stopped converging in the second antenna round, with about 95
 router markers left in the strip, and the run was stopped. Its global
 route after the timing repair had kept an overflow of 20. A longer
 negotiation routed the same database with none, but its detailed
-routing converged more slowly still (83 markers after 15 passes), so it
-was not kept. The top is not yet laid out or signed off with the
-mended RTL, and its
-figures below are those of record r22, whose RTL is that before the
-mends.
+routing converged more slowly (83 markers after 15 passes), so it was
+not kept. The top is not yet laid out or signed off with the mended
+RTL, and its figures below are those of record r22, whose RTL is that
+before the mends.
 
 Before record r23, `signoff run signoff/pae_part.toml --release` gave
 SIGNOFF PASS on the partition that `make signoff` built from a clean
