@@ -181,9 +181,9 @@ global route stage:
        incremental route. Rejected while the route has overflow.
 
 Neither goes into the flow. The route after the repair kept its
-overflow where the first route had none. It lies along the strip's north edge, beside
-the partitions' dump buses, and beside the result buffer. That route stopped its negotiation after 10
-iterations. With 40 (commit 1ac6347, reverted below), the same
+overflow where the first route had none, along the strip's north edge
+beside the partitions' dump buses and beside the result buffer. That
+route stopped its negotiation after 10 iterations. With 40 (commit 1ac6347, reverted below), the same
 database reached no overflow at both routes, with setup -1.045 ns on
 the estimates and hold -0.012 ns:
 
