@@ -82,38 +82,6 @@ foreach name $parts {
     [expr {[$box yMin] - $dbu_halo}] [expr {[$box xMax] + $dbu_halo}] [$box yMax]
 }
 
-# Keep rows free for the partition input buffers
-# The global routing stage buffers each slow partition input 12 um below its
-# pin (flow/pae_top/inputs.tcl), about 70 buffers of eight drives for each
-# partition, whose input pins lie within 210 um of each other. Dropped into
-# full rows, they made the legalization move 1,713 of the top's cells by
-# more than 20 um and 785 by more than 50 um, up to 301 um (record r23).
-# One AHB-Lite read path then took 2.2 ns more through a buffer moved 106 um,
-# and the route after the repair overflowed in the same places. The four
-# rows below each partition's input pins, 10 um wider on each side, are
-# therefore blocked until those buffers are placed: 70 buffers fill about
-# half of them.
-set reserve_rows 4
-set input_xs {}
-foreach mterm [$part_master getMTerms] {
-  set name [$mterm getName]
-  if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL" ||
-      [string match smp_* $name] || $name eq "clk"} continue
-  set box [$mterm getBBox]
-  lappend input_xs [$box xMin] [$box xMax]
-}
-if {![llength $input_xs]} {
-  error "floorplan: the partition's view has no input pin"
-}
-set dbu_reserve_west [expr {[tcl::mathfunc::min {*}$input_xs] - int(10 * $dbu)}]
-set dbu_reserve_east [expr {[tcl::mathfunc::max {*}$input_xs] + int(10 * $dbu)}]
-foreach name $parts {
-  set box [[[ord::get_db_block] findInst $name] getBBox]
-  set top [expr {[$box yMin] - int($halo * $dbu)}]
-  odb::dbBlockage_create [ord::get_db_block] [expr {[$box xMin] + $dbu_reserve_west}] \
-    [expr {$top - int($reserve_rows * $row_height * $dbu)}] [expr {[$box xMin] + $dbu_reserve_east}] $top
-}
-
 # Keep rows to the strip
 # Rows in the channels between the partitions would leave rails that no
 # strap reaches.

@@ -15,20 +15,6 @@ proc sharpen_partition_inputs {} {
   set master [[ord::get_db] findMaster sg13g2_buf_8]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
-  # Free the rows that the floorplan kept for the buffers, the blockages
-  # that end below the partitions
-  set part_bottom [[[$block findInst u_part0] getBBox] yMin]
-  set freed 0
-  foreach blockage [$block getBlockages] {
-    if {[[$blockage getBBox] yMax] < $part_bottom} {
-      odb::dbBlockage_destroy $blockage
-      incr freed
-    }
-  }
-  if {$freed != 4} {
-    error "inputs: $freed rows kept for the partition input buffers, 4 expected"
-  }
-
   # Find the slow inputs before any edit, since an edited net loses its
   # parasitics until they are estimated again
   set slow {}
