@@ -18,13 +18,32 @@ detailed_route -output_drc $build/reports/8_route_drc.rpt -drc_report_iter_step 
 # The fill makes way for the diodes, and each round reroutes the nets with
 # new diodes. The top needed more than two rounds, since each reroute of its
 # long nets leaves a few nets over the rule again.
+#
+# The repair places each diode beside its gate, clear of fixed cells only,
+# and then legalizes the whole block, so that in full rows it pushes routed
+# cells aside and breaks their wires. On the top of record r23 the reroute
+# after 192 diodes began at 18,918 markers and stopped at 18, shorts to the
+# supply among the AHB-Lite registers, where the rows are full. On that
+# build's global routes, 135 diodes moved 1,605 other cells, and none with
+# the other cells locked. Every routed cell is therefore locked while the
+# repair runs, and the diodes go to free sites only.
 for {set round 1} {$round <= 4} {incr round} {
   step "checking antennas, round $round"
   if {![check_antennas -report_file $build/reports/8_route_antennas.txt]} {
     break
   }
   remove_fillers
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
   set repaired [repair_antennas -ratio_margin 10]
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
   filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
   global_connect
   if {!$repaired} {
