@@ -736,13 +736,25 @@ puts "detailed route: [detailed_route_num_drvs] violations"
 # Repair antennas on the rerouted nets
 # Repair antennas in up to three rounds
 # Each round widens the margin, because a net that a round's diode did not
-# cure was rerouted as long as before.
+# cure was rerouted as long as before. The routed cells are locked while
+# the diodes are placed, as in the detailed routing stage, since the
+# repair's legalization would push them aside in full rows.
 step "checking antennas"
 set antennas [check_antennas -report_file $build/reports/${to}_antennas.txt]
 foreach margin {10 20 30} {
   if {!$antennas} break
   remove_fillers
+  set routed_cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend routed_cells $inst
+    }
+  }
   set diodes [repair_antennas -ratio_margin $margin -allow_congestion]
+  foreach inst $routed_cells {
+    $inst setPlacementStatus PLACED
+  }
   filler_placement $fill_cells
   global_connect
   if {!$diodes} break
