@@ -1,24 +1,9 @@
 # Detailed routing stage
+# The top's antenna rounds run each in a session of their own, which runs
+# this script again with ANTENNA_ROUND set.
 
 source flow/scripts/load.tcl
-read_stage 7_groute
-set_kit_rules
-set ::clock_tree_built 1
 set top_layer [expr {$design eq "pae_part" ? "Metal5" : "TopMetal1"}]
-
-# Route
-# The router stops by itself once no violation is left. A run that has not
-# converged after 30 passes is stopped, and its violations are left in the
-# report for the ECO stage to judge.
-step "detailed routing"
-set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
-detailed_route -output_drc $build/reports/8_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
-
-# Keep the first pass
-# The top's antenna rounds below take the database from here.
-if {$design eq "pae_top"} {
-  write_stage 8_route_first
-}
 
 # Repair antennas left after routing, on the partition
 # The fill makes way for the diodes, and each round reroutes the nets with
@@ -77,83 +62,122 @@ proc antenna_gates {report} {
   return $gates
 }
 
-# Repair antennas left after routing, on the top
+# Repair antennas left after routing, on the top, one round
 # repair_antennas rerouted the whole top: after 192 diodes on 130 nets the
 # reroute began at 18,918 markers, stopped at 18 after 20 passes, and a
 # second round stood at about 95 (record r23). Here each gate pin over the
 # rule gets a diode at the nearest free site, with every other cell locked,
 # and only the nets with new diodes lose their wires and are routed again,
-# as in the ECO.
-proc repair_antennas_by_nets {} {
+# as in the ECO. The router's second run in a session still began from
+# 16,813 markers after these 133 diodes, where a session that read the
+# first pass's database began from 4,499, so each round runs in a session
+# of its own (record r24).
+proc repair_antenna_nets {round report} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_antennanp]
+  set gates [antenna_gates $report]
+  if {![llength $gates]} {
+    error "droute: the antenna report names no gate pin"
+  }
+
+  set_global_routing_layer_adjustment Metal2 0.3
+  set_global_routing_layer_adjustment Metal3 0.25
+  set_global_routing_layer_adjustment Metal4-$::top_layer 0.1
+  global_route -start_incremental
+  remove_fillers
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set nets {}
   set count 0
-  for {set round 1} {$round <= 4} {incr round} {
-    step "checking antennas, round $round"
-    set report $::build/reports/8_route_antennas.txt
-    if {![check_antennas -report_file $report]} {
-      break
-    }
-    set gates [antenna_gates $report]
-    if {![llength $gates]} {
-      error "droute: the antenna report names no gate pin"
-    }
+  foreach gate $gates {
+    lassign $gate net inst pin_name
+    set diode [odb::dbInst_create $block $master routed_antenna_diode_${round}_[incr count]]
+    [$diode findITerm A] connect $net
+    $diode setLocation {*}[$inst getLocation]
+    $diode setPlacementStatus PLACED
+    lappend nets $net
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
 
-    set_global_routing_layer_adjustment Metal2 0.3
-    set_global_routing_layer_adjustment Metal3 0.25
-    set_global_routing_layer_adjustment Metal4-$::top_layer 0.1
-    global_route -start_incremental
-    remove_fillers
-    set locked {}
-    foreach inst [$block getInsts] {
-      if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-      }
+  set nets [lsort -unique $nets]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
     }
-    set nets {}
-    foreach gate $gates {
-      lassign $gate net inst pin_name
-      set diode [odb::dbInst_create $block $master routed_antenna_diode_[incr count]]
-      [$diode findITerm A] connect $net
-      $diode setLocation {*}[$inst getLocation]
-      $diode setPlacementStatus PLACED
-      lappend nets $net
-    }
-    detailed_placement
-    foreach inst $locked {
-      $inst setPlacementStatus PLACED
-    }
-    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-    global_connect
+  }
+  puts "round $round: [llength $gates] diodes on [llength $nets] nets"
+  global_route -end_incremental -allow_congestion -verbose
+  detailed_route -output_drc $::build/reports/8_route_drc.rpt -droute_end_iter 20 -verbose 1
+}
 
-    set nets [lsort -unique $nets]
-    foreach net $nets {
-      set wire [$net getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
+# Write the routed database and time it
+# extract_parasitics drops the router's min-area patches from the database,
+# so the database is written before extracting.
+proc finish_route {} {
+  global_connect
+  check_cells
+  write_stage 8_route
+  save_layout_image 8_route
+  read_constraints func
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  report_timing 8_route
+}
+
+# A round of the top's antenna repair
+# Rounds 1 to 4 repair what the checker finds, and the round that finds
+# nothing, or the fifth, writes the routed database.
+if {[info exists ::env(ANTENNA_ROUND)]} {
+  set round $::env(ANTENNA_ROUND)
+  read_stage [expr {$round == 1 ? "8_route_first" : "8_route_antennas"}]
+  set_kit_rules
+  set ::clock_tree_built 1
+  set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+  step "checking antennas, round $round"
+  set report $build/reports/8_route_antennas.txt
+  if {[check_antennas -report_file $report] && $round <= 4} {
+    repair_antenna_nets $round $report
+    write_stage 8_route_antennas
+  } else {
+    finish_route
+  }
+} else {
+  read_stage 7_groute
+  set_kit_rules
+  set ::clock_tree_built 1
+
+  # Route
+  # The router stops by itself once no violation is left. A run that has not
+  # converged after 30 passes is stopped, and its violations are left in the
+  # report for the ECO stage to judge.
+  step "detailed routing"
+  set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
+  detailed_route -output_drc $build/reports/8_route_drc.rpt -drc_report_iter_step 5 -droute_end_iter 30 -verbose 1
+
+  if {$design eq "pae_top"} {
+    # Keep the first pass, and repair the antennas in sessions of their own
+    write_stage 8_route_first
+    file delete $build/8_route.odb
+    for {set round 1} {$round <= 5 && ![file exists $build/8_route.odb]} {incr round} {
+      exec env ANTENNA_ROUND=$round openroad -no_init -threads [ord::thread_count] -exit \
+        flow/scripts/droute.tcl >@ stdout 2>@ stderr
     }
-    puts "round $round: [llength $gates] diodes on [llength $nets] nets"
-    global_route -end_incremental -allow_congestion -verbose
-    detailed_route -output_drc $::build/reports/8_route_drc.rpt -droute_end_iter 20 -verbose 1
+    if {![file exists $build/8_route.odb]} {
+      error "droute: the antenna rounds wrote no 8_route.odb"
+    }
+  } else {
+    repair_antennas_in_rounds
+    finish_route
   }
 }
-
-if {$design eq "pae_top"} {
-  repair_antennas_by_nets
-} else {
-  repair_antennas_in_rounds
-}
-
-global_connect
-check_cells
-
-# Write the database before extracting
-# extract_parasitics drops the router's min-area patches from the database.
-write_stage 8_route
-save_layout_image 8_route
-read_constraints func
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-report_timing 8_route
