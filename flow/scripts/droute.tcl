@@ -110,13 +110,32 @@ proc repair_antenna_nets {round report} {
   global_connect
 
   set nets [lsort -unique $nets]
+  puts "round $round: [llength $gates] diodes on [llength $nets] nets"
+
+  # A net of the clock trunk is routed again with the whole trunk
+  # The trunk's nets carry a non-default rule. When round 2 rerouted
+  # clk_trunk alone, the router left four other trunk nets in pieces and
+  # stopped (DRT-0206, record r24).
+  set trunk {}
+  set touches_trunk 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend trunk $net
+      if {$net in $nets} {
+        set touches_trunk 1
+      }
+    }
+  }
+  if {$touches_trunk} {
+    puts "round $round: the clock trunk's [llength $trunk] nets are routed again"
+    set nets [lsort -unique [concat $nets $trunk]]
+  }
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  puts "round $round: [llength $gates] diodes on [llength $nets] nets"
   global_route -end_incremental -allow_congestion -verbose
   detailed_route -output_drc $::build/reports/8_route_drc.rpt -droute_end_iter 20 -verbose 1
 }
