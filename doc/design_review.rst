@@ -505,3 +505,16 @@ run.
        end of a run and the capture.
      - ``registers`` (24 resets stepped one cycle apart across the end of
        a run), ``make check-cdc``
+   * - IR-31
+     - The antenna repair after detailed routing did not converge on the
+       top of record r23: after 192 diodes on 130 nets the reroute began
+       at 18,918 markers and stopped at 18 after 20 passes, shorts to the
+       supply among the AHB-Lite registers, whose rows are 85% to 100%
+       full; a second round stood at about 95.
+     - serious
+     - The top's rounds put one diode at the nearest free site for each
+       gate pin over the rule, with every other cell locked, and reroute
+       only those nets, each round in a session of its own. A round that
+       touches the clock trunk routes all of the trunk's nets again.
+     - The top's detailed route of record r24 (first round 4,449
+       markers to none)

@@ -378,3 +378,21 @@ column.
      - 20 after the repair
      - 18 after the first antenna round, 95 when stopped
      - 
+   * - ``r24_top_antenna_rounds``
+     - ``pae_part``
+     - record r23's partition rebuilt with the current scripts (same routing course, same views), sign-off ``--release`` at commit 6734f9e, SIGNOFF PASS
+     - +0.014 (sign-off)
+     - 0.0
+     - +0.021
+     - 0
+     - 0 router markers, 0 DRC
+     - 537,570
+   * - ``r24_top_antenna_rounds``
+     - ``pae_top``
+     - record r23's placement and global route; detailed route's first pass clean, first antenna round in a session of its own (133 diodes) to 0 markers; second round (20 diodes) running at this record's commit
+     - -1.127 (global routes)
+     - -2.5
+     - -0.039
+     - 20 after the repair
+     - 0 after the first antenna round
+     - 

@@ -21,18 +21,19 @@ unwrapping, the result stream and the memory BIST controller.
 Record r23 mends two RTL defects: the four streams could start a ping
 apart after a disable or a core reset during the sync, and a core reset
 as an MBIST run ended could report a pass on a faulty macro (Design
-review, IR-29 and IR-30). Its partition, laid out again from a clean
-clone at 12 threads, gives SIGNOFF PASS with `--release` at commit
-3065498 (setup +0.014 ns, hold +0.021 ns, 82.00 mW), and its supply EM
-passes (0.815 of the allowance). Its top did not finish: detailed
-routing stopped converging in the second antenna round, with about 95
-router markers left in the strip, and the run was stopped. Its global
-route after the timing repair had kept an overflow of 20. A longer
-negotiation routed the same database with none, but its detailed
-routing converged more slowly (83 markers after 15 passes), so it was
-not kept. The top is not yet laid out or signed off with the mended
-RTL, and its figures below are those of record r22, whose RTL is that
-before the mends.
+review, IR-29 and IR-30). Its partition gives SIGNOFF PASS with
+`--release` (setup +0.014 ns, hold +0.021 ns, 82.00 mW), and its supply
+EM passes (0.815 of the allowance). Record r24 rebuilt the partition
+with the current scripts and signed it off again with the same figures.
+
+The top's first detailed pass routes clean, but the antenna repair after
+it rerouted most of the top and did not converge (record r23). Record r24
+repairs the top's antennas net by net, each round in a session of its own
+(Design review, IR-31): the first round took 133 diodes on 130 nets from
+4,449 markers to none. At this commit its second round is running, so
+the top is not yet laid out or signed off with the mended RTL, and its
+figures below are those of record r22, whose RTL is that before the
+mends.
 
 Before record r23, `signoff run signoff/pae_part.toml --release` gave
 SIGNOFF PASS on the partition that `make signoff` built from a clean
@@ -236,7 +237,7 @@ rule on the cases in `tests/cases/pending`.
 
 The flow repeats a database exactly only at a fixed thread count, and the
 global router's repair rounds come out differently at another one. The
-default is `THREADS=7`. Records r22 and r23 ran at 12 threads, r21 at 3,
+default is `THREADS=7`. Records r22 to r24 ran at 12 threads, r21 at 3,
 4 and 6 threads for parts of `top_h2`, r14 at 4 threads up to global
 route and 6 after it, and r10 at 4 threads to global route and 8 for the
 routed variant. The other records ran at 7. Use a record's own thread
