@@ -102,22 +102,36 @@ commits leave as it was: 0 markers after 17 passes, with the same counts
 as record r23, written as ``8_route_first.odb``. The rounds then ran by
 hand at commit 6734f9e as its loop runs them (``env ANTENNA_ROUND=N
 openroad -no_init -threads 12 -exit flow/scripts/droute.tcl``, output
-appended to the stage's log). Once they end, the stage's stamp is to be
-written for commit 6734f9e's inputs without running the stage again
-(``flow/scripts/stage.sh`` with the command left out), so that ``make``
-goes on from the ECO.
+appended to the stage's log). The stage's stamp was then written for
+commit 6734f9e's inputs without running the stage again
+(``flow/scripts/stage.sh`` with the command left out).
 
 .. code-block:: text
 
    round 1: 130 nets, 133 gate pins over the rule; 133 diodes, trunk's 34 nets
             rerouted with them; 4,449, 411, 269, 51, 27, 21, 10, 10, 1, 1,
             1, 0 markers
-   round 2: 19 nets, 20 gate pins; 20 diodes, trunk rerouted; 1,239, 277,
-            287, 153, 99, 25, 25 markers after seven passes
+   round 2: 19 nets, 20 pins; 20 diodes, trunk rerouted; 1,239, 277, 287,
+            153, 99, 25, 25, 4, 3, 3, 3, 2, 2, 1, 1, 1, 0 markers
+   round 3: 3 nets (scan_in[17], ahb_hwdata[28], clk_trunk_west); trunk
+            rerouted; 529, 42, 13, 5, 5, 0 markers
+   round 4: 2 nets (scan_in[17], ahb_hwdata[28]); 197, 119, 116, 11, 10,
+            10, 0 markers
+   round 5: 2 nets over the rule; writes 8_route.odb
+   8_route: setup WNS 1.201 ns, TNS 0.0 ns (slow); hold WNS -0.260 ns (fast)
 
-At this record's commit the second round is still running, about five
-minutes a pass, so the top has no routed database yet, and its ECO,
-views and sign-off are still to run.
+The rounds took 100 minutes beside other runs. Two nets stay over the
+rule, each on its third diode: ``scan_in[17]`` at the scan data pin of
+``u_result_tx/g_entry[5].beat_q[68]`` (Metal3 cumulative ratio 936.67,
+Metal4 985.29, against 200) and ``ahb_hwdata[28]`` at its port buffer
+``input751`` (Metal3 714.97). Both are input ports whose gates lie far
+from the pin. Why their diodes did not bring them under the rule was not
+examined; a diode that the router joins to the net above the long wire
+would not count, which is one possible reason. They are left to the
+ECO's antenna rounds.
+
+.. image:: img/r24_pae_top_route.png
+   :width: 100%
 
 Partition
 ---------

@@ -389,10 +389,10 @@ column.
      - 537,570
    * - ``r24_top_antenna_rounds``
      - ``pae_top``
-     - record r23's placement and global route; detailed route's first pass clean, first antenna round in a session of its own (133 diodes) to 0 markers; second round (20 diodes) running at this record's commit
-     - -1.127 (global routes)
-     - -2.5
-     - -0.039
+     - record r23's placement and global route; detailed route with four antenna rounds, each in a session of its own, to 0 markers, 2 nets still over the antenna rule; ECO running at this record's commit
+     - +1.201 (detailed route's extraction)
+     - 0.0
+     - -0.260
      - 20 after the repair
-     - 0 after the first antenna round
+     - 0 router markers
      - 

@@ -29,11 +29,13 @@ with the current scripts and signed it off again with the same figures.
 The top's first detailed pass routes clean, but the antenna repair after
 it rerouted most of the top and did not converge (record r23). Record r24
 repairs the top's antennas net by net, each round in a session of its own
-(Design review, IR-31): the first round took 133 diodes on 130 nets from
-4,449 markers to none. At this commit its second round is running, so
-the top is not yet laid out or signed off with the mended RTL, and its
-figures below are those of record r22, whose RTL is that before the
-mends.
+(Design review, IR-31). Four rounds (133, 20, 3 and 2 diodes) each
+ended at 0 router markers, and two input port nets stay over the rule
+for the ECO's rounds; the detailed route's own extraction gives setup
++1.201 ns and hold -0.260 ns before the ECO. At this commit the top's
+ECO is running, so the top is not yet laid out or signed off with the
+mended RTL, and its figures below are those of record r22, whose RTL is
+that before the mends.
 
 Before record r23, `signoff run signoff/pae_part.toml --release` gave
 SIGNOFF PASS on the partition that `make signoff` built from a clean
