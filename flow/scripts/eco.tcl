@@ -660,7 +660,50 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-detailed_placement
+
+# Free the locked cells near the new ones where the rows are full
+# On the top of record r24 the placer found no site for 21 of 487 new and
+# resized cells in the strip's west end, whose rows are 85% to 100% full
+# (DPL-0036). The locked cells in the same or a neighboring 20 um square
+# as a new or resized cell are then freed for a second legalization. The
+# cells that it moves count as touched below, and their nets are routed
+# again.
+if {[catch {detailed_placement} message]} {
+  puts "eco: $message"
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set reach [expr {20 * $dbu}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      lassign [$inst getLocation] x y
+      dict set bins "[expr {$x / $reach}],[expr {$y / $reach}]" 1
+    }
+  }
+  set still_locked {}
+  set freed 0
+  foreach inst $locked {
+    lassign [$inst getLocation] x y
+    set bin_x [expr {$x / $reach}]
+    set bin_y [expr {$y / $reach}]
+    set near 0
+    foreach dx {-1 0 1} {
+      foreach dy {-1 0 1} {
+        if {[dict exists $bins "[expr {$bin_x + $dx}],[expr {$bin_y + $dy}]"]} {
+          set near 1
+        }
+      }
+    }
+    if {$near} {
+      $inst setPlacementStatus PLACED
+      incr freed
+    } else {
+      lappend still_locked $inst
+    }
+  }
+  set locked $still_locked
+  puts "eco: $freed locked cells near the new and resized cells freed"
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
