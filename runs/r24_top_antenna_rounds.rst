@@ -133,6 +133,20 @@ ECO's antenna rounds.
 .. image:: img/r24_pae_top_route.png
    :width: 100%
 
+ECO
+---
+
+The ECO's first attempt, by hand at commit 6734f9e on the stage's
+inputs, found setup -2.220 ns and hold -0.090 ns after its clock balance,
+with 1,035 slew, capacitance or fanout violators. It repaired them (172
+cells resized, 126 buffers), setup to +0.080 ns and hold with 178
+buffers, and then stopped with DPL-0036: with every unchanged cell
+locked, 21 of its 487 new and resized cells, most of them buffers of
+``u_cfg_cdc``, found no site in the strip's west end. Commit 88299db
+frees the locked cells near the new ones when that legalization fails,
+and legalizes again; the cells that move count as touched and their
+nets are rerouted. The ECO runs again by hand at that commit.
+
 Partition
 ---------
 
