@@ -145,7 +145,26 @@ locked, 21 of its 487 new and resized cells, most of them buffers of
 ``u_cfg_cdc``, found no site in the strip's west end. Commit 88299db
 frees the locked cells near the new ones when that legalization fails,
 and legalizes again; the cells that move count as touched and their
-nets are rerouted. The ECO runs again by hand at that commit.
+nets are rerouted.
+
+The second attempt, by hand at commit 88299db, made the same repairs.
+Its second legalization, with 13,116 locked cells freed, placed every
+cell, but the reroute that followed did not start:
+
+.. code-block:: text
+
+   789 cells added, resized or moved, 0 removed, 1536 nets touched
+   1221 wires removed
+   [INFO GRT-0009] rerouting 1351 nets.
+   Total          1531306        160626           10.49%            20 / 18 / 17613
+   [ERROR DRT-0222] Pin clk_leaf_split_32/X is not visited by any guide
+
+The incremental global route of the 1,351 touched nets overflowed by
+17,613, and the detailed router stopped on a pin of the top's clock
+leaf feeds that no guide reaches. The ECO of record r22 touched 137
+nets. Why this build starts its ECO with 1,035 slew, capacitance or
+fanout violators (record r22: 142) was not examined. The top of this
+record therefore has no ECO'd database, and was not signed off.
 
 Partition
 ---------
@@ -168,3 +187,17 @@ partition, at commit 6734f9e:
 
 Setup +0.014 ns, hold +0.021 ns, 82.003 mW, cell area 537,570 um2,
 wire 1,729,600 um, the figures of record r23.
+
+What remains
+------------
+
+- The top's ECO: find why it starts with 1,035 electrical violators and
+  touches 1,536 nets, and keep its reroute to what the incremental
+  global route can carry, then views, ``signoff run --record`` and
+  ``--release`` on the top, the project's own checks, and the pending
+  rows with the new figures.
+- The strip's west end stays full: the register file, the configuration
+  crossing, their hold buffers and the gated word clocks' trees fill its
+  rows, so every edit there displaces cells.
+- The two input port nets that four antenna rounds left over the rule
+  (``scan_in[17]``, ``ahb_hwdata[28]``).

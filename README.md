@@ -32,8 +32,11 @@ repairs the top's antennas net by net, each round in a session of its own
 (Design review, IR-31). Four rounds (133, 20, 3 and 2 diodes) each
 ended at 0 router markers, and two input port nets stay over the rule
 for the ECO's rounds; the detailed route's own extraction gives setup
-+1.201 ns and hold -0.260 ns before the ECO. At this commit the top's
-ECO is running, so the top is not yet laid out or signed off with the
++1.201 ns and hold -0.260 ns before the ECO. The top's ECO did not
+finish: its legalization found no room in the strip's west end
+(DPL-0036), and with the nearby cells freed, its incremental route of
+1,351 touched nets overflowed and the detailed router stopped
+(DRT-0222). The top is therefore not yet laid out or signed off with the
 mended RTL, and its figures below are those of record r22, whose RTL is
 that before the mends.
 
