@@ -186,7 +186,12 @@ partition, at commit 6734f9e:
    SIGNOFF PASS pae_part: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
 
 Setup +0.014 ns, hold +0.021 ns, 82.003 mW, cell area 537,570 um2,
-wire 1,729,600 um, the figures of record r23.
+wire 1,729,600 um, the figures of record r23. The partition's ECO, redone
+at commit 88299db, wrote the same database, so its final database and
+views are those signed off.
+
+``.ci/run`` with an empty ``HOME`` in a clean clone of commit d6f557b:
+11 passed, 0 failed, in 12 minutes on an otherwise idle machine.
 
 What remains
 ------------

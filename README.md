@@ -200,8 +200,8 @@ partition, the four-state reset check and the crossing proofs; and the
 partition through placement, with its floorplan and scan chains held to
 their targets, the top synthesized against the placed partition's LEF,
 and `signoff run --early` on both levels. It prints `N passed, N failed`
-last, and took 9 minutes on this machine at commit 1c28330, beside a flow
-run.
+last, and took 12 minutes on this machine at commit d6f557b (record
+r24).
 `.ci/run` installs what it needs and calls it.
 
 ## Make targets
