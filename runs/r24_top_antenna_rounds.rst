@@ -196,11 +196,18 @@ views are those signed off.
 What remains
 ------------
 
-- The top's ECO: find why it starts with 1,035 electrical violators and
-  touches 1,536 nets, and keep its reroute to what the incremental
-  global route can carry, then views, ``signoff run --record`` and
-  ``--release`` on the top, the project's own checks, and the pending
-  rows with the new figures.
+- The top's ECO: keep its reroute to what the incremental global route
+  can carry, then views, ``signoff run --record`` and ``--release`` on
+  the top, the project's own checks, and the pending rows with the new
+  figures. A look at the routed database after this record's ECO
+  attempts points at the antenna rounds themselves: of their 158
+  diodes, 36 lie more than 50 um from the nearest other cell on their
+  net (median 11 um, the farthest 245 um), since the nearest free site
+  in a full row can be far away, and the worst slews of the extracted
+  database, up to 4.56 ns against 0.75 ns, are on ``u_ahb_regs`` and
+  ``u_cfg_cdc`` nets with such diodes (``report_check_types``: 1,054
+  lines of slew, capacitance and fanout misses). A round should place a
+  diode only within reach of its gate.
 - The strip's west end stays full: the register file, the configuration
   crossing, their hold buffers and the gated word clocks' trees fill its
   rows, so every edit there displaces cells.
