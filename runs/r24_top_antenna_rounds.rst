@@ -203,11 +203,12 @@ What remains
   attempts points at the antenna rounds themselves: of their 158
   diodes, 36 lie more than 50 um from the nearest other cell on their
   net (median 11 um, the farthest 245 um), since the nearest free site
-  in a full row can be far away, and the worst slews of the extracted
-  database, up to 4.56 ns against 0.75 ns, are on ``u_ahb_regs`` and
-  ``u_cfg_cdc`` nets with such diodes (``report_check_types``: 1,054
-  lines of slew, capacitance and fanout misses). A round should place a
-  diode only within reach of its gate.
+  in a full row can be far away. The worst slews of the extracted
+  database, up to 4.56 ns against 0.75 ns on ``u_ahb_regs`` pins,
+  include the pins of three first-round diodes at 4.40 to 4.51 ns
+  (``report_check_types``: 1,054 lines of slew, capacitance and fanout
+  misses); whether those three are among the far ones was not checked.
+  A round should place a diode only within reach of its gate.
 - The strip's west end stays full: the register file, the configuration
   crossing, their hold buffers and the gated word clocks' trees fill its
   rows, so every edit there displaces cells.
