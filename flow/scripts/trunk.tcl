@@ -437,11 +437,11 @@ if {![regexp {timing_type : min_clock_tree_path;\s*cell_rise\(scalar\) \{\s*valu
 set inner [expr {($inner_min + $inner_max) / 2}]
 
 # Group the top's registers by their clock gate
-# A register is traced up its clock tree to the first clock gate, or to
-# clk_top for the ungated ones.
-proc clock_group {iterm} {
+# A register is traced up its clock tree to the first clock gate, or to the
+# root net (clk_top, or the port's net) for the ungated ones.
+proc clock_group {iterm {root clk_top}} {
   set net [$iterm getNet]
-  while {[$net getName] ne "clk_top"} {
+  while {[$net getName] ne $root} {
     set driver NULL
     foreach candidate [$net getITerms] {
       if {[$candidate isOutputSignal]} {
@@ -472,14 +472,14 @@ foreach pin [all_registers -edge_triggered -clock_pins] {
 
 # Measure the mean clock arrival of a set of pins
 # Arrivals are read from the timing graph, which netlist edits leave stale.
-proc mean_arrival {pins} {
+proc mean_arrival {pins {clock clk}} {
   sta::find_timing_cmd 1
   set times {}
   foreach pin $pins {
     set paths [[lindex [$pin vertices] 0] path_iterator rise max]
     while {[$paths has_next]} {
       set path [$paths next]
-      if {[regexp {^\S+ slow \S+ clk \^ \(clock prop\)} [$path tag]]} {
+      if {[regexp "^\\S+ slow \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
         lappend times [sta::time_sta_ui [$path arrival]]
       }
     }
@@ -562,11 +562,53 @@ for {set pass 1} {$pass <= 2} {incr pass} {
   read_constraints func
   estimate_parasitics -placement
 }
+
+# Match the fabric clock's gated groups to the latest one
+# The builder balances gated against free branches coarsely. The crossing's
+# hold registers, four gates of 160 registers each, came about 0.17 ns (fast)
+# after the shadow words that feed them, and hold repair then put a buffer
+# on nearly every one of their 640 inputs, in the strip's densest part.
+# Each gated group is delayed at its gate to the latest group's first
+# measure, since a second target chases the first pass's overshoot. The
+# ungated registers stay on the port's tree, which also feeds the gates.
+set hclk_net [[[$block findBTerm hclk] getNet] getName]
+set hclk_groups [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  if {"hclk" ni [get_property [get_property $pin clocks] full_name]} continue
+  dict lappend hclk_groups [clock_group [sta::sta_to_db_pin $pin] $hclk_net] $pin
+}
+for {set pass 1} {$pass <= 2} {incr pass} {
+  set means [dict create]
+  set ungated {}
+  dict for {group pins} $hclk_groups {
+    if {[dict exists $gate_cells $group]} {
+      dict set means $group [mean_arrival $pins hclk]
+    } else {
+      lappend ungated {*}$pins
+    }
+  }
+  if {$pass == 1} {
+    set target [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  puts [format "hclk pass %d: target %.3f ns, %d ungated registers at %.3f ns" $pass $target \
+    [llength $ungated] [mean_arrival $ungated hclk]]
+  dict for {group mean} $means {
+    set gate [$block findInst $group]
+    lassign [$gate getLocation] x y
+    set added [grow_chain [cell_pin [dict get $gate_cells $group] CLK] [expr {$target - $mean}] $x $y 0]
+    puts [format "  %-40s %.3f ns, %d buffers added" $group $mean $added]
+  }
+  read_constraints func
+  estimate_parasitics -placement
+}
 detailed_placement
 global_connect
 estimate_parasitics -placement
 dict for {group pins} $groups {
   puts [format "  %-40s %.3f ns" $group [mean_arrival $pins]]
+}
+dict for {group pins} $hclk_groups {
+  puts [format "  %-40s %.3f ns" $group [mean_arrival $pins hclk]]
 }
 puts [format "  %-40s %.3f ns" partitions [expr {[mean_arrival $part_pins] + $inner}]]
 report_clock_skew -setup -scenes slow -digits 3
