@@ -142,7 +142,10 @@ proc repair_antenna_nets {round report} {
 
 # Write the routed database and time it
 # extract_parasitics drops the router's min-area patches from the database,
-# so the database is written before extracting.
+# so the database is written before extracting. The timer does not see
+# OpenRCX's parasitics in the session that extracts them, so the SPEF is
+# read back: the top of record r24 read setup +1.201 ns here without it,
+# and -1.296 ns with it, at the nominal extraction.
 proc finish_route {} {
   global_connect
   check_cells
@@ -151,6 +154,11 @@ proc finish_route {} {
   read_constraints func
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  set spef $::build/8_route.spef
+  write_spef $spef
+  foreach corner $::corners {
+    read_spef -corner $corner $spef
+  }
   report_timing 8_route
 }
 
