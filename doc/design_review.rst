@@ -518,3 +518,25 @@ run.
        touches the clock trunk routes all of the trunk's nets again.
      - The top's detailed route of record r24 (first round 4,449
        markers to none)
+   * - IR-32
+     - The top's tree stage inserted 1,380 hold buffers into the strip's
+       densest rows: 634 on the inputs of the crossing's hold registers,
+       whose four gated fabric clocks came about 0.17 ns (fast) after the
+       shadow words' twenty, and 624 on scan chain steps between gated
+       groups, since each chain snaked across them by location. Its
+       legalization moved a cell 1,177 um and left 316 slew violators.
+     - serious
+     - The tree stage delays each gated fabric clock group at its gate to
+       the latest group, as it does for the core clock, and each top
+       chain visits its flops gate by gate.
+     - The top's tree stage of record r25 (654 hold endpoints, 247
+       buffers, no cell moved more than 186 um)
+   * - IR-33
+     - The detailed route stage timed the routed database in the session
+       that extracted it, whose timer does not see the extraction, so its
+       report had no wires: setup +1.201 ns on the top of record r24,
+       against -1.296 ns from the same extraction read back.
+     - moderate
+     - The stage writes the extraction as SPEF and reads it back for
+       each corner before it reports.
+     - The top's detailed route of record r25

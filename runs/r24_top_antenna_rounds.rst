@@ -120,6 +120,11 @@ commit 6734f9e's inputs without running the stage again
    round 5: 2 nets over the rule; writes 8_route.odb
    8_route: setup WNS 1.201 ns, TNS 0.0 ns (slow); hold WNS -0.260 ns (fast)
 
+The stage's timing line above has no wires: the timer does not see
+OpenRCX's parasitics in the session that extracts them. The same
+extraction written as SPEF and read back for both corners gives setup
+-1.296 ns and hold -0.094 ns (a probe on this database, record r25).
+
 The rounds took 100 minutes beside other runs. Two nets stay over the
 rule, each on its third diode: ``scan_in[17]`` at the scan data pin of
 ``u_result_tx/g_entry[5].beat_q[68]`` (Metal3 cumulative ratio 936.67,

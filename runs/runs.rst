@@ -390,9 +390,9 @@ column.
    * - ``r24_top_antenna_rounds``
      - ``pae_top``
      - record r23's placement and global route; detailed route with four antenna rounds, each in a session of its own, to 0 markers, 2 nets still over the antenna rule; ECO's first attempt stopped with DPL-0036 in the strip's west end, the second (commit 88299db) with DRT-0222 after its incremental global route of 1,351 nets overflowed by 17,613; not signed off
-     - +1.201 (detailed route's extraction)
-     - 0.0
-     - -0.260
+     - -1.296 (detailed route's nominal extraction, read back in a probe)
+     - 
+     - -0.094
      - 20 after the repair
      - 0 router markers
      - 
