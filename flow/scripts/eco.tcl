@@ -332,7 +332,7 @@ puts [format "before repair: setup %.3f ns, hold %.3f ns, %d slew, capacitance o
   $setup_slack $hold_slack $violators]
 
 if {$design eq "pae_top" && $setup_slack >= 0.0 && $hold_slack >= 0.0 && $violators == 0 &&
-    ![dict size $split_moves] && !$early_sinks} {
+    ![dict size $split_moves] && !$early_sinks && !$start_markers} {
   file copy -force $build/${from}.odb $build/$to.odb
   puts "eco: nothing to repair, $to is $from"
   exit
@@ -646,6 +646,50 @@ step "repairing hold"
 read_constraints
 repair_timing -hold -hold_margin 0.03 -repair_tns 100
 
+# Find the cells under the router's markers
+# Five markers on the top of record r25 outlasted two antenna rounds of 20
+# passes each, shorts to VSS on Metal2 and Metal4 in a corner whose rows
+# are 97% full. The cells under a marker get a site of padding on each
+# side for the legalization below, and the cells within 12 um of it along
+# the rows stay free to make room. The nets of the cells that move are
+# routed again. On a copy of the first round's database this moved 18
+# cells, and the reroute of their 37 nets ended at no marker.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set marker_boxes {}
+foreach kind [$category getMarkerCategories] {
+  foreach marker [$kind getMarkers] {
+    set box [$marker getBBox]
+    lappend marker_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+proc near_box {inst boxes reach_x reach_y} {
+  set box [$inst getBBox]
+  foreach marker $boxes {
+    lassign $marker x1 y1 x2 y2
+    if {[$box xMax] >= $x1 - $reach_x && [$box xMin] <= $x2 + $reach_x &&
+        [$box yMax] >= $y1 - $reach_y && [$box yMin] <= $y2 + $reach_y} {
+      return 1
+    }
+  }
+  return 0
+}
+set marker_cells {}
+set marker_free {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  if {[near_box $inst $marker_boxes $dbu 0]} {
+    lappend marker_cells [get_cells [$inst getName]]
+  }
+  if {[near_box $inst $marker_boxes [expr {12 * $dbu}] [expr {4 * $dbu}]]} {
+    dict set marker_free [$inst getName] 1
+  }
+}
+puts "[llength $marker_cells] cells under [llength $marker_boxes] router markers,\
+  [dict size $marker_free] cells beside them left free"
+if {[llength $marker_cells]} {
+  set_placement_padding -instances $marker_cells -left 1 -right 1
+}
+
 # Legalize only the new and resized cells
 # Every other placed cell is locked while the placer runs, so that its
 # routing stays valid.
@@ -654,6 +698,7 @@ set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   set name [$inst getName]
+  if {[dict exists $marker_free $name]} continue
   if {[dict exists $places_before $name] &&
       [lindex [dict get $places_before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
@@ -706,6 +751,9 @@ if {[catch {detailed_placement} message]} {
 }
 foreach inst $locked {
   $inst setPlacementStatus PLACED
+}
+if {[llength $marker_cells]} {
+  set_placement_padding -instances $marker_cells -left 0 -right 0
 }
 
 step "placing fill"
