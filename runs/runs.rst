@@ -396,3 +396,12 @@ column.
      - 20 after the repair
      - 0 router markers
      - 
+   * - ``r25_tree_hold_and_scan_groups``
+     - ``pae_top``
+     - fabric clock groups balanced and chains grouped by clock gate (commit c954403), from the floorplan at 12 threads: tree stage with 247 hold buffers (1,380 before); global route; detailed route's first pass stopped at 30 passes with 5 markers; two antenna rounds each ended with the same 5 markers; not signed off
+     - -0.843 (global routes)
+     - -2.0
+     - -0.056
+     - 68 after the repair
+     - 5 router markers
+     - 

@@ -26,19 +26,29 @@ review, IR-29 and IR-30). Its partition gives SIGNOFF PASS with
 EM passes (0.815 of the allowance). Record r24 rebuilt the partition
 with the current scripts and signed it off again with the same figures.
 
-The top's first detailed pass routes clean, but the antenna repair after
-it rerouted most of the top and did not converge (record r23). Record r24
-repairs the top's antennas net by net, each round in a session of its own
-(Design review, IR-31). Four rounds (133, 20, 3 and 2 diodes) each
-ended at 0 router markers, and two input port nets stay over the rule
-for the ECO's rounds; the detailed route's own extraction gives setup
-+1.201 ns and hold -0.260 ns before the ECO. The top's ECO did not
-finish: its legalization found no room in the strip's west end
-(DPL-0036), and with the nearby cells freed, its incremental route of
-1,351 touched nets overflowed and the detailed router stopped
-(DRT-0222). The top is therefore not yet laid out or signed off with the
-mended RTL, and its figures below are those of record r22, whose RTL is
-that before the mends.
+The top is not yet laid out with the mended RTL. On record r24's top the
+antenna rounds after detailed routing reached 0 router markers, but its
+ECO began with 1,035 slew, capacitance or fanout violators and could not
+place or route its repairs in the strip's west end. Record r25 traced
+them to the tree stage, which had inserted 1,380 hold buffers into the
+west end's full rows (634 on the crossing's hold registers, 624 on scan
+steps between gated clock groups) and whose legalization moved a cell
+1,177 um (Design review, IR-32). The tree stage now balances the fabric
+clock's gated groups at their gates, and each top chain visits its flops
+gate by gate: the stage inserts 247 hold buffers and moves no cell more
+than 186 um. The detailed route stage also reads its extraction back
+before it reports timing (IR-33); record r24's +1.201 ns had no wires.
+
+With these scripts the top's first detailed pass stopped at its limit
+of 30 passes with 5 router markers, after 2 h 12 min, most of it spent
+on one corner of the register file whose rows are 97% full. Its first
+two antenna rounds (146 and 20 diodes) each ended with the same five
+markers. The ECO now frees and pads the cells under the router's
+markers; on a copy of the first round's database that moved 18 cells
+and the reroute ended at no marker. The top's remaining antenna rounds,
+its ECO and its sign-off with the mended RTL have not been run to the
+end, so its figures below are those of record r22, whose RTL is that
+before the mends.
 
 Before record r23, `signoff run signoff/pae_part.toml --release` gave
 SIGNOFF PASS on the partition that `make signoff` built from a clean
@@ -200,8 +210,8 @@ partition, the four-state reset check and the crossing proofs; and the
 partition through placement, with its floorplan and scan chains held to
 their targets, the top synthesized against the placed partition's LEF,
 and `signoff run --early` on both levels. It prints `N passed, N failed`
-last, and took 12 minutes on this machine at commit d6f557b (record
-r24).
+last, and took 13 minutes on this machine at commit cec0930, beside
+the top's routing (record r25).
 `.ci/run` installs what it needs and calls it.
 
 ## Make targets
@@ -317,6 +327,18 @@ count when you rebuild it to compare.
   `top_h2` a balanced rail chain carries more than any span's cells
   draw, so the bound does not settle the unbalanced chains there
   (Design review, IR-27).
+- The top's antenna rounds put each diode at the nearest free site. In
+  full rows that can be far from the gate: of record r24's 158 diodes, 36
+  lie more than 50 um from the nearest other cell on their net, the
+  farthest 245 um.
+- The repair stage clones a clock gate of the dump gather
+  (`clone_1_u_dump_gather/u_feed_gate/u_cell`). The timer reads the `/`
+  in its name as a hierarchy, so its nets find no match in a SPEF
+  (STA-1650), and the flow's timing after extraction leaves them without
+  parasitics.
+- The register file's corner at x 710 to 745 um, y 120 to 150 um fills
+  97% of its rows with 0.33 signal pins per um2. The top's detailed
+  route spends most of its time there (record r25).
 - `write_sdc` drops the comments that give each exception's reason, so
   the hand-off SDCs in `build/views` carry none; the reasons stay in
   `constraints/`.
