@@ -189,12 +189,23 @@ Each round ran in a session of its own, as the stage runs them:
    round 2: 20 diodes on 19 nets, trunk rerouted; 903, 189, 164, 8, 7,
             7, 6, 6, 5, 5, 5, 5, 5, 5, 5, 5, 5, 5 markers
    round 3: 10 diodes on 10 nets, trunk rerouted; 667, 58, 60, 20, 20,
-            9, 8, 8, 6, 6, 6, 6, 6, 6 markers after 14 passes
+            9, 8, 8, 6, 6, 6, 6, 6, 6, 6, 6, 6, 6 markers
+   round 4: 7 diodes on 6 nets, trunk rerouted; 357, 115, 103, 14, 12,
+            12, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4, 4 markers
+   round 5: 3 nets (4 gate pins) over the rule; writes 8_route.odb
+   8_route: setup WNS -1.017 ns, TNS -1.8 ns (slow); hold WNS -0.108 ns (fast)
 
 Round 1's five markers lie within x 715 to 722 um and y 126 to 140 um:
 four shorts of signal wires to VSS on Metal2 and Metal4, and one between
-two signal nets. Round 2 ended with the same five. The third round was
-still running when this record was written.
+two signal nets. Round 2 ended with the same five. The stage ended with
+4 markers and three nets over the antenna rule, at the scan data pin of
+``u_cfg_cdc/g_hold[2].words_q[15]``, the data pin of
+``u_result_tx/res_data[36]`` and a clock pin of a shadow word. Its timing
+line is now read on the extraction (nominal capacitance, both corners).
+The rounds took 2 h 31 min after the first pass.
+
+.. image:: img/r25_pae_top_route.png
+   :width: 100%
 
 Of round 1's 146 diodes, 34 lie more than 50 um from the nearest other
 cell on their net (median 13.4 um, farthest 129 um), about the share of
@@ -219,7 +230,23 @@ moved 18 of them, and the reroute of their 37 nets ended at no marker:
    moved 18 cells, rerouting 37 nets
    1059, 264, 242, 101, 55, 25, 25, 7, 5, 5, 5, 0 markers
 
-The stage itself has not yet run with this step.
+The ECO stage then ran on this build at commit 46a8358. On its own
+extraction (capacitance scaled to each corner) it began at setup
+-1.867 ns, hold -0.081 ns and 603 slew, capacitance or fanout violators
+(record r24: 1,035). It resized 124 cells, inserted 77 buffers and 142
+hold buffers, and its legalization placed every cell, with the 10 cells
+under the 4 markers padded and 67 beside them free. Its incremental
+global route of the 859 touched nets again overflowed:
+
+.. code-block:: text
+
+   413 cells added, resized or moved, 0 removed, 966 nets touched
+   [INFO GRT-0009] rerouting 859 nets.
+   Total          1527408        101010            6.61%            18 / 20 / 13201
+   [INFO DRT-0199]   Number of violations = 50708.
+
+Its detailed route began from 50,708 markers and was still running when
+this record was last written.
 
 Stamps
 ------
@@ -249,11 +276,14 @@ beside the top's runs: 11 passed, 0 failed, in 13 minutes.
 What remains
 ------------
 
-- The top's detailed route stage: its remaining antenna rounds and its
-  final step, then the ECO with the new marker step, the final database,
-  the views, ``signoff run --record`` and ``--release`` on the top, the
+- The top's ECO, whose detailed route was running, then the final
+  database, the views, ``signoff run --record`` and ``--release`` on the top, the
   project's own checks and the pending rows with new figures.
 - The strip's west end stays full (84% to 98% of its rows after the
   tree), and the register file's corner at x 710 to 745 um holds up the
   detailed router for most of its run.
-- The antenna rounds still put diodes far from their gates.
+- The antenna rounds still put diodes far from their gates, and three
+  nets stay over the antenna rule after them.
+- The ECO's incremental global route overflows by about 13,000 where it
+  reroutes several hundred nets (record r24: 17,613 for 1,351 nets), which
+  was not examined.

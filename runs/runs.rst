@@ -398,10 +398,10 @@ column.
      - 
    * - ``r25_tree_hold_and_scan_groups``
      - ``pae_top``
-     - fabric clock groups balanced and chains grouped by clock gate (commit c954403), from the floorplan at 12 threads: tree stage with 247 hold buffers (1,380 before); global route; detailed route's first pass stopped at 30 passes with 5 markers; two antenna rounds each ended with the same 5 markers; not signed off
-     - -0.843 (global routes)
-     - -2.0
-     - -0.056
+     - fabric clock groups balanced and chains grouped by clock gate (commit c954403), from the floorplan at 12 threads: tree stage with 247 hold buffers (1,380 before); global route; detailed route's first pass stopped at 30 passes with 5 markers; four antenna rounds, the last ending with 4 markers and 3 nets over the antenna rule; ECO started (603 violators); not signed off
+     - -1.017 (detailed route, nominal extraction)
+     - -1.8
+     - -0.108
      - 68 after the repair
-     - 5 router markers
+     - 4 router markers
      - 

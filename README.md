@@ -41,14 +41,15 @@ before it reports timing (IR-33); record r24's +1.201 ns had no wires.
 
 With these scripts the top's first detailed pass stopped at its limit
 of 30 passes with 5 router markers, after 2 h 12 min, most of it spent
-on one corner of the register file whose rows are 97% full. Its first
-two antenna rounds (146 and 20 diodes) each ended with the same five
-markers. The ECO now frees and pads the cells under the router's
-markers; on a copy of the first round's database that moved 18 cells
-and the reroute ended at no marker. The top's remaining antenna rounds,
-its ECO and its sign-off with the mended RTL have not been run to the
-end, so its figures below are those of record r22, whose RTL is that
-before the mends.
+on one corner of the register file whose rows are 97% full. After four
+antenna rounds the stage ended with 4 markers, three nets over the
+antenna rule, and setup -1.017 ns and hold -0.108 ns on its extraction.
+The ECO now frees and pads the cells under the router's markers; on a
+copy of the first round's database that moved 18 cells and the reroute
+ended at no marker. The top's ECO began from 603 slew, capacitance or
+fanout violators (record r24: 1,035), and it and the top's sign-off with
+the mended RTL have not been run to the end, so the top's figures below
+are those of record r22, whose RTL is that before the mends.
 
 Before record r23, `signoff run signoff/pae_part.toml --release` gave
 SIGNOFF PASS on the partition that `make signoff` built from a clean
