@@ -245,8 +245,23 @@ global route of the 859 touched nets again overflowed:
    Total          1527408        101010            6.61%            18 / 20 / 13201
    [INFO DRT-0199]   Number of violations = 50708.
 
-Its detailed route began from 50,708 markers and was still running when
-this record was last written.
+Its detailed route went from 50,708 to 24,064 and 18,333 markers, and
+after its third pass, with 15,567 left, the router found the clock
+trunk's nets in pieces and the session ended with a segmentation fault:
+
+.. code-block:: text
+
+   Error: clk 1 pin not visited #guides = 10
+   Error: clk_trunk_east 2 pin not visited #guides = 29
+   Error: clk_trunk 4 pin not visited #guides = 195
+   Error: checkConnectivity break, net clk
+   eco_rounds.sh: line 13: Segmentation fault
+
+Record r24's trunk came apart in the same way when one of its nets was
+rerouted alone (DRT-0206). Whether this ECO's 966 touched nets included
+trunk nets was not checked, and why its reroute begins from so many
+markers was not examined. The top of this record therefore has no ECO'd database and
+was not signed off.
 
 Stamps
 ------
@@ -276,8 +291,8 @@ beside the top's runs: 11 passed, 0 failed, in 13 minutes.
 What remains
 ------------
 
-- The top's ECO, whose detailed route was running, then the final
-  database, the views, ``signoff run --record`` and ``--release`` on the top, the
+- The top's ECO: its reroute began from 50,708 markers and broke the
+  clock trunk's nets. Then the final database, the views, ``signoff run --record`` and ``--release`` on the top, the
   project's own checks and the pending rows with new figures.
 - The strip's west end stays full (84% to 98% of its rows after the
   tree), and the register file's corner at x 710 to 745 um holds up the

@@ -398,7 +398,7 @@ column.
      - 
    * - ``r25_tree_hold_and_scan_groups``
      - ``pae_top``
-     - fabric clock groups balanced and chains grouped by clock gate (commit c954403), from the floorplan at 12 threads: tree stage with 247 hold buffers (1,380 before); global route; detailed route's first pass stopped at 30 passes with 5 markers; four antenna rounds, the last ending with 4 markers and 3 nets over the antenna rule; ECO started (603 violators); not signed off
+     - fabric clock groups balanced and chains grouped by clock gate (commit c954403), from the floorplan at 12 threads: tree stage with 247 hold buffers (1,380 before); global route; detailed route's first pass stopped at 30 passes with 5 markers; four antenna rounds, the last ending with 4 markers and 3 nets over the antenna rule; ECO from 603 violators: legalization placed every cell, incremental global route overflow 13,201, detailed route ended in a segmentation fault after 3 passes with the trunk nets in pieces; not signed off
      - -1.017 (detailed route, nominal extraction)
      - -1.8
      - -0.108

@@ -47,8 +47,10 @@ antenna rule, and setup -1.017 ns and hold -0.108 ns on its extraction.
 The ECO now frees and pads the cells under the router's markers; on a
 copy of the first round's database that moved 18 cells and the reroute
 ended at no marker. The top's ECO began from 603 slew, capacitance or
-fanout violators (record r24: 1,035), and it and the top's sign-off with
-the mended RTL have not been run to the end, so the top's figures below
+fanout violators (record r24: 1,035). It placed every new cell, but its
+reroute began from 50,708 markers, and after three passes the router
+found the clock trunk's nets in pieces and crashed. The top is therefore
+not yet laid out or signed off with the mended RTL, and its figures below
 are those of record r22, whose RTL is that before the mends.
 
 Before record r23, `signoff run signoff/pae_part.toml --release` gave
