@@ -374,7 +374,12 @@ set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.25
 set_global_routing_layer_adjustment Metal4-$top_layer 0.1
-global_route -start_incremental
+
+# Start the partition's incremental global route before its repairs
+# The top starts its own once the touched nets have lost their wires, below.
+if {$design ne "pae_top"} {
+  global_route -start_incremental
+}
 
 # Delay the early parts of the top's clock tree
 # Every subtree whose earliest register lies before the window gets a chain
@@ -794,24 +799,57 @@ set touched_nets [lsort -unique [concat $touched_nets $split_nets]]
 puts "[llength $touched_cells] cells added, resized or moved, $removed_cells removed,\
   [llength $touched_nets] nets touched"
 
-# Remove the touched nets' wires and route them again
-step "removing the wires of touched nets"
-set destroyed 0
-foreach name $touched_nets {
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+# Route nets again from the routed database
+# The incremental global router takes every wire that is in the database
+# when it starts as used, and a wire removed after the start frees nothing.
+# On the top of record r25 the reroute of 859 touched nets then overflowed
+# by 13,201, its nets ran 2.8 times their bounding boxes, and the detailed
+# router began from 50,708 markers. On the top the wires are therefore
+# removed first, and the nets' pins are taken off across the start, so that
+# the router sees every one of them as changed. The partition's signed-off
+# ECO of record r24 removed them after the start, and keeps that order.
+proc reroute_nets {nets} {
+  set destroyed 0
+  set pins {}
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+    if {$::design eq "pae_top"} {
+      foreach iterm [$net getITerms] {
+        lappend pins $iterm $net
+        $iterm disconnect
+      }
+    }
   }
-}
-puts "$destroyed wires removed"
+  puts "$destroyed wires removed"
+  if {$::design eq "pae_top"} {
+    global_route -start_incremental
+    foreach {iterm net} $pins {
+      $iterm connect $net
+    }
+  }
 
-# Route the touched nets globally
-# Without -allow_congestion the incremental router takes in every net that
-# crosses a congested gcell, and the detailed router then stops on
-# congested guides.
+  # Keep -allow_congestion
+  # Without it the incremental router takes in every net that crosses a
+  # congested gcell, and the detailed router then stops on congested guides.
+  global_route -end_incremental -allow_congestion -verbose
+}
+
+# Find a net by the name that a report gives
+proc report_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$::block findNet [string map {\\ {}} $name]]
+  }
+  return $net
+}
+
+# Remove the touched nets' wires and route them again globally
 step "global routing of touched nets"
-global_route -end_incremental -allow_congestion -verbose
+reroute_nets [lmap name $touched_nets {$block findNet $name}]
 
 # Route in detail
 # The router's first three passes route only the nets without wires, and
@@ -939,21 +977,37 @@ for {set attempt 1} {$attempt <= 2} {incr attempt} {
   set broken [broken_nets]
   puts "[llength $broken] nets in pieces: $broken"
   if {![llength $broken]} break
-  global_route -start_incremental
+  set nets {}
   foreach name $broken {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
+    set net [report_net $name]
     if {$net eq "NULL"} {
       error "eco: broken net $name is not in the database"
     }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
+    lappend nets $net
+  }
+
+  # Route the whole clock trunk again with any of its nets
+  # The trunk's nets carry a non-default rule, and a trunk net routed again
+  # alone left four others in pieces in the detailed routing stage (record
+  # r24).
+  set trunk {}
+  set touches_trunk 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend trunk $net
+      if {$net in $nets} {
+        set touches_trunk 1
+      }
     }
   }
-  global_route -end_incremental -allow_congestion -verbose
+  if {$touches_trunk} {
+    puts "the clock trunk's [llength $trunk] nets are routed again"
+    set nets [lsort -unique [concat $nets $trunk]]
+  }
+  if {$design ne "pae_top"} {
+    global_route -start_incremental
+  }
+  reroute_nets $nets
   detailed_route {*}$route_args
   puts "detailed route: [detailed_route_num_drvs] violations"
 }
@@ -967,21 +1021,19 @@ for {set attempt 1} {$attempt <= 2 && [detailed_route_num_drvs] > $start_markers
   set report [open $build/reports/${to}_drc.rpt]
   set marked [lsort -unique [regexp -all -inline {net:[^\s]+} [read $report]]]
   close $report
-  global_route -start_incremental
-  set count 0
+  set nets {}
   foreach item $marked {
     set name [string range $item 4 end]
     if {$name in {VDD VSS}} continue
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ {}} $name]]
-    }
+    set net [report_net $name]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr count
+    lappend nets $net
   }
-  puts "$count nets of the markers rerouted"
-  global_route -end_incremental -allow_congestion -verbose
+  puts "[llength $nets] nets of the markers rerouted"
+  if {$design ne "pae_top"} {
+    global_route -start_incremental
+  }
+  reroute_nets $nets
   detailed_route {*}$route_args
   puts "detailed route: [detailed_route_num_drvs] violations"
 }
