@@ -847,9 +847,33 @@ proc report_net {name} {
   return $net
 }
 
+# Route the top's clock trunk again with the touched nets
+# The trunk's nets carry a non-default rule. Left with their old guides,
+# the router tore several of them up in its fourth pass and could not join
+# them again (clk_trunk, clk_branch_west and east, clk_part2), in record
+# r25's ECO and again with the touched nets' wires freed first. Routed
+# afresh with the rest, as in the detailed routing stage's antenna rounds,
+# they get guides of their own.
+proc trunk_nets {} {
+  set trunk {}
+  foreach net [$::block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      lappend trunk $net
+    }
+  }
+  return $trunk
+}
+
+set reroute [lmap name $touched_nets {$block findNet $name}]
+if {$design eq "pae_top"} {
+  set trunk [trunk_nets]
+  puts "the clock trunk's [llength $trunk] nets are routed again"
+  set reroute [lsort -unique [concat $reroute $trunk]]
+}
+
 # Remove the touched nets' wires and route them again globally
 step "global routing of touched nets"
-reroute_nets [lmap name $touched_nets {$block findNet $name}]
+reroute_nets $reroute
 
 # Route in detail
 # The router's first three passes route only the nets without wires, and
@@ -990,17 +1014,8 @@ for {set attempt 1} {$attempt <= 2} {incr attempt} {
   # The trunk's nets carry a non-default rule, and a trunk net routed again
   # alone left four others in pieces in the detailed routing stage (record
   # r24).
-  set trunk {}
-  set touches_trunk 0
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      lappend trunk $net
-      if {$net in $nets} {
-        set touches_trunk 1
-      }
-    }
-  }
-  if {$touches_trunk} {
+  set trunk [trunk_nets]
+  if {[llength [lmap net $nets {expr {$net in $trunk ? $net : [continue]}}]]} {
     puts "the clock trunk's [llength $trunk] nets are routed again"
     set nets [lsort -unique [concat $nets $trunk]]
   }
