@@ -826,13 +826,6 @@ proc reroute_nets {nets} {
   }
   puts "$destroyed wires removed"
   if {$::design eq "pae_top"} {
-    # Keep the rerouted nets off TopMetal1
-    # Its wires are 1.64 um wide on a pitch of 2.28 um. With the strip's
-    # lower layers full, the global route put 1,536 units of the top's
-    # reroute on TopMetal1 (the global route stage: 539 for every net),
-    # and after 12 passes about 1,060 markers on TopMetal1 and 600 on
-    # Metal5 below it stayed.
-    set_global_routing_layer_adjustment TopMetal1 1.0
     global_route -start_incremental
     foreach {iterm net} $pins {
       $iterm connect $net
