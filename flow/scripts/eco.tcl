@@ -32,6 +32,15 @@ if {![file exists $spef]} {
 
 read_stage $from
 set_kit_rules
+
+# Keep the top's registers at their size
+# Resizing a register reroutes every net on its pins. On the top of record
+# r26 the repairs upsized 35 registers, whose clock, scan and data nets,
+# 46 clock nets and the partitions' long dump outputs among them, made up
+# a large share of the 1,000 rerouted nets in the strip's full rows.
+if {$design eq "pae_top"} {
+  set_dont_use sg13g2_sdfrbpq_2
+}
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 
