@@ -540,3 +540,25 @@ run.
      - The stage writes the extraction as SPEF and reads it back for
        each corner before it reports.
      - The top's detailed route of record r25
+   * - IR-34
+     - The ECO removed the touched nets' wires after the incremental
+       global route had started, and the router counts every wire present
+       at its start as used. On the top of record r25 it routed 859
+       touched nets round their own old wires, 2.8 times their bounding
+       boxes, with an overflow of 13,201, and the detailed router began
+       from 50,708 markers.
+     - serious
+     - On the top the ECO removes the touched nets' wires before the
+       start and takes their pins off across it, so that the router sees
+       them as changed. The detailed route stage's antenna rounds still
+       remove their nets' wires after the start.
+     - The top's ECO of record r26
+   * - IR-35
+     - The top's ECO left the clock trunk's nets on their old guides. In
+       the router's fourth pass it tore up clk_trunk, clk_branch_west and
+       east and clk_part2 and could not join them again, and the session
+       crashed, in record r25 and again with IR-34 mended.
+     - serious
+     - The top's ECO routes the trunk's 34 nets again with the touched
+       nets, as the antenna rounds do when they touch the trunk.
+     - The top's ECO of record r26

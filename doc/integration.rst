@@ -651,17 +651,14 @@ final netlists.
 Sign-off state
 --------------
 
-Record r23 built the partition with the current RTL, and it
-gives SIGNOFF PASS with ``--release`` (setup +0.014 ns, hold +0.021 ns,
-82.00 mW, supply EM at 0.815 of the allowance); record r24 rebuilt and
-signed it off again with the same figures. The top has not yet been laid
-out or signed off with this RTL: record r24 routed it, but its ECO did
-not finish, and that of record r25, with the tree stage's hold buffers
-cut from 1,380 to 247, crashed in its reroute. The figures below
-are those of record r22, built from a clean checkout with the RTL before
-the alignment and MBIST mends, in which both levels give SIGNOFF PASS
-with ``--release``. The top of that build took its ECO of commit b987cd0
-by hand (see the record).
+The partition, built from the current RTL, gives SIGNOFF PASS with
+``--release`` (record r24: setup +0.014 ns, hold +0.021 ns, 82.00 mW,
+supply EM at 0.815 of the allowance). The top is routed with the current
+RTL, but its ECO does not yet converge in the strip's west end (record
+r26), so no top built from this RTL is signed off. The figures below are
+those of record r22, built from a clean checkout with the RTL before the
+alignment and MBIST mends, in which both levels give SIGNOFF PASS with
+``--release``.
 
 .. list-table::
    :header-rows: 1

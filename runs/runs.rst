@@ -405,3 +405,12 @@ column.
      - 68 after the repair
      - 4 router markers
      - 
+   * - ``r26_eco_reroute``
+     - ``pae_top``
+     - ECO on record r25's routed top: with the touched nets' wires freed before the incremental global route (commit 4d17eb0) the trunk broke in pass 3 and the session crashed; with the trunk routed again (1874b34) 1,252 markers after pass 13, stopped; with TopMetal1 closed (1a58fda, reverted) 10,280 after pass 2, stopped; with the registers kept at their size (5c8de8f) 1,479 after pass 9, stopped; not signed off
+     - -1.867 (ECO's extraction, before repair)
+     - -5.4
+     - -0.081
+     - 2,628 in the ECO's reroute
+     - 1,252 router markers at best, when stopped
+     - 

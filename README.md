@@ -18,93 +18,43 @@ unwrapping, the result stream and the memory BIST controller.
 
 ## Status
 
-Record r23 mends two RTL defects: the four streams could start a ping
-apart after a disable or a core reset during the sync, and a core reset
-as an MBIST run ended could report a pass on a faulty macro (Design
-review, IR-29 and IR-30). Its partition gives SIGNOFF PASS with
-`--release` (setup +0.014 ns, hold +0.021 ns, 82.00 mW), and its supply
-EM passes (0.815 of the allowance). Record r24 rebuilt the partition
-with the current scripts and signed it off again with the same figures.
+The design is not signed off, and there is no release.
 
-The top is not yet laid out with the mended RTL. On record r24's top the
-antenna rounds after detailed routing reached 0 router markers, but its
-ECO began with 1,035 slew, capacitance or fanout violators and could not
-place or route its repairs in the strip's west end. Record r25 traced
-them to the tree stage, which had inserted 1,380 hold buffers into the
-west end's full rows (634 on the crossing's hold registers, 624 on scan
-steps between gated clock groups) and whose legalization moved a cell
-1,177 um (Design review, IR-32). The tree stage now balances the fabric
-clock's gated groups at their gates, and each top chain visits its flops
-gate by gate: the stage inserts 247 hold buffers and moves no cell more
-than 186 um. The detailed route stage also reads its extraction back
-before it reports timing (IR-33); record r24's +1.201 ns had no wires.
+The partition `pae_part`, built from the current RTL, gives SIGNOFF PASS
+with `--release` (record r24: setup +0.014 ns, hold +0.021 ns, 82.00 mW),
+and its supply electromigration passes at 0.815 of the allowance.
 
-With these scripts the top's first detailed pass stopped at its limit
-of 30 passes with 5 router markers, after 2 h 12 min, most of it spent
-on one corner of the register file whose rows are 97% full. After four
-antenna rounds the stage ended with 4 markers, three nets over the
-antenna rule, and setup -1.017 ns and hold -0.108 ns on its extraction.
-The ECO now frees and pads the cells under the router's markers; on a
-copy of the first round's database that moved 18 cells and the reroute
-ended at no marker. The top's ECO began from 603 slew, capacitance or
-fanout violators (record r24: 1,035). It placed every new cell, but its
-reroute began from 50,708 markers, and after three passes the router
-found the clock trunk's nets in pieces and crashed. The top is therefore
-not yet laid out or signed off with the mended RTL, and its figures below
-are those of record r22, whose RTL is that before the mends.
+The top `pae_top` is routed with the current RTL but has no ECO'd
+database, so it is not signed off. Its detailed route (record r25) ends
+with 4 router markers in the register file's fullest corner and 3 nets
+over the antenna rule. On the ECO's extraction, scaled to the slow
+corner as at sign-off, it has setup -1.867 ns on the AHB-Lite read path,
+hold -0.081 ns and 603 slew, capacitance or fanout violators. The ECO
+repairs all of these and places every new cell, but its reroute of about
+1,000 nets in the strip's west end, whose rows are 82% to 98% full, does
+not converge. The reroutes of record r26 stood at 1,252 to 1,479
+markers when they were stopped after 10 to 14 passes, most of them on
+nets that the overflowing global route had taken across the first
+partition. The top's figures in the table below are
+therefore those of record r22, whose RTL predates the two mends of record
+r23. That top passed sign-off with `--release`.
 
-Before record r23, `signoff run signoff/pae_part.toml --release` gave
-SIGNOFF PASS on the partition that `make signoff` built from a clean
-clone in record r22, as it did on that of record r15.
-Records r17, r19 and r20 rebuilt the partition of record r15 from an
-empty build folder and got the same databases and the same sign-off
-figures, which are in `runs/signoff.csv`. The top `pae_top` passed
-every sign-off check in records r19 and r20, and `make signoff` from a
-clean clone of commit 967aa43 (record r20) gave SIGNOFF PASS at both
-levels.
-
-Record r21 changed the top's clock tree and the partition's views. The
-tree stage feeds every clock leaf from the nearest buffer of the level
-above, and the views' clock tree paths now cover the memories' clock
-pins. `top_h2`, a top built with these scripts on the partition of
-record r17 and taken through a second ECO round, gives SIGNOFF PASS
-(setup +0.342 ns, hold +0.031 ns), and the project's flat timing check
-passes on it for the first time: skew across the hierarchy 0.627 ns at
-slow, insertion 3.808 ns, every view arc within 50 ps of flat timing.
-
-Record r22 ran `make signoff` from a clean clone (12 threads). Its
-partition, the first built by the flow with two extra straps of each
-supply and a repeated ECO round, gives SIGNOFF PASS with `--release`
-(setup +0.107 ns, hold +0.032 ns), and its supply EM passes at 0.870 of
-the allowance. Its top routed clean, but the ECO's first round left
--1.408 ns on a net that the reroute took 906 um round a 155 um gap,
-which the next round could not see, since `repair_design` had dropped
-the extraction. With the extraction read again (commit b987cd0), a
-second round met setup (+0.451 ns) and hold (+0.034 ns). Its
-`--release` run failed only `record`, since its wire is 2.3% longer than
-the figure of record r19. A run with `--record` gave SIGNOFF PASS and
-renewed `runs/signoff.csv`, and the `--release` run after it gives SIGNOFF
-PASS (30 passed), so both levels of this build pass sign-off at release
-level. Flat timing passes on this clean build. The top's ECO and the rest of the run were run by hand at commit
-be56948 (see the record), so no `make signoff` has yet run end to end
-at the current scripts.
-
-The design is not signed off. Two of the project's own checks miss:
-supply electromigration on one of the top's Metal1 rail chains near the
-middle tap (1.052 on the clean build of record r22), and the trunk width
-at pin access. IR drop, flat timing, scan shift, four-state reset and
-the crossing proofs pass. Every open item, with its
-figure and cause, is listed in `signoff/pending`. The supply EM check
-judges the top's rail pieces whose currents in sign-off's table do not
-balance by a bound of its own (Design review, IR-19), which does not
-hold near the taps (IR-27). There is no release yet.
+Two of the project's own checks also miss, both on the top of record
+r22: supply electromigration on one Metal1 rail chain near the middle
+tap (1.052 of the allowance) and the clock trunk's width at pin access.
+IR drop, flat timing, scan shift, four-state reset and the crossing
+proofs pass on that build. Every open item is listed with its figure
+and cause in `signoff/pending`. The supply EM check judges the top's
+rail pieces whose currents in sign-off's table do not balance by a bound
+of its own (Design review, IR-19), which does not hold near the taps
+(IR-27).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 8.695 ns (115 MHz) | setup +0.014 ns at slow, all modes (+0.107 ns in r22, before the RTL mends) | r23, SIGNOFF PASS with `--release` |
-| Core clock, top | 8.695 ns | setup +0.451 ns at slow, all modes | r22, SIGNOFF PASS with `--release` |
-| Hold, slow and fast corners | 0 ns | +0.021 ns (`pae_part`, r23), +0.034 ns (`pae_top`, r22) | r23, r22 |
-| Routing, DRC, LVS | no marker | 0 router markers, DRC 0 and LVS clean at both levels (top DRC without the kit's extra rules, as a release runs it above 10,000 cells) | r22 |
+| Core clock, top | 8.695 ns | setup +0.451 ns at slow, all modes, on the RTL before the mends of r23; the current RTL's routed top has -1.867 ns before its ECO | r22, SIGNOFF PASS with `--release`; r25 |
+| Hold, slow and fast corners | 0 ns | +0.021 ns (`pae_part`, r23), +0.034 ns (`pae_top`, r22, RTL before the mends) | r23, r22 |
+| Routing, DRC, LVS | no marker | 0 router markers, DRC 0 and LVS clean at both levels (top DRC without the kit's extra rules, as a release runs it above 10,000 cells); the current RTL's routed top has 4 router markers before its ECO | r22, r24 (partition), r25 (top) |
 | Antennas | ratio 200 | partition 0 nets (r15, r17); top 0 nets in the flow's check and sign-off (r21); the kit's deck crediting only real diodes finds one top gate at 200.17 on `top_h` (24 up to 382.8 on `top_f` before the diodes of r21) | r15, r17, r21 |
 | Throughput | one sample pair per cycle per partition | 0 input stall cycles in the workload run | testbench `workload` |
 | Peak span | 34,780 ns at least | 44,237 ns (5,087 cycles of four full streams) | testbench `workload`, r23 |
@@ -124,6 +74,11 @@ hold near the taps (IR-27). There is no release yet.
 | Scan shift | every chain | every chain shifts: 4 of 714 in the partition, 20 at the top | r22, `check-scan` |
 | Four-state reset | no unknown control output | pass | `check-xstate` |
 
+Figures of run r24 come from the partition that record r23 built with
+the mended RTL, rebuilt with the scripts of commit 6734f9e and signed off
+with `--release` there. Figures of run r25 come from the top routed with
+the scripts of commit c954403 at 12 threads, timed by the ECO of commit
+46a8358.
 Figures of run r22 come from the clean build that `make signoff
 THREADS=12` made in a clone moved from commit 637c597 to 5807b9a before
 the partition's ECO; the top's ECO of commit b987cd0 ran by hand on that
@@ -136,19 +91,9 @@ commit ad75eea, signed off and checked at commit 43f0c1c, on the
 partition of record r17 with its Liberty written again by the view
 generator of commit 71c7b0b.
 Figures of run r20 come from the routed top of record r19 with the ECO
-of commit f82bcf2 (`top_f`), signed off and checked at commit f82bcf2
-with the pending list of record r19; the partition is that of record r17.
-Figures of run r19 come from the top of record r18 (scripts of commit
-5d82c61, routed at 7 threads) with its ECO of commit 418f6de, signed off
-and checked at commit 418f6de with the pending list of this record.
-Figures of run r18 come from the top built with the scripts of commit
-5d82c61 and its ECO of commit fb6014a, on the partition of record r17,
-and signed off at commit d67a806.
+of commit f82bcf2 (`top_f`), signed off and checked at commit f82bcf2.
 Figures of run r17 come from the partition built and signed off with the
-scripts of commit a801c15, and from the top built with those of commit
-60e8d51 and signed off without its ECO.
-Figures of run r16 come from the top built with the scripts of commit
-90e49ff and signed off at commit 7ef8b2a, on the partition of run r15.
+scripts of commit a801c15.
 Figures of run r15 come from both levels built and signed off with the
 scripts of commit ccf199c.
 Figures of run r12 come from the top built at commit 7927628 and
@@ -213,8 +158,8 @@ partition, the four-state reset check and the crossing proofs; and the
 partition through placement, with its floorplan and scan chains held to
 their targets, the top synthesized against the placed partition's LEF,
 and `signoff run --early` on both levels. It prints `N passed, N failed`
-last, and took 13 minutes on this machine at commit cec0930, beside
-the top's routing (record r25).
+last, and took 9 minutes on this machine at commit 5c8de8f, beside
+the top's ECO (record r26).
 `.ci/run` installs what it needs and calls it.
 
 ## Make targets
@@ -317,9 +262,9 @@ count when you rebuild it to compare.
   diode beside each of the 360 gates that a partition output drives, and
   the deck finds one gate at 200.17 on `top_h`.
 - The router reaches the trunk buffers' and the partitions' clock pins at
-  minimum width (22.58 to 32.61 um in the tops of record r21). The top ECO's reroute also
-  rips up trunk nets that it did not touch and routes them again; in
-  record r19 that moved two partitions' clock pins 0.15 ns later.
+  minimum width (22.58 to 32.61 um in the tops of record r21). The top's
+  ECO routes every trunk net again, so each ECO changes the trunk's wires
+  and can move the partitions' clock arrivals (0.15 ns in record r19).
 - The electromigration check judges the rail resistors that end inside a
   cell's pin finger at the rail's width (0.44 um), because the current
   stays in the rail. Judged at the finger's width, the top's VDD Metal1
@@ -342,6 +287,15 @@ count when you rebuild it to compare.
 - The register file's corner at x 710 to 745 um, y 120 to 150 um fills
   97% of its rows with 0.33 signal pins per um2. The top's detailed
   route spends most of its time there (record r25).
+- The top's ECO does not converge on the current RTL. Its global route of
+  about 1,000 nets overflows by 2,300 to 2,800 in the strip's west end
+  and takes some of them across the first partition, where the detailed
+  router cannot clear its shorts to the partition's Metal5 and to the
+  supply straps on TopMetal1 (record r26).
+- The detailed route stage's antenna rounds remove their nets' wires
+  after the incremental global route has started, so those nets are
+  routed round their own old wires (Design review, IR-34). The ECO no
+  longer does so on the top.
 - `write_sdc` drops the comments that give each exception's reason, so
   the hand-off SDCs in `build/views` carry none; the reasons stay in
   `constraints/`.
