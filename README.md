@@ -29,15 +29,15 @@ database, so it is not signed off. Its detailed route (record r25) ends
 with 4 router markers in the register file's fullest corner and 3 nets
 over the antenna rule. On the ECO's extraction, scaled to the slow
 corner as at sign-off, it has setup -1.867 ns on the AHB-Lite read path,
-hold -0.081 ns and 603 slew, capacitance or fanout violators. The ECO
-repairs all of these and places every new cell, but its reroute of about
-1,000 nets in the strip's west end, whose rows are 82% to 98% full, does
-not converge. The reroutes of record r26 stood at 1,252 to 1,479
-markers when they were stopped after 10 to 14 passes, most of them on
-nets that the overflowing global route had taken across the first
-partition. The top's figures in the table below are
-therefore those of record r22, whose RTL predates the two mends of record
-r23. That top passed sign-off with `--release`.
+hold -0.081 ns and 603 slew, capacitance or fanout violators. The ECO's
+repairs meet these on its own estimates and it places every new cell,
+but its reroute of about 1,000 nets in the strip's west end, whose rows
+are 82% to 98% full, does not converge. The reroutes of record r26 stood
+at 1,252 to 1,479 markers when they were stopped after 10 to 14 passes,
+most of them on nets that the overflowing global route had taken across
+the first partition. The top's figures in the table below are therefore
+those of record r22, whose RTL predates the two mends of record r23.
+That top passed sign-off with `--release`.
 
 Two of the project's own checks also miss, both on the top of record
 r22: supply electromigration on one Metal1 rail chain near the middle
