@@ -200,8 +200,10 @@ rule on the cases in `tests/cases/pending`.
 
 The flow repeats a database exactly only at a fixed thread count, and the
 global router's repair rounds come out differently at another one. The
-default is `THREADS=7`. Records r22 to r24 ran at 12 threads, r21 at 3,
-4 and 6 threads for parts of `top_h2`, r14 at 4 threads up to global
+default is `THREADS=7`. Records r22 to r26 ran at 12 threads, except a
+first trial of record r25's tree stage at 6 threads and its marker step
+tried by hand at 4, and one probe of record r26 at 14. Record r21 ran at
+3, 4 and 6 threads for parts of `top_h2`, r14 at 4 threads up to global
 route and 6 after it, and r10 at 4 threads to global route and 8 for the
 routed variant. The other records ran at 7. Use a record's own thread
 count when you rebuild it to compare.
