@@ -80,10 +80,6 @@ proc repair_antenna_nets {round report} {
     error "droute: the antenna report names no gate pin"
   }
 
-  set_global_routing_layer_adjustment Metal2 0.3
-  set_global_routing_layer_adjustment Metal3 0.25
-  set_global_routing_layer_adjustment Metal4-$::top_layer 0.1
-  global_route -start_incremental
   remove_fillers
   set locked {}
   foreach inst [$block getInsts] {
@@ -130,11 +126,28 @@ proc repair_antenna_nets {round report} {
     puts "round $round: the clock trunk's [llength $trunk] nets are routed again"
     set nets [lsort -unique [concat $nets $trunk]]
   }
+
+  # Free the wires before the incremental route starts
+  # The incremental router counts every wire present at its start as used,
+  # and routes only nets whose pins changed, so the nets lose their wires
+  # and their pins before it starts and get the pins back after.
+  set pins {}
   foreach net $nets {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
+    foreach iterm [$net getITerms] {
+      lappend pins $iterm $net
+      $iterm disconnect
+    }
+  }
+  set_global_routing_layer_adjustment Metal2 0.3
+  set_global_routing_layer_adjustment Metal3 0.25
+  set_global_routing_layer_adjustment Metal4-$::top_layer 0.1
+  global_route -start_incremental
+  foreach {iterm net} $pins {
+    $iterm connect $net
   }
   global_route -end_incremental -allow_congestion -verbose
   detailed_route -output_drc $::build/reports/8_route_drc.rpt -droute_end_iter 20 -verbose 1

@@ -12,9 +12,14 @@ if {[file exists flow/$design/ports.tcl]} {
 
 # Place the cells
 # Routability mode spreads the cells at the mouths of the macro channels,
-# where the port wiring meets the datapath.
+# where the port wiring meets the datapath. A level can change the settings
+# in its own place_settings.tcl.
+set place_args {-density 0.60 -timing_driven -routability_driven -pad_left 1 -pad_right 1}
+if {[file exists flow/$design/place_settings.tcl]} {
+  source flow/$design/place_settings.tcl
+}
 step "global placement"
-global_placement -density 0.60 -timing_driven -routability_driven -pad_left 1 -pad_right 1
+global_placement {*}$place_args
 
 # Free the port cells for legalization
 if {[info exists ::port_cells]} {
