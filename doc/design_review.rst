@@ -548,11 +548,10 @@ run.
        boxes, with an overflow of 13,201, and the detailed router began
        from 50,708 markers.
      - serious
-     - On the top the ECO removes the touched nets' wires before the
-       start and takes their pins off across it, so that the router sees
-       them as changed. The detailed route stage's antenna rounds still
-       remove their nets' wires after the start.
-     - The top's ECO of record r26
+     - On the top the ECO and the detailed route stage's antenna rounds
+       remove the touched nets' wires before the start and take their
+       pins off across it, so that the router sees them as changed.
+     - The top's ECO of record r26, the top's antenna rounds of record r27
    * - IR-35
      - The top's ECO left the clock trunk's nets on their old guides. In
        the router's fourth pass it tore up clk_trunk, clk_branch_west and

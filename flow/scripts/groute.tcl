@@ -88,6 +88,14 @@ if {$routed && $design eq "pae_top"} {
   read_constraints func
   estimate_global
   report_timing 7_groute_after_repair
+
+  # Repair antennas on the global routes
+  # Each round of repair after detailed routing reroutes its nets with the
+  # whole clock trunk, and four such rounds took 2 h 31 min for 183 diodes
+  # (record r25), so most diodes are placed here.
+  step "repairing antennas"
+  repair_antennas -ratio_margin 10
+  check_antennas -report_file $build/reports/7_groute_antennas.txt
 }
 
 # Fill the rows
