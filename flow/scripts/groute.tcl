@@ -92,9 +92,11 @@ if {$routed && $design eq "pae_top"} {
   # Repair antennas on the global routes
   # Each round of repair after detailed routing reroutes its nets with the
   # whole clock trunk, and four such rounds took 2 h 31 min for 183 diodes
-  # (record r25), so most diodes are placed here.
+  # (record r25), so most diodes are placed here. The reroute of their nets
+  # stopped with GRT-0232 where the west end overflows, so congestion is
+  # left to the detailed router.
   step "repairing antennas"
-  repair_antennas -ratio_margin 10
+  repair_antennas -ratio_margin 10 -allow_congestion
   check_antennas -report_file $build/reports/7_groute_antennas.txt
 }
 
