@@ -561,3 +561,16 @@ run.
      - The top's ECO routes the trunk's 34 nets again with the touched
        nets, as the antenna rounds do when they touch the trunk.
      - The top's ECO of record r26
+   * - IR-36
+     - The top's timing-driven placement buffered the long nets and raised
+       its target density from 0.70 to 0.86 to fit them, because every
+       cell was padded by a site on each side. The register file and the
+       crossing then filled 71% to 78% of the west end's rows at
+       placement, while the middle of the strip held 40% to 50%, and the
+       detailed router spent most of its passes in that corner (records
+       r24 and r25).
+     - moderate
+     - The top places without padding at a density of 0.62, which the
+       placer raises to 0.71. The west end's rows are 60% to 71% full at
+       placement.
+     - The top's placement of record r27

@@ -835,6 +835,7 @@ proc reroute_nets {nets} {
   }
   puts "$destroyed wires removed"
   if {$::design eq "pae_top"} {
+    close_above_strip
     global_route -start_incremental
     foreach {iterm net} $pins {
       $iterm connect $net
@@ -845,6 +846,31 @@ proc reroute_nets {nets} {
   # Without it the incremental router takes in every net that crosses a
   # congested gcell, and the detailed router then stops on congested guides.
   global_route -end_incremental -allow_congestion -verbose
+}
+
+# Keep the reroute in the strip
+# With the strip's west end full, the incremental router took 28 nets of
+# the register file and the crossing round the first partition, through
+# the core's west margin, the north band and the channel east of it: up to
+# 5.7 mm for nets of 300 to 700 um, and setup -13.9 ns on the AHB-Lite read
+# path (record r27). Every layer above the partitions' south pins is
+# closed to it. The nets that end there, the sample wires, are never
+# rerouted.
+proc close_above_strip {} {
+  set dbu [$::block getDbUnitsPerMicron]
+  set bottoms {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq "pae_part"} {
+      lappend bottoms [[$inst getBBox] yMin]
+    }
+  }
+  set die [$::block getDieArea]
+  set box [list [expr {[$die xMin] / double($dbu)}] [expr {[tcl::mathfunc::min {*}$bottoms] / double($dbu) + 15}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+  foreach layer {Metal2 Metal3 Metal4 Metal5 TopMetal1} {
+    set_global_routing_region_adjustment $box -layer $layer -adjustment 1.0
+  }
+  puts "closed to the reroute: $box"
 }
 
 # Find a net by the name that a report gives
