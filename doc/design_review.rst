@@ -574,3 +574,16 @@ run.
        placer raises to 0.71. The west end's rows are 60% to 71% full at
        placement.
      - The top's placement of record r27
+   * - IR-37
+     - The top's ECO routes its touched nets again among the routed ones.
+       Where the strip's west end had no room, the incremental global
+       router took 28 of them round the first partition, up to 5.7 mm for
+       nets of 300 to 700 um, and the AHB-Lite read path missed setup by
+       13.9 ns. With the area above the strip closed, 26 nets went
+       through the south supply band instead, up to 2.2 mm, and the miss
+       was 1.377 ns.
+     - serious
+     - The ECO closes every layer above the partitions' south pins to the
+       top's reroute. The south band is still open to it, and no fix
+       for it has been run.
+     - The top's ECO of record r27

@@ -653,9 +653,11 @@ Sign-off state
 
 The partition, built from the current RTL, gives SIGNOFF PASS with
 ``--release`` (record r24: setup +0.014 ns, hold +0.021 ns, 82.00 mW,
-supply EM at 0.815 of the allowance). The top is routed with the current
-RTL, but its ECO does not yet converge in the strip's west end (record
-r26), so no top built from this RTL is signed off. The figures below are
+supply EM at 0.815 of the allowance, again on the clean build of record
+r27). The top is routed with the current RTL to no router marker, but its
+ECO does not yet meet timing, because its reroute takes nets out of the
+strip's full west end (record r27), so no top built from this RTL is
+signed off. The figures below are
 those of record r22, built from a clean checkout with the RTL before the
 alignment and MBIST mends, in which both levels give SIGNOFF PASS with
 ``--release``.

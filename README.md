@@ -21,23 +21,23 @@ unwrapping, the result stream and the memory BIST controller.
 The design is not signed off, and there is no release.
 
 The partition `pae_part`, built from the current RTL, gives SIGNOFF PASS
-with `--release` (record r24: setup +0.014 ns, hold +0.021 ns, 82.00 mW),
-and its supply electromigration passes at 0.815 of the allowance.
+with `--release` (record r24: setup +0.014 ns, hold +0.021 ns, 82.00 mW,
+and the same again on the clean build of record r27), and its supply
+electromigration passes at 0.815 of the allowance.
 
-The top `pae_top` is routed with the current RTL but has no ECO'd
-database, so it is not signed off. Its detailed route (record r25) ends
-with 4 router markers in the register file's fullest corner and 3 nets
-over the antenna rule. On the ECO's extraction, scaled to the slow
-corner as at sign-off, it has setup -1.867 ns on the AHB-Lite read path,
-hold -0.081 ns and 603 slew, capacitance or fanout violators. The ECO's
-repairs meet these on its own estimates and it places every new cell,
-but its reroute of about 1,000 nets in the strip's west end, whose rows
-are 82% to 98% full, does not converge. The reroutes of record r26 stood
-at 1,252 to 1,479 markers when they were stopped after 10 to 14 passes,
-most of them on nets that the overflowing global route had taken across
-the first partition. The top's figures in the table below are therefore
-those of record r22, whose RTL predates the two mends of record r23.
-That top passed sign-off with `--release`.
+The top `pae_top` is not signed off with the current RTL. Built from a
+clean build folder with it (record r27), its detailed route ends with no
+router marker and no net over the antenna rule, at setup +0.181 ns and
+hold -0.035 ns on the nominal extraction. Its ECO repairs 124 cells and
+routes 273 nets again to no marker, but the incremental global route
+takes about 26 nets of the register file out of the strip's full west
+end into the south supply band, 1.4 to 2.2 mm for nets of 300 to 700 um,
+and the ECO's first round ends at setup -1.377 ns and hold -0.139 ns on
+its own extraction. The last finished top is that of record r22, whose
+RTL has both defects that record r23 mended (an MBIST pass reported
+after a core reset at the end of a run, and pairs a ping apart after a
+stop during the stream alignment). The top's figures in the table below
+are that top's. It passed sign-off with `--release`.
 
 Two of the project's own checks also miss, both on the top of record
 r22: supply electromigration on one Metal1 rail chain near the middle
@@ -52,9 +52,9 @@ of its own (Design review, IR-19), which does not hold near the taps
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 8.695 ns (115 MHz) | setup +0.014 ns at slow, all modes (+0.107 ns in r22, before the RTL mends) | r23, SIGNOFF PASS with `--release` |
-| Core clock, top | 8.695 ns | setup +0.451 ns at slow, all modes, on the RTL before the mends of r23; the current RTL's routed top has -1.867 ns before its ECO | r22, SIGNOFF PASS with `--release`; r25 |
+| Core clock, top | 8.695 ns | setup +0.451 ns at slow, all modes, on the RTL before the mends of r23; the current RTL's top has -1.377 ns after its ECO's first round | r22, SIGNOFF PASS with `--release`; r27 |
 | Hold, slow and fast corners | 0 ns | +0.021 ns (`pae_part`, r23), +0.034 ns (`pae_top`, r22, RTL before the mends) | r23, r22 |
-| Routing, DRC, LVS | no marker | 0 router markers, DRC 0 and LVS clean at both levels (top DRC without the kit's extra rules, as a release runs it above 10,000 cells); the current RTL's routed top has 4 router markers before its ECO | r22, r24 (partition), r25 (top) |
+| Routing, DRC, LVS | no marker | 0 router markers, DRC 0 and LVS clean at both levels (top DRC without the kit's extra rules, as a release runs it above 10,000 cells); the current RTL's top has 0 router markers after its detailed route and its ECO's first round | r22, r24 (partition), r27 (top) |
 | Antennas | ratio 200 | partition 0 nets (r15, r17); top 0 nets in the flow's check and sign-off (r21); the kit's deck crediting only real diodes finds one top gate at 200.17 on `top_h` (24 up to 382.8 on `top_f` before the diodes of r21) | r15, r17, r21 |
 | Throughput | one sample pair per cycle per partition | 0 input stall cycles in the workload run | testbench `workload` |
 | Peak span | 34,780 ns at least | 44,237 ns (5,087 cycles of four full streams) | testbench `workload`, r23 |
@@ -76,9 +76,12 @@ of its own (Design review, IR-19), which does not hold near the taps
 
 Figures of run r24 come from the partition that record r23 built with
 the mended RTL, rebuilt with the scripts of commit 6734f9e and signed off
-with `--release` there. Figures of run r25 come from the top routed with
-the scripts of commit c954403 at 12 threads, timed by the ECO of commit
-46a8358.
+with `--release` there. Figures of run r27 come from a clean build at
+12 threads: the partition built at commit 8e5dc01 and signed off with
+`--release` there, the top's stages up to the detailed route with the
+scripts of commit 1332e61, and the top's ECO with those of commit
+44f459b. Commits 1332e61 and 44f459b change what no partition stage
+writes, so the partition's stamps were written for them without a run.
 Figures of run r22 come from the clean build that `make signoff
 THREADS=12` made in a clone moved from commit 637c597 to 5807b9a before
 the partition's ECO; the top's ECO of commit b987cd0 ran by hand on that
@@ -200,9 +203,11 @@ rule on the cases in `tests/cases/pending`.
 
 The flow repeats a database exactly only at a fixed thread count, and the
 global router's repair rounds come out differently at another one. The
-default is `THREADS=7`. Records r22 to r26 ran at 12 threads, except a
+default is `THREADS=7`. Records r22 to r27 ran at 12 threads, except a
 first trial of record r25's tree stage at 6 threads and its marker step
-tried by hand at 4, and one probe of record r26 at 14. Record r21 ran at
+tried by hand at 4, one probe of record r26 at 14, and record r27's
+placement trials at 3 and 4 threads and its trial of the tree stage's
+buffers at 3 and 6. Record r21 ran at
 3, 4 and 6 threads for parts of `top_h2`, r14 at 4 threads up to global
 route and 6 after it, and r10 at 4 threads to global route and 8 for the
 routed variant. The other records ran at 7. Use a record's own thread
@@ -286,18 +291,16 @@ count when you rebuild it to compare.
   in its name as a hierarchy, so its nets find no match in a SPEF
   (STA-1650), and the flow's timing after extraction leaves them without
   parasitics.
-- The register file's corner at x 710 to 745 um, y 120 to 150 um fills
-  97% of its rows with 0.33 signal pins per um2. The top's detailed
-  route spends most of its time there (record r25).
-- The top's ECO does not converge on the current RTL. Its global route of
-  about 1,000 nets overflows by 2,300 to 2,800 in the strip's west end
-  and takes some of them across the first partition, where the detailed
-  router cannot clear its shorts to the partition's Metal5 and to the
-  supply straps on TopMetal1 (record r26).
-- The detailed route stage's antenna rounds remove their nets' wires
-  after the incremental global route has started, so those nets are
-  routed round their own old wires (Design review, IR-34). The ECO no
-  longer does so on the top.
+- The register file's corner at x 850 to 950 um, y 100 to 140 um, by
+  the first AHB-Lite pins, fills 96% of its rows with 0.15 signal pins
+  per um2 after the global route stage. The top's detailed route spends
+  most of its passes there (record r27).
+- The top's ECO does not meet timing on the current RTL. Its incremental
+  global route cannot place the rerouted nets in the strip's full west
+  end and takes some of them out of the strip: round the first
+  partition (up to 5.7 mm) before commit 44f459b closed the area above
+  the strip to it, and through the south supply band (up to 2.2 mm)
+  since (record r27).
 - `write_sdc` drops the comments that give each exception's reason, so
   the hand-off SDCs in `build/views` carry none; the reasons stay in
   `constraints/`.
