@@ -247,5 +247,7 @@ Still open
 - The trial of the tree stage's buffers was stopped after 9 passes of
   its detailed route, at 98 markers (this record's route: 215 after
   9 passes).
-- ``.ci/run`` with an empty ``HOME`` in a clean clone of commit 1426b00,
-  beside the top's global route: 11 passed, 0 failed, in 13 min 24 s.
+- ``.ci/run`` with an empty ``HOME`` in clean clones of commit 1426b00,
+  beside the top's global route, and of commit 971f8a5, beside the
+  ECO's second round: 11 passed, 0 failed, in 13 min 24 s and 13 min
+  22 s.
