@@ -584,6 +584,8 @@ run.
        was 1.377 ns.
      - serious
      - The ECO closes every layer above the partitions' south pins to the
-       top's reroute. The south band is still open to it, and no fix
-       for it has been run.
+       top's reroute. The south band is still open to it. A trial that
+       closed it too left an overflow of 1,240 in the strip, which the
+       detailed router had not cleared after 9 passes, so the fault
+       stays open until the west end has room for the rerouted nets.
      - The top's ECO of record r27

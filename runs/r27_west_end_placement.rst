@@ -166,6 +166,9 @@ markers. The second round found no net over the rule and wrote the
 routed database. On its own extraction, at nominal capacitance, it has
 setup +0.181 ns and hold -0.035 ns.
 
+.. image:: img/r27_pae_top_route.png
+   :alt: The routed top, four partitions above the strip
+
 The ECO
 -------
 
@@ -227,8 +230,26 @@ The setup miss again lies on the AHB-Lite read path, now through a net
 of 0.36 pF. The same comparison of wire lengths found 26 nets of 300 to
 700 um that came out 1.4 to 2.2 mm long. Their wires reach down to
 y 3 um: the reroute, closed out of the area above the strip, now took
-them through the south supply band below the core. The stage's second
-round started from this database.
+them through the south supply band below the core.
+
+The stage's second round started from this database, at setup -1.162 ns
+and hold -0.129 ns on its scaled extraction, with 181 violators. It
+repaired 50 cells and routed 125 nets again (overflow 38), to no marker
+after 7 passes and, after 8 diodes on 5 nets, to no marker again. Hold
+was then met (+0.048 ns), but setup fell to -3.602 ns: the nets that
+this round rerouted took new detours, such as a ``sg13g2_nand3_1`` of
+the read path now driving 0.213 pF at 2.9 ns of transition. The third
+round was stopped, since each round replaces the detours that it
+repairs with new ones.
+
+A trial in a build folder of its own (10 threads, first round only, from
+the same routed database) also closed the south band, from the die's
+edge to 2 um below the core. Its global route took 131,018 um with an
+overflow of 1,240, all of it in the strip, and the detailed router
+cleared it slowly: 6,831, 1,385, 1,228, 772, 664, 564, 481, 447 and 411
+markers after 9 passes, the last pass taking 10 minutes. It was stopped
+there. Closing the way out of the strip alone therefore does not route
+the ECO: the west end itself needs room for the rerouted nets.
 
 .. image:: img/r27_pae_top_groute_congestion.png
    :alt: Global route congestion of the top, hottest around the AHB-Lite pins
@@ -236,11 +257,14 @@ round started from this database.
 Still open
 ----------
 
-- The ECO's reroute still leaves the strip's west end for the south band,
-  and its first round ends at setup -1.377 ns and hold -0.139 ns. The
-  next change is to close the south band to the reroute as well, except
-  where the ports' own wires cross it, and to measure how far the
-  reroute then overflows in the west end.
+- The ECO's reroute still leaves the strip's west end for the south
+  band, and its rounds end at setup -1.377 ns and then -3.602 ns.
+  Closing the band too left an overflow of 1,240 in the strip that the
+  detailed router did not clear. The west end needs room for the
+  rerouted nets: the tree stage's ``sg13g2_buf_16`` in the shadow
+  words' and hold registers' trees (321 in x 500 to 1,500 um) are the
+  largest share of what it adds there, and smaller leaves already cut
+  the global route's overflow from 216 to 55.
 - The top has no final database, views or sign-off run from the current
   RTL. The partition was signed off again with ``--release`` on this
   record's clean build (SIGNOFF PASS, setup +0.014 ns, hold +0.021 ns).

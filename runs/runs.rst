@@ -416,7 +416,7 @@ column.
      - 
    * - ``r27_west_end_placement``
      - ``pae_top``
-     - clean build at 12 threads: placement without padding at density 0.62 (commit 1426b00), antenna repair on the global routes (1332e61), antenna rounds that free their wires first; detailed route to 0 markers and 0 nets over the antenna rule; ECO of 124 cells and 273 nets: first run rerouted 28 nets round the first partition (setup -13.899); with the area above the strip closed (44f459b) first round to 0 markers at setup -1.377 and hold -0.139, nets detoured through the south band; not signed off
+     - clean build at 12 threads: placement without padding at density 0.62 (commit 1426b00), antenna repair on the global routes (1332e61), antenna rounds that free their wires first; detailed route to 0 markers and 0 nets over the antenna rule; ECO of 124 cells and 273 nets: first run rerouted 28 nets round the first partition (setup -13.899); with the area above the strip closed (44f459b) first round to 0 markers at setup -1.377 and hold -0.139, nets detoured through the south band; second round to 0 markers at setup -3.602 and hold +0.048, third round stopped; not signed off
      - +0.181 (detailed route, nominal extraction); -1.377 (ECO round 1)
      - -1.6
      - -0.139

@@ -33,7 +33,8 @@ routes 273 nets again to no marker, but the incremental global route
 takes about 26 nets of the register file out of the strip's full west
 end into the south supply band, 1.4 to 2.2 mm for nets of 300 to 700 um,
 and the ECO's first round ends at setup -1.377 ns and hold -0.139 ns on
-its own extraction. The last finished top is that of record r22, whose
+its own extraction. A second round met hold, but its reroute made new
+detours, and setup fell to -3.602 ns. The last finished top is that of record r22, whose
 RTL has both defects that record r23 mended (an MBIST pass reported
 after a core reset at the end of a run, and pairs a ping apart after a
 stop during the stream alignment). The top's figures in the table below
@@ -300,7 +301,9 @@ count when you rebuild it to compare.
   end and takes some of them out of the strip: round the first
   partition (up to 5.7 mm) before commit 44f459b closed the area above
   the strip to it, and through the south supply band (up to 2.2 mm)
-  since (record r27).
+  since. A trial that closed the band as well left an overflow of 1,240
+  in the strip, which the detailed router had not cleared after 9
+  passes (record r27).
 - `write_sdc` drops the comments that give each exception's reason, so
   the hand-off SDCs in `build/views` carry none; the reasons stay in
   `constraints/`.
