@@ -108,24 +108,19 @@ proc repair_antenna_nets {round report} {
   set nets [lsort -unique $nets]
   puts "round $round: [llength $gates] diodes on [llength $nets] nets"
 
-  # A net of the clock trunk is routed again with the whole trunk
-  # The trunk's nets carry a non-default rule. When round 2 rerouted
-  # clk_trunk alone, the router left four other trunk nets in pieces and
-  # stopped (DRT-0206, record r24).
+  # Route the clock trunk again in every round
+  # The trunk's nets carry a non-default rule. Left on their old wires
+  # while the router repaired markers around them, trunk nets were torn up
+  # and not joined again (DRT-0206, records r24 and r26), so every round
+  # routes all of them afresh, as the ECO does.
   set trunk {}
-  set touches_trunk 0
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
       lappend trunk $net
-      if {$net in $nets} {
-        set touches_trunk 1
-      }
     }
   }
-  if {$touches_trunk} {
-    puts "round $round: the clock trunk's [llength $trunk] nets are routed again"
-    set nets [lsort -unique [concat $nets $trunk]]
-  }
+  puts "round $round: the clock trunk's [llength $trunk] nets are routed again"
+  set nets [lsort -unique [concat $nets $trunk]]
 
   # Free the wires before the incremental route starts
   # The incremental router counts every wire present at its start as used,
@@ -150,7 +145,17 @@ proc repair_antenna_nets {round report} {
     $iterm connect $net
   }
   global_route -end_incremental -allow_congestion -verbose
-  detailed_route -output_drc $::build/reports/8_route_drc.rpt -droute_end_iter 20 -verbose 1
+
+  # Stop the round on a net that the router leaves in pieces
+  # The router ends with DRT-0206 when it cannot join a net again. The
+  # session then exits with status 3, and the round's input stands.
+  if {[catch {detailed_route -output_drc $::build/reports/8_route_drc.rpt -droute_end_iter 20 -verbose 1} message]} {
+    if {![string match *DRT-0206* $message]} {
+      error $message
+    }
+    puts "round $round: the router left a net in pieces ($message)"
+    exit 3
+  }
 }
 
 # Write the routed database and time it
@@ -184,9 +189,12 @@ if {[info exists ::env(ANTENNA_ROUND)]} {
   set_kit_rules
   set ::clock_tree_built 1
   set_routing_layers -signal Metal2-$top_layer -clock Metal2-$top_layer
-  step "checking antennas, round $round"
+  set finish [info exists ::env(ANTENNA_FINISH)]
+  if {!$finish} {
+    step "checking antennas, round $round"
+  }
   set report $build/reports/8_route_antennas.txt
-  if {[check_antennas -report_file $report] && $round <= 4} {
+  if {!$finish && [check_antennas -report_file $report] && $round <= 4} {
     repair_antenna_nets $round $report
     write_stage 8_route_antennas
   } else {
@@ -209,9 +217,21 @@ if {[info exists ::env(ANTENNA_ROUND)]} {
     # Keep the first pass, and repair the antennas in sessions of their own
     write_stage 8_route_first
     file delete $build/8_route.odb
+    set session [list openroad -no_init -threads [ord::thread_count] -exit flow/scripts/droute.tcl]
     for {set round 1} {$round <= 5 && ![file exists $build/8_route.odb]} {incr round} {
-      exec env ANTENNA_ROUND=$round openroad -no_init -threads [ord::thread_count] -exit \
-        flow/scripts/droute.tcl >@ stdout 2>@ stderr
+      if {![catch {exec env ANTENNA_ROUND=$round {*}$session >@ stdout 2>@ stderr} message options]} {
+        continue
+      }
+
+      # Finish the database before a round whose reroute broke a net
+      # Its nets over the antenna rule are left to the ECO's repair and to
+      # sign-off.
+      set status [dict get $options -errorcode]
+      if {[lindex $status 0] ne "CHILDSTATUS" || [lindex $status 2] != 3} {
+        error $message [dict get $options -errorinfo] $status
+      }
+      puts "droute: antenna round $round left a net in pieces, so its input is finished as the routed database"
+      exec env ANTENNA_ROUND=$round ANTENNA_FINISH=1 {*}$session >@ stdout 2>@ stderr
     }
     if {![file exists $build/8_route.odb]} {
       error "droute: the antenna rounds wrote no 8_route.odb"

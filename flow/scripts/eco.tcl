@@ -918,8 +918,23 @@ step "detailed routing"
 # first partition's south channel, kept 60 markers after eight (record r16).
 set route_passes [expr {$design eq "pae_top" ? 20 : 8}]
 set route_args [list -output_drc $build/reports/${to}_drc.rpt -droute_end_iter $route_passes -verbose 1]
-detailed_route {*}$route_args
-puts "detailed route: [detailed_route_num_drvs] violations"
+
+# Give up the round on a net that the router leaves in pieces
+# The router ends with DRT-0206 when it cannot join a net again. A top's
+# round then keeps its routed database, as for nets in pieces below.
+proc route_in_detail {} {
+  if {![catch {detailed_route {*}$::route_args} message options]} {
+    puts "detailed route: [detailed_route_num_drvs] violations"
+    return
+  }
+  if {$::design ne "pae_top" || ![string match *DRT-0206* $message]} {
+    error $message [dict get $options -errorinfo] [dict get $options -errorcode]
+  }
+  file copy -force $::build/${::from}.odb $::build/${::to}.odb
+  puts "eco: the router left a net in pieces ($message), so $::to is $::from"
+  exit
+}
+route_in_detail
 
 # Repair antennas on the rerouted nets
 # Repair antennas in up to three rounds
@@ -946,8 +961,7 @@ foreach margin {10 20 30} {
   filler_placement $fill_cells
   global_connect
   if {!$diodes} break
-  detailed_route {*}$route_args
-  puts "detailed route: [detailed_route_num_drvs] violations"
+  route_in_detail
   set antennas [check_antennas -report_file $build/reports/${to}_antennas.txt]
 }
 
@@ -1058,8 +1072,7 @@ for {set attempt 1} {$attempt <= 2} {incr attempt} {
     global_route -start_incremental
   }
   reroute_nets $nets
-  detailed_route {*}$route_args
-  puts "detailed route: [detailed_route_num_drvs] violations"
+  route_in_detail
 }
 
 # Route the nets of the router's markers again
@@ -1084,8 +1097,7 @@ for {set attempt 1} {$attempt <= 2 && [detailed_route_num_drvs] > $start_markers
     global_route -start_incremental
   }
   reroute_nets $nets
-  detailed_route {*}$route_args
-  puts "detailed route: [detailed_route_num_drvs] violations"
+  route_in_detail
 }
 
 global_connect
@@ -1096,9 +1108,16 @@ check_supplies
 set end_markers [detailed_route_num_drvs]
 puts "router markers: $start_markers before, $end_markers after"
 puts "nets over the antenna rule: $start_antennas before, $antennas after"
+# A top whose reroute left more markers keeps its routed database, as for
+# nets in pieces below.
 if {$end_markers > $start_markers} {
   write_db $build/${to}_rejected.odb
-  error "eco: the router left $end_markers violations, more than the $start_markers before"
+  if {$design ne "pae_top"} {
+    error "eco: the router left $end_markers violations, more than the $start_markers before"
+  }
+  file copy -force $build/${from}.odb $build/$to.odb
+  puts "eco: the router left $end_markers violations, more than the $start_markers before, so $to is $from"
+  exit
 }
 
 # Write the database before extracting

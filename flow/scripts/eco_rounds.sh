@@ -15,6 +15,10 @@ for round in 2 3; do
   if grep -q '^eco: nothing to repair' "$log"; then
     exit 0
   fi
+  if grep -q '^eco: .*, so 9_eco is ' "$log"; then
+    echo "eco_rounds: round $((round - 1)) was rejected, and its input stands"
+    exit 0
+  fi
   line=$(grep -E '^setup WNS -?[0-9.]+ ns, TNS -?[0-9.]+ ns \(slow\); hold WNS -?[0-9.]+ ns \(fast\)$' "$log" | tail -n 1 || true)
   if [ -z "$line" ]; then
     echo "eco_rounds: no timing line in $log" >&2
