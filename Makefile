@@ -327,8 +327,10 @@ check-cdc:
 # Both levels are built to GDS with their views, then judged by the sign-off
 # command and by the project's own checks. A sign-off verdict of FAIL stops
 # nothing, so that every check still runs, but make signoff fails at the end.
-# The two levels' sign-off runs and the checks that need only the views run
-# side by side. The supply checks follow, since they read sign-off's IR files.
+# The partition is signed off before the top, because the top's lvs, levels
+# and power checks read the partition's own run. The checks that need only
+# the views run beside them, and the supply checks follow, since they read
+# sign-off's IR files.
 # SIGNOFF_ARGS=--release runs the release bars, and SIGNOFF_ARGS=--record
 # renews runs/signoff.csv from a run that moved its figures. The two cannot
 # be combined, since a release compares its figures with the record.
@@ -336,13 +338,17 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff
 signoff: views
 	mkdir -p build/checks
+	rm -f build/checks/signoff_*.status
 	status=0; \
 	for level in pae_part pae_top; do \
-	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out build/signoff/$$level >build/checks/signoff_$$level.log 2>&1 & \
-	done; \
+	  code=0; \
+	  signoff run signoff/$$level.toml $(SIGNOFF_ARGS) --out build/signoff/$$level >build/checks/signoff_$$level.log 2>&1 || code=$$?; \
+	  echo $$code >build/checks/signoff_$$level.status; \
+	done & \
 	tests/own_checks.sh layout || status=1; \
-	for job in $$(jobs -p); do \
-	  wait $$job || status=1; \
+	wait; \
+	for level in pae_part pae_top; do \
+	  [ "$$(cat build/checks/signoff_$$level.status)" = 0 ] || status=1; \
 	done; \
 	for level in pae_part pae_top; do \
 	  echo "== signoff $$level"; \
