@@ -558,9 +558,9 @@ run.
        east and clk_part2 and could not join them again, and the session
        crashed, in record r25 and again with IR-34 mended.
      - serious
-     - The top's ECO routes the trunk's 34 nets again with the touched
-       nets, as the antenna rounds do when they touch the trunk.
-     - The top's ECO of record r26
+     - The top's ECO routes every trunk net again with the touched nets,
+       and so does every antenna round of the detailed route stage.
+     - The top's ECO of record r26, the top's antenna rounds of record r28
    * - IR-36
      - The top's timing-driven placement buffered the long nets and raised
        its target density from 0.70 to 0.86 to fit them, because every
@@ -589,3 +589,19 @@ run.
        detailed router had not cleared after 9 passes, so the fault
        stays open until the west end has room for the rerouted nets.
      - The top's ECO of record r27
+   * - IR-38
+     - A detailed router that cannot join a net again ends with DRT-0206,
+       and the stage's session with it. A clean ``make signoff`` of
+       commit 86f144a on two other machines stopped so in the top's
+       antenna rounds, on ``clk_trunk``, with no sign-off of either
+       level. Builds of one commit at one thread count differ from the
+       top's tree stage on, so whether the fault appears depends on the
+       build.
+     - serious
+     - A top antenna round or ECO round whose router ends with DRT-0206
+       keeps its input database, and the flow goes on from it, leaving its
+       nets over the antenna rule or its timing misses to the ECO and to
+       sign-off. Any other error still stops the stage, as does DRT-0206
+       on the partition.
+     - A test harness that raises DRT-0206 in the first antenna round and
+       in the ECO's detailed route (record r28)

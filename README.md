@@ -25,41 +25,55 @@ with `--release` (record r24: setup +0.014 ns, hold +0.021 ns, 82.00 mW,
 and the same again on the clean build of record r27), and its supply
 electromigration passes at 0.815 of the allowance.
 
-The top `pae_top` is not signed off with the current RTL. Built from a
-clean build folder with it (record r27), its detailed route ends with no
-router marker and no net over the antenna rule, at setup +0.181 ns and
-hold -0.035 ns on the nominal extraction. Its ECO repairs 124 cells and
-routes 273 nets again to no marker, but the incremental global route
-takes about 26 nets of the register file out of the strip's full west
-end into the south supply band, 1.4 to 2.2 mm for nets of 300 to 700 um,
-and the ECO's first round ends at setup -1.377 ns and hold -0.139 ns on
-its own extraction. A second round met hold, but its reroute made new
-detours, and setup fell to -3.602 ns. The last finished top is that of record r22, whose
-RTL has both defects that record r23 mended (an MBIST pass reported
-after a core reset at the end of a run, and pairs a ping apart after a
-stop during the stream alignment). The top's figures in the table below
-are that top's. It passed sign-off with `--release`.
+`make signoff` from a clean checkout at the default 7 threads (record
+r28, commit 86f144a on this machine) built both levels to GDS and ran
+every check. The partition gave SIGNOFF PASS (setup +0.054 ns, hold
++0.028 ns, 81.99 mW). The top's ECO met setup and hold on its own
+extraction in its second round (+0.077 ns and +0.037 ns). Judged after
+the partition's run, as `make signoff` now orders them, the top passes
+every check but three: hold at the slow corner on one partition dump
+output, short by 0.005 ns, the clock slew at two register file clock
+pins at the typical corner, 152.94 ps against 150 ps, and the record,
+which still holds the top of record r22. Its power over the peak span
+is 339.6 mW, and its IR drop with the partition's added is 0.491% (VDD).
+Of the project's checks, flat timing (the partition's slow view 65.4 ps
+from flat timing on one output) and the trunk width (47.30 um at minimum
+width) miss on that build. Builds of one commit differ from the top's
+tree stage on, so another build of it ends with other figures, and
+builds on two other machines stopped in the top's antenna rounds with
+the router's DRT-0206. The top's routing stages now keep their input
+when the router ends so (Design review, IR-38).
 
-Two of the project's own checks also miss, both on the top of record
-r22: supply electromigration on one Metal1 rail chain near the middle
-tap (1.052 of the allowance) and the clock trunk's width at pin access.
-IR drop, flat timing, scan shift, four-state reset and the crossing
-proofs pass on that build. Every open item is listed with its figure
-and cause in `signoff/pending`. The supply EM check judges the top's
-rail pieces whose currents in sign-off's table do not balance by a bound
-of its own (Design review, IR-19), which does not hold near the taps
-(IR-27).
+The top of the clean build of record r27 (12 threads) did not meet
+timing after its ECO: the incremental global route took about 26 nets of
+the register file out of the strip's full west end into the south supply
+band, and the ECO's rounds ended at setup -1.377 ns and -3.602 ns. The
+last top that passed sign-off with `--release` is that of record r22,
+whose RTL has both defects that record r23 mended (an MBIST pass
+reported after a core reset at the end of a run, and pairs a ping apart
+after a stop during the stream alignment). The top's figures in the
+table below are that top's unless a row names record r28.
+
+Three of the project's own checks miss on the top of record r28: flat
+timing, the clock trunk's width at pin access, and supply
+electromigration, whose rail bound reaches 1.059 on one VSS Metal1 span
+(record r22: 1.052 on a balanced rail chain near the middle tap). IR
+drop, scan shift, four-state reset and the crossing proofs pass on that
+build. Every open item is listed with its figure and cause in
+`signoff/pending`. The supply EM check judges the top's rail pieces
+whose currents in sign-off's table do not balance by a bound of its own
+(Design review, IR-19), which does not hold near the taps (IR-27).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8.695 ns (115 MHz) | setup +0.014 ns at slow, all modes (+0.107 ns in r22, before the RTL mends) | r23, SIGNOFF PASS with `--release` |
-| Core clock, top | 8.695 ns | setup +0.451 ns at slow, all modes, on the RTL before the mends of r23; the current RTL's top has -1.377 ns after its ECO's first round | r22, SIGNOFF PASS with `--release`; r27 |
-| Hold, slow and fast corners | 0 ns | +0.021 ns (`pae_part`, r23), +0.034 ns (`pae_top`, r22, RTL before the mends) | r23, r22 |
-| Routing, DRC, LVS | no marker | 0 router markers, DRC 0 and LVS clean at both levels (top DRC without the kit's extra rules, as a release runs it above 10,000 cells); the current RTL's top has 0 router markers after its detailed route and its ECO's first round | r22, r24 (partition), r27 (top) |
+| Core clock, partition | 8.695 ns (115 MHz) | setup +0.014 ns at slow, all modes (+0.107 ns in r22, before the RTL mends); +0.054 ns in `make signoff` at 7 threads | r23, SIGNOFF PASS with `--release`; r28, SIGNOFF PASS |
+| Core clock, top | 8.695 ns | setup +0.451 ns at slow, all modes, on the RTL before the mends of r23; the current RTL's top has +0.077 ns in `make signoff` at 7 threads (r28) and had -1.377 ns after its ECO's first round at 12 threads (r27) | r22, SIGNOFF PASS with `--release`; r28; r27 |
+| Hold, slow and fast corners | 0 ns | +0.021 ns (`pae_part`, r23), +0.034 ns (`pae_top`, r22, RTL before the mends); r28: +0.028 ns (`pae_part`), -0.005 ns at slow on one endpoint (`pae_top`), missed | r23, r22, r28 |
+| Routing, DRC, LVS | no marker | 0 router markers, DRC 0 and LVS clean at both levels (top DRC without the kit's extra rules, as a release runs it above 10,000 cells); the current RTL's top of r28 has 0 router markers, DRC 0 and LVS clean, its LVS judged after the partition's run | r22, r24 (partition), r28 |
 | Antennas | ratio 200 | partition 0 nets (r15, r17); top 0 nets in the flow's check and sign-off (r21); the kit's deck crediting only real diodes finds one top gate at 200.17 on `top_h` (24 up to 382.8 on `top_f` before the diodes of r21) | r15, r17, r21 |
 | Throughput | one sample pair per cycle per partition | 0 input stall cycles in the workload run | testbench `workload` |
 | Peak span | 34,780 ns at least | 44,237 ns (5,087 cycles of four full streams) | testbench `workload`, r23 |
-| Power over the peak span | | 82.00 mW a partition (r23), 337.94 mW the top (r22) | r23, r22 |
+| Power over the peak span | | 82.00 mW a partition (r23), 337.94 mW the top (r22); 81.99 mW and 339.6 mW in r28 | r23, r22, r28 |
 | Dump time | 4,096 / `ATAN_UNITS` cycles | 4,096 cycles with one lane | testbench `workload` |
 | MBIST | under 30,000 cycles, all 16 macros | 22,059 cycles; six MBIST runs with faults show the exact fail flags on the RTL and on both levels' synthesized and final netlists, and 24 core resets across the end of a seventh run leave MBIST_DONE at 0 or report that run's results | testbench `mbist`, `registers`, r11, r12 |
 | Coverage | 90% of lines and branches | 100% and 100% at both levels | r11, r12 |
@@ -68,10 +82,10 @@ of its own (Design review, IR-19), which does not hold near the taps
 | Starting utilization | 52% partition, 50% top strip | 52.4%, 50.7% | `check-floorplan`, `check-floorplan-top` |
 | Channels between partitions | 30 um at most | 30 um | `floorplan-top` |
 | Cells | about 16,000 per partition and 10,000 at the top as planned | 35,266 and 27,068 after synthesis, 38,924 and 32,986 placed | r11, r12 |
-| Static IR drop, both levels added | 2% at 1.25 x peak | VDD 5.77 mV (0.481%), VSS 4.13 mV (0.344%) | r22, `check-ir` |
-| Clock insertion and skew across the hierarchy | 5.1 ns, 0.8 ns | 3.814 ns; skew 0.612 ns at slow and 0.325 ns at fast; every view arc within 50 ps of flat timing (worst 47.6 ps); flat setup +0.131 ns, hold +0.032 ns; FLAT TIMING PASS on the clean build | r22, `check-flat` |
-| Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | partition 0.815 (VSS rail bound), resistors 0.430 (r23); top rail bound 0.887, but a rail chain whose currents balance reaches 1.052 at x 3,086 um near the middle tap (r22); every strap and via passes; missed at the top | r23, r22, `check_em.py` |
-| Clock trunk width | twice minimum | 42.72 um in 36 segments at minimum width on the clean build, 28 of them pin access (best 22.58 um on `top_h2`, r21), missed | r22, r21, `check-trunk` |
+| Static IR drop, both levels added | 2% at 1.25 x peak | VDD 5.77 mV (0.481%), VSS 4.13 mV (0.344%); r28: VDD 5.90 mV (0.491%), VSS 4.20 mV (0.350%) | r22, r28, `check-ir` |
+| Clock insertion and skew across the hierarchy | 5.1 ns, 0.8 ns | 3.814 ns; skew 0.612 ns at slow and 0.325 ns at fast; every view arc within 50 ps of flat timing (worst 47.6 ps); flat setup +0.131 ns, hold +0.032 ns; FLAT TIMING PASS on the clean build of r22; r28: 4.253 ns, skew 0.605 ns at slow and 0.344 ns at fast, flat setup +0.077 ns, hold +0.015 ns, but 14 arcs of the partition's slow view over 50 ps (worst 65.4 ps), FLAT TIMING FAIL | r22, r28, `check-flat` |
+| Supply electromigration | 0.35 x LEF DC limit at 1.25 x peak | partition 0.815 (VSS rail bound), resistors 0.430 (r23); top rail bound 0.887, but a rail chain whose currents balance reaches 1.052 at x 3,086 um near the middle tap (r22); r28: partition 0.809, top resistors 0.990, top rail bound 1.059 on one VSS span; every strap and via passes; missed at the top | r23, r22, r28, `check_em.py` |
+| Clock trunk width | twice minimum | 47.30 um in 33 segments at minimum width, 27 of them pin access (r28; 42.72 um in r22, best 22.58 um on `top_h2`, r21), missed | r28, r22, r21, `check-trunk` |
 | Scan shift | every chain | every chain shifts: 4 of 714 in the partition, 20 at the top | r22, `check-scan` |
 | Four-state reset | no unknown control output | pass | `check-xstate` |
 
@@ -181,7 +195,7 @@ the top's ECO (record r27).
 | `make trunk-top` | Clock trunk to the partitions and the top's own trees |
 | `make groute-top`, `make droute-top`, `make final-top` | Top routed, database, netlist and GDS |
 | `make views` | Hand-off views of both levels in `build/views` |
-| `make signoff` | Both levels to GDS, `signoff run` on each beside the project's checks, then the supply checks; `SIGNOFF_ARGS=--release` for a release |
+| `make signoff` | Both levels to GDS, `signoff run` on the partition and then on the top beside the project's checks, then the supply checks; `SIGNOFF_ARGS=--release` for a release |
 | `make ci-place` | Partition through global placement, with its hard checks |
 | `make check-floorplan` | Floorplan, utilization and scan target check |
 | `make check-floorplan-top` | The same check at the top |
@@ -202,17 +216,21 @@ with an error or lists an item that its row does not name fails whether or
 not its key is pending. `tests/pending_excuse.py --self-test` checks this
 rule on the cases in `tests/cases/pending`.
 
-The flow repeats a database exactly only at a fixed thread count, and the
-global router's repair rounds come out differently at another one. The
-default is `THREADS=7`. Records r22 to r27 ran at 12 threads, except a
+The flow's databases change with the thread count, and even at one
+thread count the top's repeat only up to its repair stage: in two clean
+builds of one commit at 7 threads the tree stage's hold repair created
+two buffers in the other order, and every later database differed
+(record r28). The partition's came out equal. The default is
+`THREADS=7`. Records r22 to r27 ran at 12 threads, except a
 first trial of record r25's tree stage at 6 threads and its marker step
 tried by hand at 4, one probe of record r26 at 14, and record r27's
 placement trials at 3 and 4 threads and its trial of the tree stage's
 buffers at 3 and 6. Record r21 ran at
 3, 4 and 6 threads for parts of `top_h2`, r14 at 4 threads up to global
 route and 6 after it, and r10 at 4 threads to global route and 8 for the
-routed variant. The other records ran at 7. Use a record's own thread
-count when you rebuild it to compare.
+routed variant. The other records ran at 7, record r28 among them. Use a
+record's own thread count when you rebuild it to compare, and expect the
+top's routes to differ all the same.
 
 ## Known weaknesses
 
@@ -304,6 +322,12 @@ count when you rebuild it to compare.
   since. A trial that closed the band as well left an overflow of 1,240
   in the strip, which the detailed router had not cleared after 9
   passes (record r27).
+- The detailed router can end with DRT-0206 when it cannot join a net
+  again. In the top's antenna rounds and ECO rounds the flow then keeps
+  the round's input and goes on, so a build can reach sign-off with nets
+  over the antenna rule or timing misses that a later round would have
+  repaired. The log names the round (`so its input is finished`, `so
+  9_eco is`). On the partition the stage stops.
 - `write_sdc` drops the comments that give each exception's reason, so
   the hand-off SDCs in `build/views` carry none; the reasons stay in
   `constraints/`.
