@@ -249,6 +249,21 @@ needs):
 The partition passes at 0.809 (rail bound) and 0.431 (resistors), and
 every top strap and via passes, at 0.537 at most.
 
+The second build
+----------------
+
+``fix7``'s ``make signoff`` ran with the side-by-side sign-off runs of
+commit 86f144a. Its partition gave SIGNOFF PASS with the same figures.
+Its top passed ``slack`` (63 of 63) and ``clocks`` (24 of 24), where
+``rep7``'s top missed, and met the same ``lvs`` error as ``rep7``'s.
+Its flat timing missed more than ``rep7``'s: 40 of the slow view's
+clock-to-output arcs over 50 ps (worst -67.6 ps), a skew of 0.835 ns at
+slow against 0.8 ns, and a flat hold of -0.064 ns at fast inside the
+first partition, at ``u_part0/u_smp_in/buf_data[9]``, which timing with
+the partition's views does not see. Its trunk has 48.01 um at minimum
+width. So two builds of one RTL at one thread count differ in which
+targets they miss.
+
 Still open
 ----------
 

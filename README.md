@@ -39,9 +39,12 @@ is 339.6 mW, and its IR drop with the partition's added is 0.491% (VDD).
 Of the project's checks, flat timing (the partition's slow view 65.4 ps
 from flat timing on one output) and the trunk width (47.30 um at minimum
 width) miss on that build. Builds of one commit differ from the top's
-tree stage on, so another build of it ends with other figures, and
-builds on two other machines stopped in the top's antenna rounds with
-the router's DRT-0206. The top's routing stages now keep their input
+tree stage on, so another build of it ends with other figures: a
+second build of record r28 passed the top's slack and clock checks but
+missed flat timing's skew (0.835 ns against 0.8 ns) and its hold at the
+fast corner inside the first partition (-0.064 ns). Builds on two other
+machines stopped in the top's antenna rounds with the router's
+DRT-0206. The top's routing stages now keep their input
 when the router ends so (Design review, IR-38).
 
 The top of the clean build of record r27 (12 threads) did not meet
