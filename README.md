@@ -331,6 +331,9 @@ top's routes to differ all the same.
   over the antenna rule or timing misses that a later round would have
   repaired. The log names the round (`so its input is finished`, `so
   9_eco is`). On the partition the stage stops.
+- `make signoff` builds both levels before it signs either off, so a top
+  build that stops for any other reason leaves the partition without a
+  sign-off run as well.
 - `write_sdc` drops the comments that give each exception's reason, so
   the hand-off SDCs in `build/views` carry none; the reasons stay in
   `constraints/`.
