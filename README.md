@@ -179,8 +179,8 @@ partition, the four-state reset check and the crossing proofs; and the
 partition through placement, with its floorplan and scan chains held to
 their targets, the top synthesized against the placed partition's LEF,
 and `signoff run --early` on both levels. It prints `N passed, N failed`
-last, and took 13 minutes on this machine at commit 971f8a5, beside
-the top's ECO (record r27).
+last, and took 14 minutes on this machine at commit cbfa94a, beside
+the sign-off runs of record r28.
 `.ci/run` installs what it needs and calls it.
 
 ## Make targets
