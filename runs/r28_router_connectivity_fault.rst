@@ -286,3 +286,5 @@ Still open
   join a net with a non-default rule again was not found.
 - A top build that stops for any other reason still stops ``make
   signoff`` before the partition is signed off.
+- ``.ci/run`` with an empty ``HOME`` in a clean clone of commit cbfa94a,
+  beside ``fix7``'s sign-off: 11 passed, 0 failed, in about 14 minutes.
