@@ -264,6 +264,10 @@ the partition's views does not see. Its trunk has 48.01 um at minimum
 width. So two builds of one RTL at one thread count differ in which
 targets they miss.
 
+``.ci/run`` with an empty ``HOME`` in a clean clone of commit cbfa94a,
+beside ``fix7``'s sign-off, gave 11 passed, 0 failed, in about 14
+minutes.
+
 Still open
 ----------
 
@@ -286,5 +290,3 @@ Still open
   join a net with a non-default rule again was not found.
 - A top build that stops for any other reason still stops ``make
   signoff`` before the partition is signed off.
-- ``.ci/run`` with an empty ``HOME`` in a clean clone of commit cbfa94a,
-  beside ``fix7``'s sign-off: 11 passed, 0 failed, in about 14 minutes.
