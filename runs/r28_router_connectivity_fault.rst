@@ -254,8 +254,18 @@ The second build
 
 ``fix7``'s ``make signoff`` ran with the side-by-side sign-off runs of
 commit 86f144a. Its partition gave SIGNOFF PASS with the same figures.
-Its top passed ``slack`` (63 of 63) and ``clocks`` (24 of 24), where
-``rep7``'s top missed, and met the same ``lvs`` error as ``rep7``'s.
+Its top passed ``slack`` (63 of 63), ``clocks`` (24 of 24), where
+``rep7``'s top missed, and ``drc``, and failed ``lvs`` and ``levels`` on
+the partition's run not yet made, as ``rep7``'s did, and ``record``:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 4364 s
+   SIGNOFF FAIL pae_top (not signed off): 27 passed; failed: lvs, levels, record; not applicable: lock, frozen, rebuilt, faults
+
+Its ``lvs`` and ``levels`` were not run again after the partition's run,
+and its supply checks were stopped, since they would have read the
+files of a top run made before the partition's.
 Its flat timing missed more than ``rep7``'s: 40 of the slow view's
 clock-to-output arcs over 50 ps (worst -67.6 ps), a skew of 0.835 ns at
 slow against 0.8 ns, and a flat hold of -0.064 ns at fast inside the
