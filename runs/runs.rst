@@ -434,7 +434,7 @@ column.
      - 537,434
    * - ``r28_router_connectivity_fault``
      - ``pae_top``
-     - ``rep7``: first pass to 0 markers in 14 passes, one antenna round (21 diodes, trunk routed again), ECO in two rounds to setup +0.077 and hold +0.037 on its own extraction, ``make signoff`` to its end; sign-off fails on hold at slow (-0.005, one endpoint) and clock slew at typical (152.94 ps, two pins), flat timing and trunk width miss; ``fix7``: tree stage's hold buffers created in another order, first pass to 0 in 17 passes, two antenna rounds with the trunk, ECO rounds at -0.332 and -0.001; not signed off
+     - ``rep7``: first pass to 0 markers in 14 passes, one antenna round (21 diodes, trunk routed again), ECO in two rounds to setup +0.077 and hold +0.037 on its own extraction, ``make signoff`` to its end; sign-off fails on hold at slow (-0.005, one endpoint) and clock slew at typical (152.94 ps, two pins), flat timing and trunk width miss; ``fix7``: tree stage's hold buffers created in another order, first pass to 0 in 17 passes, two antenna rounds with the trunk, ECO rounds at setup -0.332, -0.001 and +0.057 (hold +0.002 after the third); not signed off
      - -0.005 hold at slow (sign-off); +0.077 setup (ECO round 2)
      - 0.0
      - +0.037 (ECO round 2, fast)

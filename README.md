@@ -227,8 +227,9 @@ two buffers in the other order, and every later database differed
 `THREADS=7`. Records r22 to r27 ran at 12 threads, except a
 first trial of record r25's tree stage at 6 threads and its marker step
 tried by hand at 4, one probe of record r26 at 14, and record r27's
-placement trials at 3 and 4 threads and its trial of the tree stage's
-buffers at 3 and 6. Record r21 ran at
+placement trials at 3 and 4 threads, its trial of the tree stage's
+buffers at 3 and 6, and its ECO trial that also closed the south band at
+10. Record r21 ran at
 3, 4 and 6 threads for parts of `top_h2`, r14 at 4 threads up to global
 route and 6 after it, and r10 at 4 threads to global route and 8 for the
 routed variant. The other records ran at 7, record r28 among them. Use a
@@ -273,15 +274,16 @@ top's routes to differ all the same.
   the skew on the extracted wires, so the tree stage's own skew report
   does not hold for the routed top.
 - The top's Metal1 rails miss the electromigration allowance at 1.25 x
-  peak near the middle tap: a rail chain whose currents balance reaches
-  1.052 at x 3,086 um on the clean build of record r22 (1.188 on
-  `top_h2`), while the rail bound passes at 0.887. The partition's rails
-  pass at 0.870.
+  peak: on record r28's top the rail bound reaches 1.059 on one VSS span
+  at x 5,305 to 5,330 um, y 192.78 um, while the rail resistors pass at
+  0.990. The partition's rails pass at 0.809.
 - The partition's timing views carry no derate, and their arcs are
   characterized for a sharp edge at every input. Their clock tree paths
   are widened to the memories' clock pins, which `write_timing_model`
-  leaves out. `make check-flat` finds every arc within 50 ps of flat
-  timing, the worst 44.2 ps (record r21, `top_h2`).
+  leaves out. On record r28, `make check-flat` finds 14 of the slow
+  view's 2,880 clock-to-output arcs more than 50 ps from flat timing, the
+  worst 65.4 ps at `u_part0/part_idle`, and 8 of the typical view's, the
+  worst 58.1 ps.
 - The partition's abstract carries no antenna data. Each partition input
   has a diode at its pin inside the partition, which the top's antenna
   check does not see. On the partitions' outputs the kit's antenna deck,
@@ -317,14 +319,6 @@ top's routes to differ all the same.
   the first AHB-Lite pins, fills 96% of its rows with 0.15 signal pins
   per um2 after the global route stage. The top's detailed route spends
   most of its passes there (record r27).
-- The top's ECO does not meet timing on the current RTL. Its incremental
-  global route cannot place the rerouted nets in the strip's full west
-  end and takes some of them out of the strip: round the first
-  partition (up to 5.7 mm) before commit 44f459b closed the area above
-  the strip to it, and through the south supply band (up to 2.2 mm)
-  since. A trial that closed the band as well left an overflow of 1,240
-  in the strip, which the detailed router had not cleared after 9
-  passes (record r27).
 - The detailed router can end with DRT-0206 when it cannot join a net
   again. In the top's antenna rounds and ECO rounds the flow then keeps
   the round's input and goes on, so a build can reach sign-off with nets
