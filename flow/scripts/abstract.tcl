@@ -168,11 +168,16 @@ switch $::env(VIEW) {
       estimate_parasitics -placement
     }
 
-    # Write the view with an ideal edge at every input
-    # The arcs are scalars. An edge of 0.1 ns at the clock pin, which the
-    # top's trunk delivers at slow, put the clock tree paths 30 ps above flat
-    # timing (32 ps below with the ideal edge) and moved the clock-to-output
-    # arcs further from it.
+    # Give the clock pin the edge at which the view matches flat timing
+    # With an ideal edge the view's clock tree paths, and every
+    # clock-to-output arc with them, came 33 ps (slow), 19 ps (typical) and
+    # 9 ps (fast) short of flat timing on record r28's top. An edge of
+    # 0.09 ns, near the 0.083 ns that the top's leaf buffer drives at the slow
+    # corner, put them 15 ps above it. The edges below put them within 2 ps
+    # of flat timing. The other inputs keep an ideal edge.
+    if {$design eq "pae_part"} {
+      set_input_transition [dict get {slow 0.055 typ 0.035 fast 0.025} $corner] [get_ports clk]
+    }
     step "writing ${design}_$corner.lib"
     write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design \
       $build/${design}_$corner.lib

@@ -181,6 +181,113 @@ if {$design eq "pae_top"} {
 }
 puts "[dict size $split_moves] port registers on split clock runs"
 
+# Give the registers with a slow clock edge a buffer of their own
+# The register trees leave some sinks 500 to 750 um from their buffer, and
+# on record r28 their edge reached 0.190 ns at the slow corner and up to
+# 0.153 ns at the typical one, against sign-off's 0.150 ns there. The edge
+# at the typical corner was 0.79 to 0.82 times the slow one, so every
+# register whose edge on the routed wires exceeds 0.165 ns at the slow
+# corner is clocked through a buffer beside it, as the port registers
+# above, from its buffer's input net where that net has room under the
+# fanout limit. The edges are measured in a session of its own, because a
+# clock pin moved after the SPEF is read stops repair.
+proc slow_clock_edges {limit} {
+  set list $::build/${::from}_clock_edges.txt
+  set script $::build/${::from}_clock_edges.tcl
+  set out [open $script w]
+  puts $out "source flow/scripts/load.tcl"
+  puts $out "read_stage $::from"
+  puts $out "set_kit_rules"
+  puts $out "set ::clock_tree_built 1"
+  puts $out "read_constraints func"
+  puts $out "set spef $::spef"
+  puts $out "set list $list"
+  puts $out "set limit $limit"
+  puts $out {
+set in [open $spef]
+set text [read $in]
+close $in
+if {![regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT 1.12 PF" text]} {
+  error "eco: no *C_UNIT 1 PF line in $spef"
+}
+set slow_spef [file rootname $spef]_edges.spef
+set out [open $slow_spef w]
+puts -nonewline $out $text
+close $out
+read_spef $slow_spef
+file delete $slow_spef
+set out [open $list w]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell ref_name] eq "pae_part"} continue
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > $limit} {
+    puts $out [list [[sta::sta_to_db_inst $cell] getName] $slew]
+  }
+}
+close $out
+}
+  close $out
+  file delete $list
+  exec env CORNER=slow openroad -no_init -threads [ord::thread_count] -exit $script >@ stdout 2>@ stderr
+  if {![file exists $list]} {
+    error "eco: the clock edge session wrote no list"
+  }
+  set in [open $list]
+  set found [split [string trim [read $in]] "\n"]
+  close $in
+  return $found
+}
+
+if {$design eq "pae_top"} {
+  step "measuring the clock edges at the slow corner"
+  set added [dict create]
+  foreach line [slow_clock_edges 0.165] {
+    if {$line eq ""} continue
+    lassign $line name slew
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco: no register $name in the database"
+    }
+    if {[dict exists $split_moves $name]} continue
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    set feed NULL
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      set input [[[$driver getInst] findITerm A] getNet]
+      set pending [expr {[dict exists $added $input] ? [dict get $added $input] : 0}]
+      if {$input ne "NULL" && [llength [$input getITerms]] + $pending <= 8} {
+        set feed [$driver getInst]
+      } else {
+        set feed [nearest_leaf $inst [clock_root [[$inst findITerm CLK] getNet]]]
+      }
+    }
+    if {$feed ne "NULL"} {
+      set input [[$feed findITerm A] getNet]
+      if {[dict exists $added $input] && [llength [$input getITerms]] + [dict get $added $input] > 8} {
+        set feed NULL
+      }
+    }
+    if {$feed eq "NULL"} {
+      puts [format "%s: clock edge %.3f ns, and no buffer of its group has room" $name $slew]
+      continue
+    }
+    puts [format "%s: clock edge %.3f ns, fed beside %s" $name $slew [$feed getName]]
+    dict set split_moves $name $feed
+    dict incr added [[$feed findITerm A] getNet]
+  }
+}
+puts "[dict size $split_moves] registers to clock through a buffer of their own"
+
+# Find the first instance name of the form PREFIX_N that is free
+# A second round of the ECO adds cells beside the first round's.
+proc free_name {prefix} {
+  set index 1
+  while {[$::block findInst ${prefix}_$index] ne "NULL"} {
+    incr index
+  }
+  return ${prefix}_$index
+}
+
 # Put a buffer between a net and the given loads
 # The loads move to a new net that the buffer drives, and the buffer stands
 # at the given point, for the placer to legalize.
@@ -210,7 +317,7 @@ dict for {cell leaf} $split_moves {
   set inst [$block findInst $cell]
   set clock_pin [$inst findITerm CLK]
   set input [[$leaf findITerm A] getNet]
-  set name split_port_buffer_[expr {[llength $split_buffers] + 1}]
+  set name [free_name split_port_buffer]
   lappend split_nets [[$clock_pin getNet] getName] [$input getName] ${name}_net
   lassign [$inst getLocation] x y
   buffer_loads $input [list $clock_pin] $x $y $name
@@ -333,7 +440,8 @@ if {$design eq "pae_top"} {
 # slew, capacitance and fanout are met at both corners.
 set setup_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] max]]
 read_constraints
-set hold_slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene fast] min]]
+set hold_slack [sta::time_sta_ui [expr {min([sta::worst_slack_scene [sta::find_scene fast] min],
+  [sta::worst_slack_scene [sta::find_scene slow] min])}]]
 tee -quiet -variable checks {report_check_types -max_slew -max_capacitance -max_fanout -violators}
 set violators [regexp -all {\(VIOLATED\)} $checks]
 read_constraints func
@@ -659,6 +767,28 @@ repair_timing -setup -repair_tns 100
 step "repairing hold"
 read_constraints
 repair_timing -hold -hold_margin 0.03 -repair_tns 100
+
+# Delay the registers that are short of hold at the slow corner
+# repair_timing repairs hold at the fast corner alone. On the top of record
+# r28 the dump registers of the second partition came out of the ECO 5 ps
+# short at the slow corner, where the partitions' outputs arrive earliest
+# against the top's clock. Each register input under the margin at either
+# corner, with over 1 ns of setup slack, gets a delay cell before its pin.
+step "repairing hold at the slow corner"
+set slow_delays 0
+foreach pin [all_registers -data_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match sg13g2_sdf* [get_property $cell ref_name]]} continue
+  set hold [get_property $pin slack_min]
+  if {$hold eq "" || $hold >= 0.03 || [get_property $pin slack_max] < 1.0} continue
+  lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+  set name [free_name slow_hold_delay]
+  incr slow_delays
+  insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+    -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name $name -net_name ${name}_net
+  puts [format "%s: hold %.3f ns, delayed by %s" [get_full_name $pin] $hold $name]
+}
+puts "$slow_delays register inputs delayed"
 
 # Find the cells under the router's markers
 # Five markers on the top of record r25 outlasted two antenna rounds of 20
@@ -1132,8 +1262,16 @@ write_spef $build/$to.spef
 read_spef -corner slow [corner_spef $build/$to.spef slow 1.12]
 read_spef -corner fast [corner_spef $build/$to.spef fast 0.88]
 report_timing $to
+puts [format "hold WNS %.3f ns (slow)" [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene slow] min]]]
+
+# Report the clock's span across both levels
+# Every round routes the trunk again, and on record r28 the third round of
+# fix7 moved the first partition's clock 0.2 ns later, which left a flat
+# skew of 0.835 ns. A span over 0.75 ns, which keeps 0.05 ns for the
+# views' error, counts as a miss for the next round.
 if {$design eq "pae_top"} {
-  clock_spans
+  lassign [clock_spans] part_first part_last top_first top_last
+  puts [format "clock span %.3f ns (slow)" [expr {max($part_last, $top_last) - min($part_first, $top_first)}]]
 }
 
 # Check that every routed net is in one piece
