@@ -181,16 +181,18 @@ if {$design eq "pae_top"} {
 }
 puts "[dict size $split_moves] port registers on split clock runs"
 
-# Give the registers with a slow clock edge a buffer of their own
+# Hang the registers with a slow clock edge on a nearer buffer
 # The register trees leave some sinks 500 to 750 um from their buffer, and
 # on record r28 their edge reached 0.190 ns at the slow corner and up to
 # 0.153 ns at the typical one, against sign-off's 0.150 ns there. The edge
 # at the typical corner was 0.79 to 0.82 times the slow one, so every
 # register whose edge on the routed wires exceeds 0.165 ns at the slow
-# corner is clocked through a buffer beside it, as the port registers
-# above, from its buffer's input net where that net has room under the
-# fanout limit. The edges are measured in a session of its own, because a
-# clock pin moved after the SPEF is read stops repair.
+# corner moves to the nearest buffer of its group at its buffer's depth,
+# where that buffer has room under the fanout limit and stands at less
+# than three quarters of the distance. A buffer of its own, fed from its
+# buffer's input net, stretched that net by the same distance and put the
+# rest of the group 0.3 ns later. The edges are measured in a session of
+# its own, because a clock pin moved after the SPEF is read stops repair.
 proc slow_clock_edges {limit} {
   set list $::build/${::from}_clock_edges.txt
   set script $::build/${::from}_clock_edges.tcl
@@ -239,6 +241,21 @@ close $out
   return $found
 }
 
+# Count the buffers between a clock net and its group's root
+proc clock_depth {net} {
+  set depth 0
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return $depth
+    }
+    incr depth
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $depth
+}
+
+set edge_moves [dict create]
 if {$design eq "pae_top"} {
   step "measuring the clock edges at the slow corner"
   set added [dict create]
@@ -250,33 +267,39 @@ if {$design eq "pae_top"} {
       error "eco: no register $name in the database"
     }
     if {[dict exists $split_moves $name]} continue
-    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
-    set feed NULL
-    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
-      set input [[[$driver getInst] findITerm A] getNet]
-      set pending [expr {[dict exists $added $input] ? [dict get $added $input] : 0}]
-      if {$input ne "NULL" && [llength [$input getITerms]] + $pending <= 8} {
-        set feed [$driver getInst]
-      } else {
-        set feed [nearest_leaf $inst [clock_root [[$inst findITerm CLK] getNet]]]
-      }
+    set net [[$inst findITerm CLK] getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set root [clock_root $net]
+    set depth [clock_depth $net]
+    lassign [$inst getLocation] x y
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set reach [expr {(abs($driver_x - $x) + abs($driver_y - $y)) * 3 / 4}]
+    set nearest NULL
+    foreach buffer [$block getInsts] {
+      if {$buffer eq [$driver getInst] || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
+      set output [[$buffer findITerm X] getNet]
+      if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
+      lassign [$buffer getLocation] buffer_x buffer_y
+      set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+      if {$distance >= $reach} continue
+      set pending [expr {[dict exists $added $output] ? [dict get $added $output] : 0}]
+      if {[llength [$output getITerms]] + $pending > 8} continue
+      if {[clock_root $output] ne $root || [clock_depth $output] != $depth} continue
+      set nearest $buffer
+      set reach $distance
     }
-    if {$feed ne "NULL"} {
-      set input [[$feed findITerm A] getNet]
-      if {[dict exists $added $input] && [llength [$input getITerms]] + [dict get $added $input] > 8} {
-        set feed NULL
-      }
-    }
-    if {$feed eq "NULL"} {
-      puts [format "%s: clock edge %.3f ns, and no buffer of its group has room" $name $slew]
+    if {$nearest eq "NULL"} {
+      puts [format "%s: clock edge %.3f ns, and no buffer of its group is nearer with room" $name $slew]
       continue
     }
-    puts [format "%s: clock edge %.3f ns, fed beside %s" $name $slew [$feed getName]]
-    dict set split_moves $name $feed
-    dict incr added [[$feed findITerm A] getNet]
+    puts [format "%s: clock edge %.3f ns, moves to %s, %.0f um away" $name $slew [$nearest getName] \
+      [expr {$reach / 1000.0}]]
+    dict set edge_moves $name $nearest
+    dict incr added [[$nearest findITerm X] getNet]
   }
 }
-puts "[dict size $split_moves] registers to clock through a buffer of their own"
+puts "[dict size $edge_moves] registers to move for their clock edge"
 
 # Find the first instance name of the form PREFIX_N that is free
 # A second round of the ECO adds cells beside the first round's.
@@ -323,6 +346,13 @@ dict for {cell leaf} $split_moves {
   buffer_loads $input [list $clock_pin] $x $y $name
   lappend split_buffers $name
   puts "clocked $cell beside [$leaf getName] from [$input getName] through $name"
+}
+dict for {cell buffer} $edge_moves {
+  set clock_pin [[$block findInst $cell] findITerm CLK]
+  set output [[$buffer findITerm X] getNet]
+  lappend split_nets [[$clock_pin getNet] getName] [$output getName]
+  $clock_pin disconnect
+  $clock_pin connect $output
 }
 
 # Time the routed database
@@ -449,7 +479,7 @@ puts [format "before repair: setup %.3f ns, hold %.3f ns, %d slew, capacitance o
   $setup_slack $hold_slack $violators]
 
 if {$design eq "pae_top" && $setup_slack >= 0.0 && $hold_slack >= 0.0 && $violators == 0 &&
-    ![dict size $split_moves] && !$early_sinks && !$start_markers} {
+    ![dict size $split_moves] && ![dict size $edge_moves] && !$early_sinks && !$start_markers} {
   file copy -force $build/${from}.odb $build/$to.odb
   puts "eco: nothing to repair, $to is $from"
   exit
