@@ -255,8 +255,13 @@ proc clock_depth {net} {
   return $depth
 }
 
+# Move them in the first round only
+# A move changes the wires of both buffers, and so the clock of every
+# register on them, which repair before the reroute does not see. On record
+# r28's routed top a second round that moved two more left a register that
+# stayed on their old buffer 0.242 ns short of hold at the fast corner.
 set edge_moves [dict create]
-if {$design eq "pae_top"} {
+if {$design eq "pae_top" && $from eq "8_route"} {
   step "measuring the clock edges at the slow corner"
   set added [dict create]
   foreach line [slow_clock_edges 0.165] {
