@@ -605,3 +605,48 @@ run.
        on the partition.
      - A test harness that raises DRT-0206 in the first antenna round and
        in the ECO's detailed route (record r28)
+   * - IR-39
+     - The partition's views were written for an ideal edge at the clock
+       pin. Their clock tree paths came 32.6 ps (slow), 18.5 ps
+       (typical) and 9.3 ps (fast) short of flat timing on the top of
+       record r28, and every clock-to-output arc with them, so 14 arcs
+       of the slow view missed the tolerance of 50 ps.
+     - moderate
+     - Each corner's view is written with the clock edge at which its
+       clock tree paths came within 2 ps of flat timing: 0.055 ns,
+       0.035 ns and 0.025 ns.
+     - ``make check-flat`` on the top of record r29
+   * - IR-40
+     - ``repair_timing -hold`` repairs the fast corner only, and the ECO
+       judged hold there alone. The top of record r28 left its ECO 5 ps
+       short of hold at the slow corner on a dump register of the second
+       partition, exactly as sign-off then found it.
+     - serious
+     - The ECO puts a delay cell before each register input under its
+       margin at either corner that has setup slack to spare, and its
+       rounds repeat while hold misses at either corner.
+     - Sign-off's slack check on the top of record r29
+   * - IR-41
+     - The top's register trees leave some sinks 400 to 750 um from their
+       buffer. Their clock edge reached 0.190 ns at the slow corner and
+       0.153 ns at the typical one on the top of record r28, against
+       sign-off's 0.150 ns.
+     - serious
+     - In its first round the ECO moves every register whose edge exceeds
+       0.165 ns at the slow corner on the routed wires to the nearest
+       buffer of its group at the same depth with room under the fanout
+       limit.
+     - Sign-off's clocks check on the top of record r29
+   * - IR-42
+     - The global route takes the trunk's west branch through the south
+       supply band, 2,433 um against 1,731 um for the east branch, and
+       every reroute of the trunk changes it. On the second build of
+       record r28 the first partition's clock pin came 0.33 ns after the
+       second's at the slow corner after the third ECO round, and flat
+       skew reached 0.835 ns.
+     - serious
+     - The ECO's rounds repeat while the clock span across both levels
+       exceeds 0.75 ns on its own extraction. The detour itself stays:
+       a global route that kept the clocks on Metal4 and above
+       overflowed by 1,904.
+     - ``make check-flat`` on the top of record r29

@@ -182,16 +182,17 @@ if {$design eq "pae_top"} {
 puts "[dict size $split_moves] port registers on split clock runs"
 
 # Hang the registers with a slow clock edge on a nearer buffer
-# The register trees leave some sinks 500 to 750 um from their buffer, and
-# on record r28 their edge reached 0.190 ns at the slow corner and up to
-# 0.153 ns at the typical one, against sign-off's 0.150 ns there. The edge
-# at the typical corner was 0.79 to 0.82 times the slow one, so every
+# Some sinks of the register trees lie 300 to 1,200 um from their buffer,
+# and on record r28 their edge reached 0.190 ns at the slow corner and up
+# to 0.153 ns at the typical one, against sign-off's 0.150 ns there. The
+# edge at the typical corner was 0.79 to 0.82 times the slow one, so every
 # register whose edge on the routed wires exceeds 0.165 ns at the slow
-# corner moves to the nearest buffer of its group at its buffer's depth,
-# where that buffer has room under the fanout limit and stands at less
-# than three quarters of the distance. A buffer of its own, fed from its
-# buffer's input net, stretched that net by the same distance and put the
-# rest of the group 0.3 ns later. The edges are measured in a session of
+# corner moves to the nearest leaf buffer of its group at its buffer's
+# depth that has room under the fanout limit and stands at less than three
+# quarters of the distance. Where there is none, a second buffer beside its
+# own takes it (below). A buffer placed by the register and fed from its
+# buffer's input net stretched that net by the same distance, and the rest
+# of the group came 0.3 ns later. The edges are measured in a session of
 # its own, because a clock pin moved after the SPEF is read stops repair.
 proc slow_clock_edges {limit} {
   set list $::build/${::from}_clock_edges.txt
@@ -260,7 +261,20 @@ proc clock_depth {net} {
 # register on them, which repair before the reroute does not see. On record
 # r28's routed top a second round that moved two more left a register that
 # stayed on their old buffer 0.242 ns short of hold at the fast corner.
+# Tell whether a clock net drives registers and no further buffer
+# A split run's repeater stands where a leaf would, but its net runs on to
+# the run's far buffer, about 900 um away.
+proc clock_leaf {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 set edge_moves [dict create]
+set leaf_splits [dict create]
 if {$design eq "pae_top" && $from eq "8_route"} {
   step "measuring the clock edges at the slow corner"
   set added [dict create]
@@ -289,13 +303,23 @@ if {$design eq "pae_top" && $from eq "8_route"} {
       set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
       if {$distance >= $reach} continue
       set pending [expr {[dict exists $added $output] ? [dict get $added $output] : 0}]
-      if {[llength [$output getITerms]] + $pending > 8} continue
+      if {[llength [$output getITerms]] + $pending > 8 || ![clock_leaf $output]} continue
       if {[clock_root $output] ne $root || [clock_depth $output] != $depth} continue
       set nearest $buffer
       set reach $distance
     }
     if {$nearest eq "NULL"} {
-      puts [format "%s: clock edge %.3f ns, and no buffer of its group is nearer with room" $name $slew]
+      set input [[[$driver getInst] findITerm A] getNet]
+      set pending [expr {[dict exists $added $input] ? [dict get $added $input] : 0}]
+      if {$input eq "NULL" || [llength [$input getITerms]] + $pending > 8} {
+        puts [format "%s: clock edge %.3f ns, and no buffer of its group has room" $name $slew]
+        continue
+      }
+      puts [format "%s: clock edge %.3f ns, moves to a new buffer beside %s" $name $slew [[$driver getInst] getName]]
+      if {![dict exists $leaf_splits [$driver getInst]]} {
+        dict incr added $input
+      }
+      dict lappend leaf_splits [$driver getInst] $name
       continue
     }
     puts [format "%s: clock edge %.3f ns, moves to %s, %.0f um away" $name $slew [$nearest getName] \
@@ -304,7 +328,8 @@ if {$design eq "pae_top" && $from eq "8_route"} {
     dict incr added [[$nearest findITerm X] getNet]
   }
 }
-puts "[dict size $edge_moves] registers to move for their clock edge"
+puts "[dict size $edge_moves] registers to move for their clock edge,\
+  [dict size $leaf_splits] buffers to split"
 
 # Find the first instance name of the form PREFIX_N that is free
 # A second round of the ECO adds cells beside the first round's.
@@ -358,6 +383,30 @@ dict for {cell buffer} $edge_moves {
   lappend split_nets [[$clock_pin getNet] getName] [$output getName]
   $clock_pin disconnect
   $clock_pin connect $output
+}
+
+# Split a buffer whose group has no other with room
+# A second buffer of the same kind beside it, fed from the same net, takes
+# its far registers, so that neither its arrival nor its input net moves.
+dict for {leaf cells} $leaf_splits {
+  set name [free_name clk_edge_split]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  set input [[$leaf findITerm A] getNet]
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $output
+  lassign [$leaf getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend split_nets [[[$leaf findITerm X] getNet] getName] [$input getName] ${name}_net
+  foreach cell $cells {
+    set clock_pin [[$block findInst $cell] findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $output
+  }
+  lappend split_buffers $name
+  puts "[llength $cells] registers of [$leaf getName] clocked through $name"
 }
 
 # Time the routed database
@@ -484,7 +533,8 @@ puts [format "before repair: setup %.3f ns, hold %.3f ns, %d slew, capacitance o
   $setup_slack $hold_slack $violators]
 
 if {$design eq "pae_top" && $setup_slack >= 0.0 && $hold_slack >= 0.0 && $violators == 0 &&
-    ![dict size $split_moves] && ![dict size $edge_moves] && !$early_sinks && !$start_markers} {
+    ![dict size $split_moves] && ![dict size $edge_moves] && ![dict size $leaf_splits] && !$early_sinks &&
+    !$start_markers} {
   file copy -force $build/${from}.odb $build/$to.odb
   puts "eco: nothing to repair, $to is $from"
   exit
