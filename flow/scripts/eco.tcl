@@ -311,12 +311,13 @@ if {$design eq "pae_top" && $from eq "8_route"} {
     if {$nearest eq "NULL"} {
       set input [[[$driver getInst] findITerm A] getNet]
       set pending [expr {[dict exists $added $input] ? [dict get $added $input] : 0}]
-      if {$input eq "NULL" || [llength [$input getITerms]] + $pending > 8} {
+      set joins [dict exists $leaf_splits [$driver getInst]]
+      if {!$joins && ($input eq "NULL" || [llength [$input getITerms]] + $pending > 8)} {
         puts [format "%s: clock edge %.3f ns, and no buffer of its group has room" $name $slew]
         continue
       }
       puts [format "%s: clock edge %.3f ns, moves to a new buffer beside %s" $name $slew [[$driver getInst] getName]]
-      if {![dict exists $leaf_splits [$driver getInst]]} {
+      if {!$joins} {
         dict incr added $input
       }
       dict lappend leaf_splits [$driver getInst] $name
