@@ -188,9 +188,9 @@ puts "[dict size $split_moves] port registers on split clock runs"
 # edge at the typical corner was 0.79 to 0.82 times the slow one, so every
 # register whose edge on the routed wires exceeds 0.165 ns at the slow
 # corner moves to the nearest leaf buffer of its group at its buffer's
-# depth that has room under the fanout limit and stands at less than three
-# quarters of the distance. Where there is none, a second buffer beside its
-# own takes it (below). A buffer placed by the register and fed from its
+# depth that stands at less than three quarters of the distance, where
+# that leaf has room under the fanout limit, or else to a second buffer
+# beside that leaf (below). A buffer placed by the register and fed from its
 # buffer's input net stretched that net by the same distance, and the rest
 # of the group came 0.3 ns later. The edges are measured in a session of
 # its own, because a clock pin moved after the SPEF is read stops repair.
@@ -294,39 +294,47 @@ if {$design eq "pae_top" && $from eq "8_route"} {
     lassign [$inst getLocation] x y
     lassign [[$driver getInst] getLocation] driver_x driver_y
     set reach [expr {(abs($driver_x - $x) + abs($driver_y - $y)) * 3 / 4}]
-    set nearest NULL
+
+    # Find the nearest leaf of the group at the same depth
+    set nearest [$driver getInst]
     foreach buffer [$block getInsts] {
       if {$buffer eq [$driver getInst] || ![string match sg13g2_buf_* [[$buffer getMaster] getName]]} continue
       set output [[$buffer findITerm X] getNet]
       if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} continue
       lassign [$buffer getLocation] buffer_x buffer_y
       set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
-      if {$distance >= $reach} continue
-      set pending [expr {[dict exists $added $output] ? [dict get $added $output] : 0}]
-      if {[llength [$output getITerms]] + $pending > 8 || ![clock_leaf $output]} continue
+      if {$distance >= $reach || ![clock_leaf $output]} continue
       if {[clock_root $output] ne $root || [clock_depth $output] != $depth} continue
       set nearest $buffer
       set reach $distance
     }
-    if {$nearest eq "NULL"} {
-      set input [[[$driver getInst] findITerm A] getNet]
-      set pending [expr {[dict exists $added $input] ? [dict get $added $input] : 0}]
-      set joins [dict exists $leaf_splits [$driver getInst]]
-      if {!$joins && ($input eq "NULL" || [llength [$input getITerms]] + $pending > 8)} {
-        puts [format "%s: clock edge %.3f ns, and no buffer of its group has room" $name $slew]
-        continue
-      }
-      puts [format "%s: clock edge %.3f ns, moves to a new buffer beside %s" $name $slew [[$driver getInst] getName]]
-      if {!$joins} {
-        dict incr added $input
-      }
-      dict lappend leaf_splits [$driver getInst] $name
+
+    # Move to it where it has room
+    set output [[$nearest findITerm X] getNet]
+    set pending [expr {[dict exists $added $output] ? [dict get $added $output] : 0}]
+    if {$nearest ne [$driver getInst] && [llength [$output getITerms]] + $pending <= 8} {
+      puts [format "%s: clock edge %.3f ns, moves to %s" $name $slew [$nearest getName]]
+      dict set edge_moves $name $nearest
+      dict incr added $output
       continue
     }
-    puts [format "%s: clock edge %.3f ns, moves to %s, %.0f um away" $name $slew [$nearest getName] \
-      [expr {$reach / 1000.0}]]
-    dict set edge_moves $name $nearest
-    dict incr added [[$nearest findITerm X] getNet]
+
+    # Else join or start a second buffer beside it
+    set input [[$nearest findITerm A] getNet]
+    set pending [expr {[dict exists $added $input] ? [dict get $added $input] : 0}]
+    if {[dict exists $leaf_splits $nearest]} {
+      if {[llength [dict get $leaf_splits $nearest]] >= 8} {
+        puts [format "%s: clock edge %.3f ns, and the buffer beside %s is full" $name $slew [$nearest getName]]
+        continue
+      }
+    } elseif {$input eq "NULL" || [llength [$input getITerms]] + $pending > 8} {
+      puts [format "%s: clock edge %.3f ns, and %s has no room on its input" $name $slew [$nearest getName]]
+      continue
+    } else {
+      dict incr added $input
+    }
+    puts [format "%s: clock edge %.3f ns, moves to a new buffer beside %s" $name $slew [$nearest getName]]
+    dict lappend leaf_splits $nearest $name
   }
 }
 puts "[dict size $edge_moves] registers to move for their clock edge,\
@@ -386,9 +394,10 @@ dict for {cell buffer} $edge_moves {
   $clock_pin connect $output
 }
 
-# Split a buffer whose group has no other with room
-# A second buffer of the same kind beside it, fed from the same net, takes
-# its far registers, so that neither its arrival nor its input net moves.
+# Put a second buffer beside a full leaf
+# The buffer, of the leaf's kind and fed from the leaf's input net, takes
+# the far registers of its group that lie nearest that leaf, so that their
+# arrival stays the leaf's and its input net does not move.
 dict for {leaf cells} $leaf_splits {
   set name [free_name clk_edge_split]
   set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
