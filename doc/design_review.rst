@@ -615,7 +615,9 @@ run.
      - Each corner's view is written with the clock edge at which its
        clock tree paths came within 2 ps of flat timing: 0.055 ns,
        0.035 ns and 0.025 ns.
-     - ``make check-flat`` on the top of record r29
+     - ``make check-flat`` on the top of record r29, whose clock tree
+       paths came within 6.6 ps of flat timing at every corner. The check
+       failed on other items of that top.
    * - IR-40
      - ``repair_timing -hold`` repairs the fast corner only, and the ECO
        judged hold there alone. The top of record r28 left its ECO 5 ps
@@ -625,7 +627,8 @@ run.
      - The ECO puts a delay cell before each register input under its
        margin at either corner that has setup slack to spare, and its
        rounds repeat while hold misses at either corner.
-     - Sign-off's slack check on the top of record r29
+     - No run covers it yet. The ECO of record r29 rejected its only
+       round, which left three nets in pieces.
    * - IR-41
      - The top's register trees leave some sinks 400 to 750 um from their
        buffer. Their clock edge reached 0.190 ns at the slow corner and
@@ -634,9 +637,13 @@ run.
      - serious
      - In its first round the ECO moves every register whose edge exceeds
        0.165 ns at the slow corner on the routed wires to the nearest
-       buffer of its group at the same depth with room under the fanout
-       limit.
-     - Sign-off's clocks check on the top of record r29
+       leaf buffer of its group at its buffer's depth, within three
+       quarters of the register's distance, where that leaf has room
+       under the fanout limit. Where the leaf is full, the register moves
+       to a second buffer of the leaf's kind beside it, fed from the
+       leaf's input net.
+     - No run covers it yet. The ECO of record r29 rejected its only
+       round, which left three nets in pieces.
    * - IR-42
      - The global route takes the trunk's west branch through the south
        supply band, 2,433 um against 1,731 um for the east branch, and
@@ -649,4 +656,5 @@ run.
        exceeds 0.75 ns on its own extraction. The detour itself stays:
        a global route that kept the clocks on Metal4 and above
        overflowed by 1,904.
-     - ``make check-flat`` on the top of record r29
+     - No run covers it yet. The top of record r29 kept the detour, and
+       its clock span was 1.058 ns.

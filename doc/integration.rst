@@ -701,8 +701,10 @@ Known limits
   ``write_timing_model`` sets the SDC's derates aside. The top's slack at a
   partition's inputs and outputs is therefore optimistic by about 5% of the
   delay inside the partition.
-- The partition's arcs are scalars written with an ideal edge at every
-  input. They hold for the edges that the top's nets deliver, which
+- The partition's arcs are scalars. Each corner's view is written with
+  an edge of 0.055 ns (slow), 0.035 ns (typical) or 0.025 ns (fast) at
+  ``clk`` and an ideal edge at every other input. They hold for the
+  edges that the top's nets deliver, which
   ``make check-flat`` compares arc by arc. If you change a net into a
   partition, run ``make check-flat`` again.
 - The top's port constraints keep the ``sg13g2_buf_4`` driver on every

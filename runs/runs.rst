@@ -441,3 +441,30 @@ column.
      - 129 after the repair; 5 and 2 in the ECO's reroutes
      - 0 router markers
      - 
+   * - ``r29_top_views_and_hold``
+     - ``pae_top``
+     - ECO trials on ``rep7``'s routed database (6 threads): far registers moved in round 1 to setup -0.088, hold +0.026 (fast) and +0.053 (slow), clock span 0.677; a buffer by each far register instead gave -0.743 and -0.316
+     - -0.088 (trial, round 1)
+     - 
+     - +0.026 (trial, round 1, fast)
+     - 
+     - 0 router markers
+     - 
+   * - ``r29_top_views_and_hold``
+     - ``pae_part``
+     - clean build at 7 threads, inputs of commit fcc4ac3: equal to record r28's, views with the new clock edge; SIGNOFF PASS
+     - +0.054
+     - 0.0
+     - +0.028
+     - 
+     - 0 router markers, DRC and LVS clean
+     - 537,434
+   * - ``r29_top_views_and_hold``
+     - ``pae_top``
+     - the same build: first pass to 0 markers in 22 passes, three antenna rounds (43, 4 and 1 diodes); ECO round 1 moved 8 far registers to 3 new buffers and left 3 nets in pieces, so the routed database stands; clock span 1.058 ns; not signed off
+     - -0.153 (detailed route, nominal extraction)
+     - -0.2
+     - -0.144
+     - 
+     - 0 router markers
+     - 

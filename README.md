@@ -25,27 +25,28 @@ with `--release` (record r24: setup +0.014 ns, hold +0.021 ns, 82.00 mW,
 and the same again on the clean build of record r27), and its supply
 electromigration passes at 0.815 of the allowance.
 
-`make signoff` from a clean checkout at the default 7 threads (record
-r28, commit 86f144a on this machine) built both levels to GDS and ran
-every check. The partition gave SIGNOFF PASS (setup +0.054 ns, hold
-+0.028 ns, 81.99 mW). The top's ECO met setup and hold on its own
-extraction in its second round (+0.077 ns and +0.037 ns). Judged after
-the partition's run, as `make signoff` now orders them, the top passes
-every check but three: hold at the slow corner on one partition dump
-output, short by 0.005 ns, the clock slew at two register file clock
-pins at the typical corner, 152.94 ps against 150 ps, and the record,
-which still holds the top of record r22. Its power over the peak span
-is 339.6 mW, and its IR drop with the partition's added is 0.491% (VDD).
-Of the project's checks, flat timing (the partition's slow view 65.4 ps
-from flat timing on one output) and the trunk width (47.30 um at minimum
-width) miss on that build. Builds of one commit differ from the top's
-tree stage on, so another build of it ends with other figures: a
-second build of record r28 passed the top's slack and clock checks but
-missed flat timing's skew (0.835 ns against 0.8 ns) and its hold at the
-fast corner inside the first partition (-0.064 ns). Builds on two other
-machines stopped in the top's antenna rounds with the router's
-DRT-0206. The top's routing stages now keep their input
-when the router ends so (Design review, IR-38).
+The top is not signed off with the current RTL. Two clean builds of
+commit 86f144a at 7 threads (record r28) each reached GDS with 0 router
+markers, DRC 0 and LVS clean, and each missed other targets. On the
+first, sign-off's hold at the slow corner (-0.005 ns on one partition
+dump output), its clock slew at the typical corner (152.94 ps at two
+register file clock pins against 150 ps) and the record missed, and flat
+timing found the partition's slow view 65.4 ps from flat timing on one
+output. The second missed flat timing's skew (0.835 ns against 0.8 ns).
+Record r29 found four causes: the views' ideal clock edge, an ECO that
+repaired hold at the fast corner alone, register tree sinks up to
+1,200 um from their buffer, and the trunk's west branch, which the
+router takes through the south supply band, so that the first
+partition's clock comes up to 0.335 ns after the others'. The flow now
+carries a change for each of the first three (Design review, IR-39 to
+IR-41), which no top has yet taken through sign-off. The clean build of
+record r29, whose every stage has the inputs of commit fcc4ac3, kept the
+fourth (IR-42): its routed top gave a
+clock span of 1.058 ns across both levels on the ECO's extraction, and
+its ECO round left three nets in pieces, so the routed database stood
+as the ECO's result, at setup -0.153 ns and hold -0.144 ns. The
+partition of that build equals record r28's and gives SIGNOFF PASS
+(setup +0.054 ns, hold +0.028 ns, 81.99 mW).
 
 The top of the clean build of record r27 (12 threads) did not meet
 timing after its ECO: the incremental global route took about 26 nets of
@@ -232,7 +233,9 @@ buffers at 3 and 6, and its ECO trial that also closed the south band at
 10. Record r21 ran at
 3, 4 and 6 threads for parts of `top_h2`, r14 at 4 threads up to global
 route and 6 after it, and r10 at 4 threads to global route and 8 for the
-routed variant. The other records ran at 7, record r28 among them. Use a
+routed variant. Record r29's ECO trials on record r28's routed database
+ran at 6 threads. The other records ran at 7, records r28 and r29 among
+them. Use a
 record's own thread count when you rebuild it to compare, and expect the
 top's routes to differ all the same.
 
@@ -277,13 +280,28 @@ top's routes to differ all the same.
   peak: on record r28's top the rail bound reaches 1.059 on one VSS span
   at x 5,305 to 5,330 um, y 192.78 um, while the rail resistors pass at
   0.990. The partition's rails pass at 0.809.
-- The partition's timing views carry no derate, and their arcs are
-  characterized for a sharp edge at every input. Their clock tree paths
-  are widened to the memories' clock pins, which `write_timing_model`
-  leaves out. On record r28, `make check-flat` finds 14 of the slow
-  view's 2,880 clock-to-output arcs more than 50 ps from flat timing, the
-  worst 65.4 ps at `u_part0/part_idle`, and 8 of the typical view's, the
-  worst 58.1 ps.
+- The partition's timing views carry no derate. Each corner's view is
+  written with the clock edge at which its clock tree paths matched flat
+  timing on record r28's top (0.055, 0.035 and 0.025 ns), and every other
+  input with an ideal edge. Their clock tree paths are widened to the
+  memories' clock pins, which `write_timing_model` leaves out. On record
+  r28's arcs this edge leaves the clock-to-output arcs between -40 and
+  +46 ps of flat timing, close to the tolerance of 50 ps on the dump
+  outputs. No `make check-flat` has yet run on views written so.
+- The router takes the trunk's west branch through the south supply
+  band (2,335 to 2,436 um against about 1,730 um for the east branch in
+  the first detailed pass of every build of records r28 and r29), and
+  each reroute of the trunk changes it. The first partition's clock pin
+  came 0.094 to 0.335 ns after the second's at the slow corner, which
+  put flat skew at 0.835 ns on one build of record r28 and the clock span
+  at 1.058 ns on the build of record r29 (Design review, IR-42). The
+  ECO's rounds repeat while the span exceeds 0.75 ns, but they do not
+  move the trunk's route.
+- The top's tree builder hangs some registers 300 to 1,200 um from
+  their leaf buffer, with clock edges up to 0.560 ns at the slow corner.
+  The ECO moves those over 0.165 ns in its first round, before any
+  reroute, so an edge that a later round makes slow stays for sign-off to
+  judge.
 - The partition's abstract carries no antenna data. Each partition input
   has a diode at its pin inside the partition, which the top's antenna
   check does not see. On the partitions' outputs the kit's antenna deck,
