@@ -174,9 +174,18 @@ switch $::env(VIEW) {
     # 9 ps (fast) short of flat timing on record r28's top. An edge of
     # 0.09 ns, near the 0.083 ns that the top's leaf buffer drives at the slow
     # corner, put them 15 ps above it. The edges below put them within 2 ps
-    # of flat timing. The other inputs keep an ideal edge.
+    # of flat timing.
     if {$design eq "pae_part"} {
       set_input_transition [dict get {slow 0.055 typ 0.035 fast 0.025} $corner] [get_ports clk]
+
+      # Give the data inputs the middle of the edges that the top drives
+      # With an ideal edge at its data inputs, the slow view's setup and hold
+      # arcs came 0.49 ps short of flat timing for each ps of the pin's
+      # edge, 64 ps at u_part3/smp_data[46] with its 0.130 ns (record r29).
+      # An edge of 0.09 ns keeps edges from 0 to 0.18 ns within 45 ps. The
+      # faster corners take it in the clock edge's proportion.
+      set data_inputs [lmap port [all_inputs] {expr {[get_name $port] eq "clk" ? [continue] : $port}}]
+      set_input_transition [dict get {slow 0.09 typ 0.06 fast 0.04} $corner] $data_inputs
     }
     step "writing ${design}_$corner.lib"
     write_timing_model -scene $corner -library_name ${design}_$corner -cell_name $design \

@@ -113,12 +113,7 @@ proc repair_antenna_nets {round report} {
   # while the router repaired markers around them, trunk nets were torn up
   # and not joined again (DRT-0206, records r24 and r26), so every round
   # routes all of them afresh, as the ECO does.
-  set trunk {}
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      lappend trunk $net
-    }
-  }
+  set trunk [trunk_nets]
   puts "round $round: the clock trunk's [llength $trunk] nets are routed again"
   set nets [lsort -unique [concat $nets $trunk]]
 
@@ -140,11 +135,7 @@ proc repair_antenna_nets {round report} {
   set_global_routing_layer_adjustment Metal2 0.3
   set_global_routing_layer_adjustment Metal3 0.25
   set_global_routing_layer_adjustment Metal4-$::top_layer 0.1
-  global_route -start_incremental
-  foreach {iterm net} $pins {
-    $iterm connect $net
-  }
-  global_route -end_incremental -allow_congestion -verbose
+  reroute_trunk_first $pins
 
   # Stop the round on a net that the router leaves in pieces
   # The router ends with DRT-0206 when it cannot join a net again. The
@@ -184,6 +175,7 @@ proc finish_route {} {
 # Rounds 1 to 4 repair what the checker finds, and the round that finds
 # nothing, or the fifth, writes the routed database.
 if {[info exists ::env(ANTENNA_ROUND)]} {
+  source flow/pae_top/routes.tcl
   set round $::env(ANTENNA_ROUND)
   read_stage [expr {$round == 1 ? "8_route_first" : "8_route_antennas"}]
   set_kit_rules

@@ -1059,18 +1059,16 @@ proc reroute_nets {nets} {
     }
   }
   puts "$destroyed wires removed"
-  if {$::design eq "pae_top"} {
-    close_above_strip
-    global_route -start_incremental
-    foreach {iterm net} $pins {
-      $iterm connect $net
-    }
-  }
 
   # Keep -allow_congestion
   # Without it the incremental router takes in every net that crosses a
   # congested gcell, and the detailed router then stops on congested guides.
-  global_route -end_incremental -allow_congestion -verbose
+  if {$::design eq "pae_top"} {
+    close_above_strip
+    reroute_trunk_first $pins
+  } else {
+    global_route -end_incremental -allow_congestion -verbose
+  }
 }
 
 # Keep the reroute in the strip
@@ -1112,20 +1110,11 @@ proc report_net {name} {
 # the router tore several of them up in its fourth pass and could not join
 # them again (clk_trunk, clk_branch_west and east, clk_part2), in record
 # r25's ECO and again with the touched nets' wires freed first. Routed
-# afresh with the rest, as in the detailed routing stage's antenna rounds,
-# they get guides of their own.
-proc trunk_nets {} {
-  set trunk {}
-  foreach net [$::block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      lappend trunk $net
-    }
-  }
-  return $trunk
-}
-
+# afresh, first and then with the rest, as in the detailed routing stage's
+# antenna rounds, they get guides of their own.
 set reroute [lmap name $touched_nets {$block findNet $name}]
 if {$design eq "pae_top"} {
+  source flow/pae_top/routes.tcl
   set trunk [trunk_nets]
   puts "the clock trunk's [llength $trunk] nets are routed again"
   set reroute [lsort -unique [concat $reroute $trunk]]
@@ -1288,12 +1277,13 @@ for {set attempt 1} {$attempt <= 2} {incr attempt} {
   # The trunk's nets carry a non-default rule, and a trunk net routed again
   # alone left four others in pieces in the detailed routing stage (record
   # r24).
-  set trunk [trunk_nets]
-  if {[llength [lmap net $nets {expr {$net in $trunk ? $net : [continue]}}]]} {
-    puts "the clock trunk's [llength $trunk] nets are routed again"
-    set nets [lsort -unique [concat $nets $trunk]]
-  }
-  if {$design ne "pae_top"} {
+  if {$design eq "pae_top"} {
+    set trunk [trunk_nets]
+    if {[llength [lmap net $nets {expr {$net in $trunk ? $net : [continue]}}]]} {
+      puts "the clock trunk's [llength $trunk] nets are routed again"
+      set nets [lsort -unique [concat $nets $trunk]]
+    }
+  } else {
     global_route -start_incremental
   }
   reroute_nets $nets

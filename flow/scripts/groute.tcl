@@ -22,8 +22,14 @@ read_constraints func
 
 step "global routing"
 pin_access
-global_route -congestion_iterations 10 -allow_congestion -verbose \
-  -congestion_report_file $build/reports/7_groute_congestion.rpt
+if {$design eq "pae_top"} {
+  source flow/pae_top/routes.tcl
+  global_route_trunk_first -congestion_iterations 10 -allow_congestion -verbose \
+    -congestion_report_file $build/reports/7_groute_congestion.rpt
+} else {
+  global_route -congestion_iterations 10 -allow_congestion -verbose \
+    -congestion_report_file $build/reports/7_groute_congestion.rpt
+}
 
 # Time the global routes
 # With congestion left, the router reports no routes for parasitics
@@ -83,7 +89,7 @@ if {$routed && $design eq "pae_top"} {
   protect_partition_loads
   detailed_placement
   step "global routing after repair"
-  global_route -congestion_iterations 10 -allow_congestion -verbose \
+  global_route_trunk_first -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file $build/reports/7_groute_repaired.rpt
   read_constraints func
   estimate_global
