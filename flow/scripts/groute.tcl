@@ -24,7 +24,8 @@ step "global routing"
 pin_access
 if {$design eq "pae_top"} {
   source flow/pae_top/routes.tcl
-  global_route_trunk_first -congestion_iterations 10 -allow_congestion -verbose \
+  set trunk_layers Metal2-TopMetal1
+  global_route_trunk_first $trunk_layers -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file $build/reports/7_groute_congestion.rpt
 } else {
   global_route -congestion_iterations 10 -allow_congestion -verbose \
@@ -89,7 +90,7 @@ if {$routed && $design eq "pae_top"} {
   protect_partition_loads
   detailed_placement
   step "global routing after repair"
-  global_route_trunk_first -congestion_iterations 10 -allow_congestion -verbose \
+  global_route_trunk_first $trunk_layers -congestion_iterations 10 -allow_congestion -verbose \
     -congestion_report_file $build/reports/7_groute_repaired.rpt
   read_constraints func
   estimate_global
