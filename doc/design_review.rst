@@ -652,9 +652,22 @@ run.
        second's at the slow corner after the third ECO round, and flat
        skew reached 0.835 ns.
      - serious
-     - The ECO's rounds repeat while the clock span across both levels
-       exceeds 0.75 ns on its own extraction. The detour itself stays:
-       a global route that kept the clocks on Metal4 and above
-       overflowed by 1,904.
-     - No run covers it yet. The top of record r29 kept the detour, and
-       its clock span was 1.058 ns.
+     - The global route routes the trunk's nets alone before every other
+       net. The antenna rounds and the ECO take the trunk's wires off but
+       keep its pins and guides, so only the detailed router routes it
+       again, along the first guides. The ECO's rounds also repeat while
+       the clock span across both levels exceeds 0.75 ns on its own
+       extraction.
+     - The top of record r30: both branches kept 1,778 um of guides
+       through four antenna rounds, and the ECO's clock span was 0.608 to
+       0.617 ns. No flat timing has run on it yet.
+   * - IR-43
+     - The partition's views were written for an ideal edge at every data
+       input. On the top of record r29 the slow view's setup and hold arcs
+       came up to 64.1 ps from flat timing, at ``u_part3/smp_data[46]``,
+       whose edge was 0.130 ns, and 96 arcs missed the tolerance of 50 ps.
+     - moderate
+     - Every data input of each corner's view takes an edge of 0.09 ns
+       (slow), 0.06 ns (typical) or 0.04 ns (fast), which keeps edges
+       from 0 to 0.18 ns at the slow corner within 45 ps.
+     - No run covers it yet.

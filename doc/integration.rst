@@ -703,7 +703,7 @@ Known limits
   delay inside the partition.
 - The partition's arcs are scalars. Each corner's view is written with
   an edge of 0.055 ns (slow), 0.035 ns (typical) or 0.025 ns (fast) at
-  ``clk`` and an ideal edge at every other input. They hold for the
+  ``clk``, and of 0.09 ns, 0.06 ns or 0.04 ns at every other input. They hold for the
   edges that the top's nets deliver, which
   ``make check-flat`` compares arc by arc. If you change a net into a
   partition, run ``make check-flat`` again.

@@ -468,3 +468,21 @@ column.
      - 
      - 0 router markers
      - 
+   * - ``r30_trunk_first_routes``
+     - ``pae_top``
+     - clean build at 7 threads, trunk routed first: both branches 1,735 um at global route and 1,778 um of guides after four antenna rounds; detailed route 0 markers
+     - +0.434 (detailed route, nominal extraction)
+     - 0.0
+     - +0.037
+     - 275
+     - 0 router markers
+     - 
+   * - ``r30_trunk_first_routes``
+     - ``pae_top``
+     - the same build's ECO, rounds 1 and 2: clock span 0.608 and 0.617 ns, no net in pieces; third round running, not signed off
+     - -0.517 (ECO round 2)
+     - -1.3
+     - +0.007
+     - 
+     - 0 router markers
+     - 

@@ -25,28 +25,22 @@ with `--release` (record r24: setup +0.014 ns, hold +0.021 ns, 82.00 mW,
 and the same again on the clean build of record r27), and its supply
 electromigration passes at 0.815 of the allowance.
 
-The top is not signed off with the current RTL. Two clean builds of
-commit 86f144a at 7 threads (record r28) each reached GDS with 0 router
-markers, DRC 0 and LVS clean, and each missed other targets. On the
-first, sign-off's hold at the slow corner (-0.005 ns on one partition
-dump output), its clock slew at the typical corner (152.94 ps at two
-register file clock pins against 150 ps) and the record missed, and flat
-timing found the partition's slow view 65.4 ps from flat timing on one
-output. The second missed flat timing's skew (0.835 ns against 0.8 ns).
-Record r29 found four causes: the views' ideal clock edge, an ECO that
-repaired hold at the fast corner alone, register tree sinks up to
-1,200 um from their buffer, and the trunk's west branch, which the
-router takes through the south supply band, so that the first
-partition's clock comes up to 0.335 ns after the others'. The flow now
-carries a change for each of the first three (Design review, IR-39 to
-IR-41), which no top has yet taken through sign-off. The clean build of
-record r29, whose every stage has the inputs of commit fcc4ac3, kept the
-fourth (IR-42): its routed top gave a
-clock span of 1.058 ns across both levels on the ECO's extraction, and
-its ECO round left three nets in pieces, so the routed database stood
-as the ECO's result, at setup -0.153 ns and hold -0.144 ns. The
-partition of that build equals record r28's and gives SIGNOFF PASS
-(setup +0.054 ns, hold +0.028 ns, 81.99 mW).
+The top is not signed off with the current RTL. The clean builds of
+record r28 (commit 86f144a, 7 threads) reached GDS with 0 router markers,
+DRC 0 and LVS clean, but missed sign-off's hold at the slow corner
+(-0.005 ns on one partition dump output), its clock slew at the typical
+corner (152.94 ps against 150 ps) and flat timing (a view arc 65.4 ps off,
+and skew 0.835 ns on the second build). The flow now carries a change for
+each cause found (Design review, IR-39 to IR-43). The clean build of
+record r30 (commit a1b11a5, 7 threads) routes the clock trunk first and
+keeps it on those routes: both branches kept 1,778 um of guides through
+the antenna rounds, the routed top read setup +0.434 ns and hold
++0.037 ns on the nominal extraction, and the ECO held the clock span
+across both levels at 0.608 to 0.617 ns (1.058 ns on record r29). Its
+ECO's second round ended at setup -0.517 ns, and its third round, the
+final stage, sign-off and flat timing have not run to the end. The
+partition of these builds gives SIGNOFF PASS (record r29: setup
++0.054 ns, hold +0.028 ns, 81.99 mW).
 
 The top of the clean build of record r27 (12 threads) did not meet
 timing after its ECO: the incremental global route took about 26 nets of
@@ -234,7 +228,7 @@ buffers at 3 and 6, and its ECO trial that also closed the south band at
 3, 4 and 6 threads for parts of `top_h2`, r14 at 4 threads up to global
 route and 6 after it, and r10 at 4 threads to global route and 8 for the
 routed variant. Record r29's ECO trials on record r28's routed database
-ran at 6 threads. The other records ran at 7, records r28 and r29 among
+ran at 6 threads. The other records ran at 7, records r28 to r30 among
 them. Use a
 record's own thread count when you rebuild it to compare, and expect the
 top's routes to differ all the same.
@@ -282,21 +276,23 @@ top's routes to differ all the same.
   0.990. The partition's rails pass at 0.809.
 - The partition's timing views carry no derate. Each corner's view is
   written with the clock edge at which its clock tree paths matched flat
-  timing on record r28's top (0.055, 0.035 and 0.025 ns), and every other
-  input with an ideal edge. Their clock tree paths are widened to the
-  memories' clock pins, which `write_timing_model` leaves out. On record
-  r28's arcs this edge leaves the clock-to-output arcs between -40 and
-  +46 ps of flat timing, close to the tolerance of 50 ps on the dump
-  outputs. No `make check-flat` has yet run on views written so.
-- The router takes the trunk's west branch through the south supply
-  band (2,335 to 2,436 um against about 1,730 um for the east branch in
-  the first detailed pass of every build of records r28 and r29), and
-  each reroute of the trunk changes it. The first partition's clock pin
-  came 0.094 to 0.335 ns after the second's at the slow corner, which
-  put flat skew at 0.835 ns on one build of record r28 and the clock span
-  at 1.058 ns on the build of record r29 (Design review, IR-42). The
-  ECO's rounds repeat while the span exceeds 0.75 ns, but they do not
-  move the trunk's route.
+  timing on record r28's top (0.055, 0.035 and 0.025 ns), and every data
+  input with an edge of 0.09, 0.06 and 0.04 ns, the middle of the edges
+  that the top drives. Their clock tree paths are widened to the memories'
+  clock pins, which `write_timing_model` leaves out. With the clock edge
+  alone, `make check-flat` on record r29's top found every clock-to-output
+  arc within 50 ps, and 96 setup and hold arcs of the slow view over it,
+  the worst 64.1 ps at `u_part3/smp_data[46]`. No `make check-flat` has
+  yet run on views with the data input edge.
+- The global route routes the clock trunk's nets alone before the other
+  nets, and the antenna rounds and the ECO route them again only in
+  detail, along those first guides (Design review, IR-42). The guides
+  are not rechecked once the router has routed the trunk, and only the
+  ECO's clock span (0.608 to 0.617 ns on record r30) shows its effect. No
+  flat timing has yet run on a top routed so.
+- The ECO's first round on record r30 took setup from +0.261 ns to
+  -3.860 ns on its own extraction, and its second round back to
+  -0.517 ns. The path behind that loss has not been read.
 - The top's tree builder hangs some registers 300 to 1,200 um from
   their leaf buffer, with clock edges up to 0.560 ns at the slow corner.
   The ECO moves those over 0.165 ns in its first round, before any
