@@ -98,8 +98,26 @@ The ECO's own extraction at the slow corner, round by round:
 The clock span met its 0.75 ns in every round. In round 1 four
 registers moved to a nearer leaf for their clock edge, and no round
 delayed a register input or left a net in pieces. The first round's
-reroute lost 4.1 ns of setup, and the second got most of it back. The
-path behind that loss has not been read yet.
+reroute lost 4.1 ns of setup, and the second got most of it back. On the
+first round's database and SPEF, timed at the slow corner alone, the
+loss lies on the register file's read path, whose nets came back from
+the incremental route with loads that only long wires give:
+
+.. code-block:: text
+
+   Startpoint: ahb_haddr[5] (input port clocked by hclk)
+   Endpoint: u_ahb_regs/ahb_hrdata[3]$_DFF_PN0_
+   Fanout   Cap    Slew   Delay    Time
+        8  0.489  1.557   1.247  15.550 ^ fanout22909/X (sg13g2_buf_2)
+        5  0.387  1.217   1.376  16.926 ^ u_ahb_regs/place17399/X (sg13g2_buf_2)
+        1  0.320  0.932   0.560  18.845 v u_ahb_regs/_3246_/Y (sg13g2_nor2_2)
+        2  0.243  3.272   2.833  22.850 v u_ahb_regs/_3253_/Y (sg13g2_nand3_1)
+                                 -3.971   slack (VIOLATED)
+
+This is the detour of record r27's ECO again: the incremental route takes
+register file nets out of the strip's full west end. The ECO's rounds
+close the strip's upper layers to it, and that did not keep these nets
+short.
 
 What is open
 ------------

@@ -292,7 +292,9 @@ top's routes to differ all the same.
   flat timing has yet run on a top routed so.
 - The ECO's first round on record r30 took setup from +0.261 ns to
   -3.860 ns on its own extraction, and its second round back to
-  -0.517 ns. The path behind that loss has not been read.
+  -0.517 ns. The loss lies on the register file's read path
+  (`ahb_haddr[5]` to `u_ahb_regs/ahb_hrdata[3]`), whose rerouted nets came
+  back with 0.24 to 0.49 pF of load, as in record r27's ECO.
 - The top's tree builder hangs some registers 300 to 1,200 um from
   their leaf buffer, with clock edges up to 0.560 ns at the slow corner.
   The ECO moves those over 0.165 ns in its first round, before any
